@@ -1,0 +1,27 @@
+# ============================================================================
+# ci.mk : the checks that run on every landing
+# ============================================================================
+
+CI_DIR     := $(BUILD)/ci
+SIGNOFF    ?= signoff
+
+.PHONY: ci ci-bench ci-early
+
+ci: ci-bench ci-slice ci-early
+
+# ----------------------------------------------------------------------------
+# Lock, design and bench at both levels
+# ----------------------------------------------------------------------------
+
+ci-bench:
+	$(SIGNOFF) run signoff/atc_slice.toml --only lock,design,bench --out $(CI_DIR)/slice_bench
+	$(SIGNOFF) run signoff/hazel_atc.toml --only lock,design,bench --out $(CI_DIR)/top_bench
+
+# ----------------------------------------------------------------------------
+# Constraints held to the limits before routing
+# ----------------------------------------------------------------------------
+
+# The slice on its placed database, the top on its synthesized netlist
+ci-early: ci-slice synth-top
+	$(SIGNOFF) run signoff/atc_slice.toml --early $(SLICE_RESULTS)/5_global_place.odb --out $(CI_DIR)/slice_early
+	$(SIGNOFF) run signoff/hazel_atc.toml --early $(TOP_NETLIST) --out $(CI_DIR)/top_early
