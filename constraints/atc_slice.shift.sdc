@@ -1,0 +1,44 @@
+# ============================================================================
+# atc_slice.shift.sdc : slice constraints in scan shift
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+
+create_clock -name core_clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold  8  [get_clocks core_clk]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Scan shift holds the clock gates open through their test enable
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Port environment and variation
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.sdc]
+
+# The SRAM views are typical only, so their delays carry twice the variation
+set sram_cells [get_lib_cells {*/fakeram7_256x34 */fakeram_256x64}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late  1.10 -cell_delay $sram_cells
+
+# ----------------------------------------------------------------------------
+# Spine budgets
+# ----------------------------------------------------------------------------
+# The top's shift budget of 4.0 ns at its ports, plus 0.5 ns for the longest
+# route across the spine, on every slice port.
+
+source /opt/signoff/sdc.tcl
+set spine [at_mean_arrival core_clk]
+
+set data_inputs [all_inputs -no_clocks]
+set_input_delay  {*}$spine -max 4500 $data_inputs
+set_input_delay  {*}$spine -min 0    $data_inputs
+set_output_delay {*}$spine -max 4500 [all_outputs]
+set_output_delay {*}$spine -min 0    [all_outputs]
