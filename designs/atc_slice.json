@@ -1,0 +1,103 @@
+{
+  "top": "atc_slice",
+  "files": [
+    "rtl/common/atc_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/sram_256x34.sv",
+    "rtl/common/sram_256x64.sv",
+    "rtl/slice/atc_slice_pkg.sv",
+    "rtl/slice/atc_slice.sv",
+    "rtl/slice/data_array.sv",
+    "rtl/slice/data_select.sv",
+    "rtl/slice/first_one.sv",
+    "rtl/slice/install_prep.sv",
+    "rtl/slice/inval_walker.sv",
+    "rtl/slice/lookup_queue.sv",
+    "rtl/slice/miss_tracker.sv",
+    "rtl/slice/plru.sv",
+    "rtl/slice/prefix_or.sv",
+    "rtl/slice/response_out.sv",
+    "rtl/slice/rr_arbiter.sv",
+    "rtl/slice/secded_decode.sv",
+    "rtl/slice/secded_encode.sv",
+    "rtl/slice/slice_arb.sv",
+    "rtl/slice/tag_array.sv",
+    "rtl/slice/tag_match.sv",
+    "rtl/slice/valid_bits.sv",
+    "rtl/slice/waiter_pool.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "hazel_atc_tb",
+    "files": [
+      "rtl/common/bit_sync.sv",
+      "rtl/common/reset_sync.sv",
+      "rtl/top/apb_regs.sv",
+      "rtl/top/dma_port.sv",
+      "rtl/top/hazel_atc.sv",
+      "rtl/top/inflight_ctr.sv",
+      "rtl/top/inval_ctrl.sv",
+      "rtl/top/req_router.sv",
+      "rtl/top/rsp_merge.sv",
+      "rtl/top/spine_fifo.sv",
+      "rtl/top/spine_stage.sv",
+      "rtl/top/tdisp_table.sv",
+      "rtl/top/walk_arb.sv",
+      "tb/atc_ref_model.sv",
+      "tb/atc_scoreboard.sv",
+      "tb/hazel_atc_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": null,
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=miss",
+      "+test=ecc",
+      "+test=invalidation",
+      "+test=held",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=reset_random",
+      "+test=random"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_slice0"
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/atc_ref_model.sv",
+  "macros": [
+    "fakeram7_256x34",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "mk/flow_slice.mk",
+    "sdc": [
+      "constraints/atc_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

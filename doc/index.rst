@@ -1,0 +1,31 @@
+.. ============================================================================
+.. index.rst : list of the Hazel-ATC documents
+.. ============================================================================
+
+===================
+Hazel-ATC documents
+===================
+
+Hazel-ATC is the DMA address translation cache of a 400G RDMA network
+interface with TDISP support, built in ASAP7 for 1.0 GHz. Its documents are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 60
+
+   * - Document
+     - Content
+   * - `Hazel-ATC specification <specification.html>`_
+     - The design, its levels and units, the hit pipeline, invalidation,
+       memories, clocks, resets and modes, the floorplan and the budgets.
+   * - `Hazel-ATC interface specification <interface.html>`_
+     - Ports, transfers, lookups, completions, the TDISP port, the APB
+       registers, resets, bounds and the outcome of requests that meet.
+   * - `Hazel-ATC integration notes <integration.html>`_
+     - Clocks, resets and the rule for neighbours, port timing, the response
+       stability assertion, scan, power, the slice pin order and the hand-off
+       views.
+   * - `Hazel-ATC design review <design_review.html>`_
+     - The review findings of the plan, their fixes and the tests that cover
+       them.
