@@ -1,0 +1,13 @@
+# ============================================================================
+# views.tcl : atc_slice abstract and slow-corner timing view
+# ============================================================================
+# A driving cell on the clock port would be counted into every arc of the
+# timing view, so the constraints are read without it.
+set sdc_timing_view 1
+source [file join [file dirname [info script]] setup.tcl]
+
+# The clock is still ideal at this stage, so the view carries no insertion
+# delay and serves the top's floorplan and placement only.
+estimate_parasitics -placement
+write_abstract_lef -bloat_occupied_layers $result_dir/atc_slice.lef
+write_timing_model -library_name atc_slice_ss -cell_name atc_slice $result_dir/atc_slice_ss.lib

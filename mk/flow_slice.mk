@@ -1,0 +1,129 @@
+# ============================================================================
+# flow_slice.mk : atc_slice scan swap, floorplan, power grid and placement
+# ============================================================================
+
+SLICE_FLOW_DIR   := flow/atc_slice
+SLICE_BUILD      := $(BUILD)/flow/atc_slice
+SLICE_RESULTS    := $(SLICE_BUILD)/results
+SLICE_REPORTS    := $(SLICE_BUILD)/reports
+SLICE_LOGS       := $(SLICE_BUILD)/logs
+
+# Inputs: the synthesized slice and its functional-mode constraints
+SLICE_FLOW_NETLIST ?= $(BUILD)/syn/atc_slice/atc_slice.v
+SLICE_FLOW_SDC     ?= constraints/atc_slice.func.sdc
+SLICE_VT_TAGS      ?= L R SL
+
+OPENROAD         ?= openroad
+PYTHON_EXE       ?= python3
+SLICE_OPENROAD    = $(OPENROAD) -no_init -exit -threads $(NUM_CORES)
+
+export FLOW_HOME
+SLICE_ENV = SLICE_RESULT_DIR=$(SLICE_RESULTS) SLICE_REPORT_DIR=$(SLICE_REPORTS) \
+            SLICE_NETLIST=$(SLICE_FLOW_NETLIST) SLICE_SDC="$(SLICE_FLOW_SDC)" \
+            SLICE_VT_TAGS="$(SLICE_VT_TAGS)"
+
+SLICE_SETUP = $(SLICE_FLOW_DIR)/setup.tcl flow/lib/flow_utils.tcl $(SLICE_FLOW_SDC) constraints/common.sdc
+
+# Run one stage: script, input database (or none), log name
+define slice_stage
+	@mkdir -p $(SLICE_RESULTS) $(SLICE_REPORTS) $(SLICE_LOGS)
+	@echo "atc_slice: $(3)"
+	@start=$$(date +%s); \
+	$(SLICE_ENV) $(if $(2),SLICE_INPUT_DB=$(2)) $(SLICE_OPENROAD) $(1) > $(SLICE_LOGS)/$(3).log 2>&1 \
+	  || { tail -n 30 $(SLICE_LOGS)/$(3).log; exit 1; }; \
+	echo "atc_slice: $(3) took $$(( $$(date +%s) - start )) s"
+	@! grep -h "^\[ERROR" $(SLICE_LOGS)/$(3).log
+endef
+
+SLICE_CHECK = $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+.PHONY: slice-floorplan slice-global-place slice-place slice-views slice-image check-floorplan \
+        check-floorplan-selftest ci-slice slice-clean
+
+# ----------------------------------------------------------------------------
+# Scan swap, floorplan, pins and power grid
+# ----------------------------------------------------------------------------
+$(SLICE_RESULTS)/1_scan.odb: $(SLICE_FLOW_NETLIST) $(SLICE_SETUP) $(SLICE_FLOW_DIR)/scan.tcl
+	$(call slice_stage,$(SLICE_FLOW_DIR)/scan.tcl,,1_scan)
+
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_scan.odb $(SLICE_FLOW_DIR)/floorplan.tcl
+	$(call slice_stage,$(SLICE_FLOW_DIR)/floorplan.tcl,$<,2_floorplan)
+
+$(SLICE_RESULTS)/3_pins.odb: $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_FLOW_DIR)/pins.tcl
+	$(call slice_stage,$(SLICE_FLOW_DIR)/pins.tcl,$<,3_pins)
+
+$(SLICE_RESULTS)/4_pdn.odb: $(SLICE_RESULTS)/3_pins.odb $(SLICE_FLOW_DIR)/pdn.tcl
+	$(call slice_stage,$(SLICE_FLOW_DIR)/pdn.tcl,$<,4_pdn)
+
+slice-floorplan: $(SLICE_RESULTS)/4_pdn.odb
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+$(SLICE_RESULTS)/5_global_place.odb: $(SLICE_RESULTS)/4_pdn.odb $(SLICE_FLOW_DIR)/place_global.tcl \
+                                     $(SLICE_FLOW_DIR)/scan_chains.tcl
+	$(call slice_stage,$(SLICE_FLOW_DIR)/place_global.tcl,$<,5_global_place)
+
+$(SLICE_RESULTS)/6_place.odb: $(SLICE_RESULTS)/5_global_place.odb $(SLICE_FLOW_DIR)/place_repair.tcl
+	$(call slice_stage,$(SLICE_FLOW_DIR)/place_repair.tcl,$<,6_place)
+
+slice-global-place: $(SLICE_RESULTS)/5_global_place.odb
+slice-place: $(SLICE_RESULTS)/6_place.odb $(SLICE_BUILD)/atc_slice_place.png
+	@cat $(SLICE_REPORTS)/6_place.setup.rpt | head -n 1
+
+# ----------------------------------------------------------------------------
+# Views for the top
+# ----------------------------------------------------------------------------
+$(SLICE_RESULTS)/atc_slice.lef $(SLICE_RESULTS)/atc_slice_ss.lib &: $(SLICE_RESULTS)/6_place.odb \
+                                                                  $(SLICE_FLOW_DIR)/views.tcl
+	$(call slice_stage,$(SLICE_FLOW_DIR)/views.tcl,$<,7_views)
+
+slice-views: $(SLICE_RESULTS)/atc_slice.lef $(SLICE_RESULTS)/atc_slice_ss.lib
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+SLICE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,$(SLICE_VT_TAGS),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x34.lef \
+             $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+
+$(SLICE_BUILD)/atc_slice_place.png: $(SLICE_RESULTS)/6_place.odb flow/lib/layout_image.py
+	$(PYTHON_EXE) flow/lib/layout_image.py $(SLICE_RESULTS)/6_place.def $@ $(SLICE_LEFS)
+
+slice-image: $(SLICE_BUILD)/atc_slice_place.png
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan rules
+# ----------------------------------------------------------------------------
+# The starting utilization is held on the floorplan, the rest on both
+# databases, and the chains on the placed one.
+check-floorplan: $(SLICE_RESULTS)/4_pdn.odb $(SLICE_RESULTS)/5_global_place.odb
+	CHECK_STAGE=floorplan CHECK_DB=$(SLICE_RESULTS)/4_pdn.odb $(SLICE_CHECK) \
+	  | tee $(SLICE_REPORTS)/check_floorplan.floorplan.rpt | grep -v "^\[INFO"; exit $${PIPESTATUS[0]}
+	CHECK_STAGE=placed CHECK_DB=$(SLICE_RESULTS)/5_global_place.odb $(SLICE_CHECK) \
+	  | tee $(SLICE_REPORTS)/check_floorplan.placed.rpt | grep -v "^\[INFO"; exit $${PIPESTATUS[0]}
+
+# The check must fail on a copy of the placed slice with one pin moved from
+# the east edge to the north edge.
+SLICE_SELFTEST = $(SLICE_BUILD)/selftest
+check-floorplan-selftest: $(SLICE_RESULTS)/5_global_place.odb
+	@mkdir -p $(SLICE_SELFTEST)
+	MOVE_PIN_DB=$< MOVE_PIN_NAME=lkp_valid MOVE_PIN_OUT=$(SLICE_SELFTEST)/moved_pin.odb \
+	  $(OPENROAD) -no_init -no_splash -exit scripts/move_pin.tcl > $(SLICE_SELFTEST)/move_pin.log 2>&1
+	if CHECK_STAGE=placed CHECK_DB=$(SLICE_SELFTEST)/moved_pin.odb $(SLICE_CHECK) > $(SLICE_SELFTEST)/moved_pin.rpt 2>&1; then \
+	  echo "selftest: the check passed a pin on the north edge"; exit 1; fi
+	grep "^FAIL" $(SLICE_SELFTEST)/moved_pin.rpt
+	@echo "selftest: the check fails on the moved pin, as it must"
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# Synthesis, then the slice through global placement and its rules. Each
+# stage stops on a constraint that matches nothing, an unconstrained
+# endpoint or an open supply, and the check on an illegal macro.
+ci-slice: synth-slice
+	$(MAKE) slice-global-place check-floorplan check-floorplan-selftest
+
+slice-clean:
+	rm -rf $(SLICE_BUILD)

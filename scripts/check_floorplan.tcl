@@ -1,0 +1,415 @@
+# ============================================================================
+# check_floorplan.tcl : slice floorplan, pin and scan rules
+# ============================================================================
+# Run in openroad with CHECK_DB (a database) and CHECK_STAGE (floorplan or
+# placed). Every broken rule is listed and the run ends with a non-zero exit
+# status.
+
+set stage    $::env(CHECK_STAGE)
+if {$stage ni {floorplan placed}} {
+  error "CHECK_STAGE must be floorplan or placed, not $stage"
+}
+read_db $::env(CHECK_DB)
+
+set block     [ord::get_db_block]
+set dbu       [$block getDbUnitsPerMicron]
+set die       [$block getDieArea]
+set core      [$block getCoreArea]
+set failures  0
+
+proc fail {message} {
+  global failures
+  puts "FAIL  $message"
+  incr failures
+}
+proc pass {message} {
+  puts "ok    $message"
+}
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+proc plain_name {object} {
+  return [string map {\\ ""} [$object getName]]
+}
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+set util_target      54.0
+set util_tolerance   0.5
+set tag_macro        fakeram7_256x34
+set pin_layer        M4
+set max_signal_layer M6
+set supply_layer     M7
+set track_pitch      0.048
+set track_offset     0.012
+set chain_count      4
+
+# Each way's pin channel is twice the 3 um macro keep-out, so it holds no row
+set min_channel      6.0
+
+# Flops kept off the chains. The slice has no synchronizer, so none is.
+set scan_exempt      {}
+
+# Pin groups from the slice's inner (south) end outward
+set pin_groups {
+  {lkp_* rsp_*}
+  {clk rst_n}
+  {inval_* cfg_* err_*}
+  {scan_*}
+  {miss_* fill_*}
+}
+
+# ----------------------------------------------------------------------------
+# Utilization
+# ----------------------------------------------------------------------------
+# Standard cells (taps aside) and macros over the core. The starting figure
+# is held at the floorplan and reported after placement.
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area   [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] ne "CORE_WELLTAP"} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area   [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set util_text   [format "utilization %.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
+                   $utilization $cell_area $macro_area $core_area]
+if {$stage eq "floorplan" && abs($utilization - $util_target) > $util_tolerance} {
+  fail "starting $util_text, target $util_target%"
+} else {
+  pass $util_text
+}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# Legal: fixed, inside the core, on the manufacturing grid, no overlap.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+foreach inst $macros {
+  set box  [$inst getBBox]
+  set name [plain_name $inst]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    fail "macro $name is not fixed ([$inst getPlacementStatus])"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+      || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    fail "macro $name lies outside the core"
+  }
+  lassign [$inst getLocation] x y
+  if {$x % $grid || $y % $grid} {
+    fail "macro $name is off the manufacturing grid"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+        && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      fail "macro $name overlaps [plain_name $other]"
+    }
+  }
+}
+
+# Rows: two rows of four, flush with the core's south and north edges, in the
+# half away from the spine (west). West to east each row holds
+#   data (MY) | channel | tag (R0)  tag (MY) | channel | data (R0)
+# with each channel between the two macros of one way.
+set rows [dict create]
+foreach inst $macros {
+  dict lappend rows [[$inst getBBox] yMin] $inst
+}
+if {[llength $macros] != 8 || [dict size $rows] != 2} {
+  fail "expected 8 macros in 2 rows, found [llength $macros] in [dict size $rows]"
+} else {
+  set row_bottoms [lsort -integer [dict keys $rows]]
+  set south [lindex $row_bottoms 0]
+  set north [lindex $row_bottoms 1]
+  set north_top [[[lindex [dict get $rows $north] 0] getBBox] yMax]
+  if {$south - [$core yMin] >= round($track_pitch * $dbu) || [$core yMax] - $north_top >= round($track_pitch * $dbu)} {
+    fail "macro rows are not flush with the core's south and north edges"
+  }
+  set core_middle [expr {([$core xMin] + [$core xMax]) / 2}]
+  set expected {{data MY} {tag R0} {tag MY} {data R0}}
+  foreach bottom $row_bottoms {
+    set row [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [dict get $rows $bottom]]
+    set layout {}
+    set ways   {}
+    foreach inst $row {
+      set kind [expr {[[$inst getMaster] getName] eq $tag_macro ? "tag" : "data"}]
+      lappend layout [list $kind [$inst getOrient]]
+      regexp {g_way\[(\d+)\]} [plain_name $inst] -> way
+      lappend ways $way
+      if {[[$inst getBBox] xMax] > $core_middle} {
+        fail "macro [plain_name $inst] reaches into the spine-side half"
+      }
+    }
+    if {$layout ne $expected} {
+      fail "macro row at [um $bottom] um reads $layout, expected $expected"
+    } elseif {[lindex $ways 0] ne [lindex $ways 1] || [lindex $ways 2] ne [lindex $ways 3]} {
+      fail "macro row at [um $bottom] um pairs ways $ways, not tag beside data of one way"
+    } elseif {[[[lindex $row 0] getBBox] xMin] != [$core xMin]} {
+      fail "macro row at [um $bottom] um is not flush with the core's west edge"
+    } else {
+      set channel_a [um [expr {[[[lindex $row 1] getBBox] xMin] - [[[lindex $row 0] getBBox] xMax]}]]
+      set channel_b [um [expr {[[[lindex $row 3] getBBox] xMin] - [[[lindex $row 2] getBBox] xMax]}]]
+      if {min($channel_a, $channel_b) < $min_channel} {
+        fail [format "macro row at %.3f um has a pin channel of %.2f um, under %.1f um" \
+                [um $bottom] [expr {min($channel_a, $channel_b)}] $min_channel]
+      } else {
+        pass [format "macro row at %.3f um: ways %s, pin channels %.2f and %.2f um" \
+                [um $bottom] [lsort -unique $ways] $channel_a $channel_b]
+      }
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# Signal pins on the east (spine-facing) edge only, on M4 tracks. An odd
+# multiple of 24 nm in die height keeps them on the top's tracks when the
+# slice is mirrored in y.
+set die_height_nm [expr {round([um [$die dy]] * 1000)}]
+if {$die_height_nm % 48 != 24} {
+  fail "die height [um [$die dy]] um is not an odd multiple of 24 nm"
+}
+set failures_before $failures
+set group_spans [lrepeat [llength $pin_groups] {}]
+set signal_pins 0
+foreach bterm [$block getBTerms] {
+  set name [plain_name $bterm]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[[$box getTechLayer] getName] ne $supply_layer} {
+          fail "supply pin $name has a shape on [[$box getTechLayer] getName]"
+        }
+      }
+    }
+    continue
+  }
+  incr signal_pins
+  set boxes {}
+  foreach pin [$bterm getBPins] {
+    lappend boxes {*}[$pin getBoxes]
+  }
+  if {[llength $boxes] != 1} {
+    fail "pin $name has [llength $boxes] shapes"
+    continue
+  }
+  set box   [lindex $boxes 0]
+  set layer [[$box getTechLayer] getName]
+  set y     [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {$layer ne $pin_layer} {
+    fail "pin $name on $layer, not $pin_layer"
+  }
+  if {[$box xMax] != [$die xMax] || [$box xMin] <= [$die xMin]} {
+    fail [format "pin %s is not on the east edge (%.3f, %.3f)" $name [um [$box xMin]] $y]
+  }
+  set track [expr {($y - $track_offset) / $track_pitch}]
+  if {abs($track - round($track)) > 1e-6} {
+    fail [format "pin %s at y %.4f um is off the %s tracks" $name $y $pin_layer]
+  }
+  set found 0
+  for {set group 0} {$group < [llength $pin_groups]} {incr group} {
+    foreach pattern [lindex $pin_groups $group] {
+      if {!$found && [string match $pattern $name]} {
+        lset group_spans $group [concat [lindex $group_spans $group] $y]
+        set found 1
+      }
+    }
+  }
+  if {!$found} {
+    fail "pin $name belongs to no pin group"
+  }
+}
+set previous_top -1.0
+for {set group 0} {$group < [llength $pin_groups]} {incr group} {
+  set span [lsort -real [lindex $group_spans $group]]
+  if {[llength $span] == 0} {
+    fail "no pin of group [lindex $pin_groups $group]"
+    continue
+  }
+  if {[lindex $span 0] <= $previous_top} {
+    fail "pin group [lindex $pin_groups $group] starts below the group before it"
+  }
+  set previous_top [lindex $span end]
+}
+if {$failures == $failures_before} {
+  pass "$signal_pins signal pins on the east edge, on $pin_layer tracks, in group order"
+}
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+set tech      [[ord::get_db] getTech]
+set max_layer [$block getMaxRoutingLayer]
+set layer_top [[$tech findLayer $max_signal_layer] getRoutingLevel]
+if {$max_layer != $layer_top} {
+  fail "signal routing ends on routing level $max_layer, not $max_signal_layer"
+} else {
+  pass "signal routing up to $max_signal_layer"
+}
+set supply_level [[$tech findLayer $supply_layer] getRoutingLevel]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [$box getTechLayer]
+      if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $supply_level} {
+        fail "supply wire of [$net getName] on [$layer getName], above $supply_layer"
+        break
+      }
+    }
+  }
+}
+pass "supply straps up to $supply_layer"
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} {
+    continue
+  }
+  foreach shape [odb::getWireShapes $wire] {
+    if {[$shape isVia]} {
+      continue
+    }
+    set layer [$shape getTechLayer]
+    if {[$layer getRoutingLevel] > $layer_top} {
+      fail "signal net [$net getName] routed on [$layer getName]"
+      break
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Scan flops and clock gates
+# ----------------------------------------------------------------------------
+# Every flop is a scan flop, and its SE and each clock gate's SE reach
+# scan_en, through buffers at most.
+proc driver_of {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return $pin
+    }
+  }
+  return ""
+}
+proc is_transparent {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+# The source of an input pin through buffers: {port NAME}, {pin ITERM} or {}.
+# Results are kept by net, since the enable nets have thousands of loads.
+set net_sources [dict create]
+proc source_of {pin} {
+  global net_sources
+  set first [$pin getNet]
+  if {[dict exists $net_sources $first]} {
+    return [dict get $net_sources $first]
+  }
+  set source {}
+  set net $first
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "" && [llength [$net getBTerms]] > 0} {
+      set source [list port [plain_name [lindex [$net getBTerms] 0]]]
+      break
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {![is_transparent [$driver getInst]]} {
+      set source [list pin $driver]
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  dict set net_sources $first $source
+  return $source
+}
+
+set scan_flops  {}
+set clock_gates 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    lappend scan_flops $inst
+    if {[source_of [$inst findITerm SE]] ne {port scan_en}} {
+      fail "scan flop [plain_name $inst] has SE off scan_en"
+    }
+  } elseif {[string match ICG* $master]} {
+    incr clock_gates
+    if {[source_of [$inst findITerm SE]] ne {port scan_en}} {
+      fail "clock gate [plain_name $inst] has SE off scan_en"
+    }
+  } elseif {[regexp {^(DFF|SDFL|DHL|DLL)} $master] && [plain_name $inst] ni $scan_exempt} {
+    fail "non-scan flop [plain_name $inst] ($master)"
+  }
+}
+pass "[llength $scan_flops] scan flops and $clock_gates clock gates with SE on scan_en"
+
+# Chains, after placement: traced back from each scan_out through SI and QN
+if {$stage eq "placed"} {
+  set on_chain [dict create]
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set length 0
+    set port   ""
+    foreach bterm [$block getBTerms] {
+      if {[plain_name $bterm] eq "scan_out\[$chain\]"} {
+        set port $bterm
+      }
+    }
+    set source {}
+    if {$port ne "" && [$port getNet] ne "NULL" && [driver_of [$port getNet]] ne ""} {
+      set source [list pin [driver_of [$port getNet]]]
+    }
+    while {[lindex $source 0] eq "pin" && [is_transparent [[lindex $source 1] getInst]]} {
+      set source [source_of [[[lindex $source 1] getInst] findITerm A]]
+    }
+    while {[lindex $source 0] eq "pin"} {
+      set flop [[lindex $source 1] getInst]
+      if {![string match SDFH* [[$flop getMaster] getName]]} {
+        break
+      }
+      if {[dict exists $on_chain $flop]} {
+        fail "scan flop [plain_name $flop] is on two chains"
+        break
+      }
+      dict set on_chain $flop $chain
+      incr length
+      set source [source_of [$flop findITerm SI]]
+    }
+    if {$source ne [list port "scan_in\[$chain\]"]} {
+      fail "scan chain $chain does not run from scan_in\[$chain\] to scan_out\[$chain\]"
+    } else {
+      pass "scan chain $chain: $length flops"
+    }
+  }
+  if {[dict size $on_chain] != [llength $scan_flops]} {
+    fail "[expr {[llength $scan_flops] - [dict size $on_chain]}] scan flops are on no chain"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+if {$failures > 0} {
+  puts "check_floorplan: $failures rule(s) broken"
+  exit 1
+}
+puts "check_floorplan: all rules hold"
+exit 0
