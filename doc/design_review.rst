@@ -16,7 +16,8 @@ power plans, and the design's own hazards. Only faults that could be shown
 with a failing case were reported, and the plan was fixed for each.
 
 The findings are listed below with the test or run that covers each. A test
-named +test=NAME is a run of the top-level testbench.
+named +test=NAME is a run of the top-level testbench, and the case named with
+it is the one whose ``CHECKED`` line the run prints.
 
 .. list-table::
    :header-rows: 1
@@ -35,8 +36,10 @@ named +test=NAME is a run of the top-level testbench.
      - high
      - The completion port carries two slots per beat. Each counter takes
        two issues and two completions per cycle.
-     - +test=workload, with a completion for each translation after a fixed
-       delay. It shows a throughput of 2.0 and bounded counters.
+     - +test=workload, cases workload_throughput and workload_registers,
+       with a completion for each translation 16 cycles after its handshake.
+       It measures 2.0 lookups per cycle and reads bounded in-flight counts
+       under traffic and exact ones after it.
    * - 2
      - The state check and the in-flight count were made when the response
        register was loaded. With ``dma0_rsp_ready`` held low and the interface
@@ -47,8 +50,9 @@ named +test=NAME is a run of the top-level testbench.
      - The last check, including a transition of the same cycle, and the
        count are made at the response handshake. Only a translation is
        counted.
-     - +test=review_a. Response ready is held low across an ERROR transition
-       of the same interface, swept over the response's last cycles. A
+     - +test=held, case review2_held_response_error. Response ready is held
+       low across an ERROR transition of the same interface, and the
+       handshake is swept over six cycles around the transition. A
        non-translation with PPN 0 leaves and done comes in time.
    * - 3
      - Way select read the macro outputs after the next access had replaced
@@ -58,8 +62,9 @@ named +test=NAME is a run of the top-level testbench.
      - high
      - The four data words are registered together with the hit vector in
        cycle 5.
-     - +test=review_b, on RTL and on the netlists. Back-to-back hits to one
-       slice with different PPNs.
+     - +test=latency, case review3_back_to_back_hits, on RTL and on the
+       netlists. Back-to-back hits to two sets of one slice with different
+       PPNs, then an idle slot.
    * - 4
      - Sixty-four requests to one cold page filled the waiter list and the
        replay queue. The next miss had nowhere to go, the slice stopped
@@ -68,9 +73,10 @@ named +test=NAME is a run of the top-level testbench.
      - A shared waiter pool sized with the entries. A miss with no entry or
        no waiter slot is answered at once with RETRY. A parked miss returns
        its response credit, and waiter answers go ahead of new lookups.
-     - +test=miss. Port 0 sends 64 lookups to one cold page with a
-       200-cycle walker while port 1 hits other pages of the same slice.
-       Each tag is answered once and the latency of port 1 is unchanged.
+     - +test=miss, case review4_cold_burst. Port 0 sends 64 lookups to one
+       cold page with a 200-cycle walker while port 1 hits other pages of the
+       same slice. Each tag is answered once and the latency of port 1 is
+       unchanged.
    * - 5
      - A lookup read its set just before a fill wrote way 2 and missed. It
        then allocated a second walk, whose fill wrote way 3 and left later
@@ -78,9 +84,10 @@ named +test=NAME is a run of the top-level testbench.
      - high
      - A lookup that missed on a set written by a fill in the two slots
        before its compare is replayed.
-     - +test=review_b. A same-page lookup is swept from three slots before
-       to three slots after the fill's write. One way per page and one answer
-       per tag are asserted.
+     - +test=miss, case review5_fill_race. A same-page lookup is swept from
+       eight cycles before to eight cycles after the fill's arrival. One walk
+       per page and one answer per tag are checked, and both ports hit the
+       page afterwards.
    * - 6
      - ERROR, then CONFIG_UNLOCKED and CONFIG_LOCKED while an old DMA was
        outstanding. A second ERROR was then refused and the interface kept
@@ -88,9 +95,9 @@ named +test=NAME is a run of the top-level testbench.
      - high
      - A transition into ERROR is always accepted. A transition out of ERROR
        is refused while its invalidation is pending.
-     - +test=review_a. The sequence is run with the old completion held
-       back. No translation leaves after the first ERROR, and the exit is
-       refused with status 1.
+     - +test=invalidation, case review6_error_again. The sequence is run
+       with the old completion held back. No translation leaves after the
+       first ERROR, and the exit is refused with status 1.
    * - 7
      - Lines stayed valid in the tag SRAMs through a core reset. After
        ``rst_n`` alone and a new set-up of the interface, the first lookup
@@ -99,10 +106,10 @@ named +test=NAME is a run of the top-level testbench.
      - high
      - The valid bits are held in flip-flops (``valid_bits``) and cleared by
        reset. A hit needs both the flip-flop and the tag word's valid bit.
-     - +test=resets_alone. Reset in mid-traffic, the interface set up again
-       and the same page looked up in the first accepting cycle give a
-       walker request and no hit. The four-state reset simulation starts the
-       SRAM models unknown.
+     - +test=core_reset, case review7_core_reset_live_lines. Reset in
+       mid-traffic, the interface set up again and the same page looked up in
+       the first accepting cycle give a walker request and no hit. The
+       four-state reset simulation covers the power-up case.
    * - 8
      - A reset of one domain alone broke the APB bridge and the ports.
        ``rst_n`` during a write ended the write with OKAY and no effect.
@@ -114,10 +121,13 @@ named +test=NAME is a run of the top-level testbench.
        halves of the bridge. An access that meets the core in reset ends
        with ``pslverr``. All ready outputs are forced low by the asynchronously
        asserted reset.
-     - +test=apb_bridge asserts each reset in each cycle of a write
-       handshake, and ``presetn`` after an odd count. +test=resets_alone
-       sends a request in the cycle of reset assertion. +test=resets_min
-       repeats both at the minimum lengths.
+     - +test=apb_reset, cases review8_reset_in_apb_write and
+       review8_presetn_after_odd_count, asserts each reset in each cycle of a
+       write handshake, and ``presetn`` after odd and even counts.
+       +test=core_reset, case reset_core_min_length, asserts ``rst_n`` of the
+       minimum length at five points of a cycle with requests valid.
+       +test=reset_random repeats the resets at their minimum lengths from
+       random states.
    * - 9
      - Read-modify-write walks took 512 slots at full priority, so all four
        slices took no lookups for about 512 cycles after any ERROR. Sharing
@@ -126,8 +136,10 @@ named +test=NAME is a run of the top-level testbench.
      - With the valid flip-flops a walk step is one tag read. The walker
        takes idle slots first and is guaranteed one slot in two, so a walk
        ends within 512 cycles and lookups keep half of each slice.
-     - +test=inval. An ERROR transition in mid-workload, with lookups per
-       cycle over the walk window and the done cycle printed.
+     - +test=workload, case review9_walk_under_traffic. An ERROR transition
+       in mid-workload, with ``FIGURE walk_window_lookups_per_cycle`` and
+       ``FIGURE inval_done_cycles`` printed. +test=invalidation, case
+       inval_full_traffic_600, walks with slice 0 saturated by hits.
    * - 10
      - With the platform's track offsets, no y position put both the M4
        pins (48 nm pitch) and the M6 pins (64 nm pitch) of an MX or R180
@@ -150,7 +162,9 @@ named +test=NAME is a run of the top-level testbench.
        remain for spine stations and not three.
      - low
      - The cycle table counts to the response handshake.
-     - +test=latency, which prints ``FIGURE hit_latency_cycles``.
+     - +test=latency, case latency_hit, which prints ``FIGURE
+       hit_latency_cycles``. It measures 10 cycles on the RTL, one more than
+       the cycle table, and the extra cycle is an open point.
    * - 13
      - The asynchronous-reset flip-flop of a reset synchronizer has no scan
        twin, and the plan tied the clock-gate test enable to both
@@ -162,8 +176,8 @@ named +test=NAME is a run of the top-level testbench.
 
 Two remarks of the review were not counted as findings. The first die
 estimate left about 1 um between the slices and the north and south die
-edges, and the floorplan now leaves 4 um. The top's IR figure depends on its
-feed model, which the specification now states.
+edges, and the top floorplan now leaves 5.4 um. The top's IR figure depends
+on its feed model, which the specification now states.
 
 2 Second review of the plan
 ===========================
@@ -190,9 +204,11 @@ are listed below.
        from a new one. The rule for neighbours requires the walker to cancel
        its walks and the engines to end their DMAs before ``rst_n`` is
        released, and neither may report them afterwards.
-     - +test=resets_alone resets with walks and DMAs outstanding, with the
-       models obeying the rule. The first lookups after the release miss and
-       walk. +test=resets_min repeats it at the minimum length.
+     - +test=core_reset, cases review7_core_reset_live_lines and
+       core_reset_walk_outstanding, resets with walks and DMAs outstanding,
+       with the models obeying the rule. The first lookups after the release
+       miss and walk. +test=reset_random repeats resets of the minimum length
+       from random states.
    * - 2
      - An interface in CONFIG_LOCKED or RUN is stopped to CONFIG_UNLOCKED
        and locked again for a new owner. Its epoch has not changed, so the
@@ -201,9 +217,10 @@ are listed below.
      - The stop transition is treated like ERROR. It advances the epoch and
        starts an invalidation, and the relock is refused while that
        invalidation is pending.
-     - +test=review_b. The interface is stopped with translations cached
-       and a DMA outstanding. The relock is refused until done, and the first
-       lookup after it misses.
+     - +test=invalidation, case stop_relock. The interface is stopped with
+       translations cached and walks outstanding. The relock is refused until
+       done, and the first lookup after it misses. +test=held, case
+       held_response_stop, stops it with a response held.
    * - 3
      - A response is stalled with ready low, and a transition turns it from
        OK into BLOCKED with PPN 0. An engine that took the PPN while valid
@@ -213,9 +230,9 @@ are listed below.
      - Settled by the interface rule. The PPN and status may change until
        the handshake, and engines sample only at the handshake. The
        integration notes give an assertion for the engine side.
-     - +test=review_a holds ready low across the transition, with the engine
-       model sampling at the handshake. The integration assertion covers the
-       engine in the chip.
+     - +test=held, cases held_response_blocked and held_random_ready, holds
+       ready low across the transition, with the engine model sampling at the
+       handshake. The integration assertion covers the engine in the chip.
    * - 4
      - A data word with an uncorrectable error stays valid in the cache.
        Each retry hits the same way and gets UNCORRECTABLE again, so the
@@ -224,9 +241,9 @@ are listed below.
      - The uncorrectable error clears the way's valid flip-flop, unless a
        fill has rewritten the way since the read. The retry misses and
        refills.
-     - +test=errors. An install is corrupted with ``ERR_INJECT`` bit 1, and
-       the bit is then cleared. The first hit gets UNCORRECTABLE, and the
-       retry walks and gets OK.
+     - +test=ecc, case ecc_double_bit_retry. An install is corrupted with
+       ``ERR_INJECT`` bit 1, and the bit is then cleared. The first hit gets
+       UNCORRECTABLE, and the retry walks and gets OK.
    * - 5
      - The last check used a TDISP transition arriving in the same cycle.
        The path from the ``tdisp_`` inputs through the table to
@@ -240,5 +257,73 @@ are listed below.
        effect at the last check, so no combinational path runs from the
        ``tdisp_`` inputs to the response outputs.
      - The timing run of the top's sign-off, in which the TDISP inputs end
-       at registers. +test=review_a sweeps the transition across the
-       response's last cycles.
+       at registers. +test=held, case review2_held_response_error, sweeps the
+       transition across the response's last cycles.
+
+3 Model findings
+================
+
+The invalidation protocol was then model-checked with two Murphi models, one
+of the messages and one of the slice pipeline, as described in the Hazel-ATC
+invalidation protocol models. Each finding below is a counterexample that a
+model gave with the rules of the fixed plan, and each fix is now a rule of the
+specification. ``make model`` runs both models with the fixes, and ``make
+model-faults`` runs each with its fix switched off and passes only when the
+expected property fails. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - F1
+     - A translation is held at a response port with ready low while its
+       interface is stopped and relocked. Counted only at its handshake, it
+       kept no count, so each invalidation was done and each relock accepted.
+       After sixteen stop and relock cycles the epoch came round to the held
+       response's epoch, which then left as a translation of a former lock. A
+       lookup held in a slice input queue without a response credit gave the
+       same result.
+     - high
+     - A request is counted in flight from its routing until it leaves as a
+       non-translation or its DMA completes, and done waits for the count.
+       The done bound runs from the later of the old epoch's last completion
+       and its last non-translation handshake. Each slice answers old-epoch
+       lookups and waiters with STALE at once, so that done is not held for
+       the walker's latency.
+     - ``make model``, and ``make model-faults`` with
+       ``COUNT_FROM_ROUTING=false``. +test=inval_models holds a translation
+       across sixteen stop and relock cycles, and a lookup in the slice input
+       queue. The relock is refused while either is held, the response then
+       leaves as STALE with PPN 0, and done follows within 10 cycles.
+   * - F2
+     - A lookup of interface X misses in the cycle in which its slice takes
+       the invalidate of X, and its tracker entry is allocated in that cycle
+       without the stale mark. The walk of X ends, and the fill then installs
+       a line of the old epoch behind the walker. It hits no lookup of the new
+       epoch, but done leaves an old line behind and the line takes a way.
+     - medium
+     - An entry allocated in the cycle of the invalidate is marked stale with
+       the others. The slice asserts that every install is of the slice's
+       current epoch (``a_install_current_epoch``) and that no valid way holds
+       an old epoch of an interface at its done (``a_done_without_old_lines``).
+     - ``make model``, and ``make model-faults`` with
+       ``SAME_CYCLE_STALE=false``. +test=inval_models sweeps the transition
+       from 10 cycles before to 10 cycles after the request handshake of a
+       missing lookup, with a walker that answers after 600 cycles.
+   * - F3
+     - The walker let an interface leave its pending vector when the walk
+       position came round to the start set, at the read of the last set. The
+       compare of that set, one cycle later, then no longer cleared it, so an
+       old line installed in the slot of the invalidate outlived the walk.
+     - medium
+     - An interface stays pending until the compare of its last set has taken
+       effect. The slice assertions of F2 cover it as well.
+     - ``make model``, and ``make model-faults`` with
+       ``DONE_AFTER_LAST=false``. +test=inval_models fills lines of one
+       interface in all sets of a slice and moves it to ERROR, once with the
+       walker idle and once during another interface's walk.

@@ -27,5 +27,9 @@ listed below.
        stability assertion, scan, power, the slice pin order and the hand-off
        views.
    * - `Hazel-ATC design review <design_review.html>`_
-     - The review findings of the plan, their fixes and the tests that cover
-       them.
+     - The review findings of the plan and of the protocol models, their
+       fixes and the tests that cover them.
+   * - `Hazel-ATC invalidation protocol models <protocol_models.html>`_
+     - The Murphi models of the invalidation protocol and the slice pipeline,
+       what they leave out, the decisions they needed, their results and
+       counterexamples.

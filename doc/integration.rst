@@ -11,8 +11,9 @@ Hazel-ATC integration notes
 
 Hazel-ATC is delivered as one hardened block, ``hazel_atc``, with its four
 slices placed inside it. Its outline is derived in the Hazel-ATC
-specification, section 9.4, and the trial synthesis sets the final one. Its
-ports lie on three edges, as listed below.
+specification, section 9.4. With the slice outline of the slice's placement
+run it is about 373 x 233 um, an estimate until the top is floorplanned with
+that slice. Its ports lie on three edges, as listed below.
 
 .. list-table::
    :header-rows: 1
@@ -117,9 +118,12 @@ is specified in the Hazel-ATC interface specification, in the section given.
 * An engine does not reuse a tag on one port while a request with that tag is
   outstanding (section 3).
 * An engine reports a completion only for a response that left with OK, with
-  the interface and epoch of that response (section 5).
-* An engine keeps no more DMAs of one interface and epoch in flight than the
-  counters hold (section 5).
+  the interface and epoch of that response (section 5.2).
+* The engines keep no more requests and DMAs of one interface and epoch in
+  flight than the counters hold (section 5.1).
+* An engine that holds a response with ready low across a transition of its
+  interface holds back that interface's done report, and the security manager
+  sees its relock or exit from ERROR refused meanwhile (section 6.3).
 * An engine requests again after RETRY (section 4.6).
 * The walker answers each walker request once, with the request's ID
   (section 4.4).
@@ -210,9 +214,12 @@ listed below.
      - Chain outputs, in the same order as ``scan_in``.
 
 The chain lengths, their order and their polarity come from the flow's scan
-insertion and are handed over with the netlist. The reset synchronizers and
-the first stage of each data synchronizer are not on a chain. The shift-mode
-port budgets are given in the Hazel-ATC specification, section 10.1.
+insertion and are handed over with the netlist. Each slice's chains hold 1,275,
+1,275, 1,275 and 1,272 flip-flops. The scan flip-flop has an inverted output
+only, so the shifted data inverts at each flip-flop of a chain. The reset
+synchronizers and the first stage of each data synchronizer are not on a
+chain. The shift-mode port budgets are given in the Hazel-ATC specification,
+section 10.1.
 
 8 Power
 =======
@@ -231,8 +238,10 @@ The slices are placed inside the block and are not seen by the chip, but
 their pin order is part of the hand-off. Each slice has its 240 pins on its
 spine-facing edge, on M4, in the order below. Position 1 is at the slice's
 inner end, next to the block's horizontal centre line. Within a bus, bit 0 is
-nearest the inner end. The pins are spread evenly along the 95 um edge, about
-0.4 um apart.
+nearest the inner end. The pins stand every eight M4 tracks (0.384 um) along
+the 106.92 um edge, 2 um clear of each corner, with 16 tracks between the five
+groups (lookup and response, clock, invalidate and configuration, scan,
+walker).
 
 .. list-table::
    :header-rows: 1
@@ -248,13 +257,13 @@ nearest the inner end. The pins are spread evenly along the 95 um edge, about
    * - 52
      - ``lkp_credit``
      - 1
-   * - 53 to 114
+   * - 53 to 54
+     - ``rsp_credit``
+     - 2
+   * - 55 to 116
      - ``rsp_valid``, ``rsp_port``, ``rsp_tag``, ``rsp_ppn``, ``rsp_iface``,
        ``rsp_epoch``, ``rsp_status``
      - 62
-   * - 115 to 116
-     - ``rsp_credit``
-     - 2
    * - 117 to 118
      - ``clk``, ``rst_n``
      - 2

@@ -15,8 +15,8 @@ one lookup per cycle on a request port and receive one answer for each
 request on the matching response port. A lookup that hits in the cache is
 answered at once. A lookup that misses is sent to the page-table walker, and
 the walker's fill is installed and answers it. The DMA engines report each
-finished DMA on the completion port, so that the block knows how many DMAs of
-each interface and epoch are in flight.
+finished DMA on the completion port, so that the block knows how many requests
+and DMAs of each interface and epoch are in flight.
 
 A security manager sets the TDISP state of each interface on the TDISP port. A
 transition out of CONFIG_LOCKED or RUN, to CONFIG_UNLOCKED or to ERROR,
@@ -436,7 +436,8 @@ interface's entry in the TDISP table. The outcomes are listed below.
      - Answered by the top with BLOCKED.
    * - Any other case
      - Sent to its slice with the interface's current epoch and the locked
-       bit, which is 1 when the state is CONFIG_LOCKED or RUN.
+       bit, which is 1 when the state is CONFIG_LOCKED or RUN, and counted
+       in flight (section 5.1).
 
 4.3 Hit
 -------
@@ -456,7 +457,8 @@ interface, VPN, epoch, trusted bit and locked bit, if there is one. Otherwise
 it allocates a free entry, and the entry sends one walker request with the
 entry's ID. A miss that finds no free entry for a new page, or no free waiter
 slot for a merge, is answered at once with RETRY. Each slice has
-``MISS_ENTRIES`` entries (16) and twice as many waiter slots.
+``MISS_ENTRIES`` entries (8) and twice as many waiter slots (16). The entry
+field of ``walk_req_id`` therefore takes only the values 0 to 7.
 
 The walker answers each walker request exactly once with a fill of the same
 ID, in any order and after any delay. The fill is handled as listed below.
@@ -470,7 +472,8 @@ ID, in any order and after any delay. The fill is handled as listed below.
    * - ``walk_fill_fault`` is 1
      - Nothing is installed. Each waiter is answered with FAULT.
    * - The entry was marked stale by an invalidation
-     - Nothing is installed. Each waiter is answered with STALE.
+     - Nothing is installed. The waiters were already answered with STALE
+       (section 6.3).
    * - Any other fill
      - The translation is installed, in an invalid way if the set has one,
        else in the pseudo-LRU victim. Each waiter is then answered with OK
@@ -508,7 +511,7 @@ The errors are handled as listed below.
 -------------------
 
 The response status codes are listed below. Each code other than OK carries
-a PPN of 0 and is not counted in flight.
+a PPN of 0.
 
 .. list-table::
    :header-rows: 1
@@ -532,7 +535,8 @@ a PPN of 0 and is not counted in flight.
        interface is not in RUN.
    * - 0x04
      - STALE
-     - The translation belongs to an epoch that is no longer current.
+     - The request or its translation belongs to an epoch that is no longer
+       current.
    * - 0x05
      - RETRY
      - No miss-tracker entry or waiter slot was free. The engine requests
@@ -544,8 +548,8 @@ a PPN of 0 and is not counted in flight.
 
 Codes 0x07 to 0x3F are not used.
 
-4.7 Last check and in-flight count
-----------------------------------
+4.7 Last check
+--------------
 
 A response is checked against the TDISP table once more, in the cycle of its
 handshake and only there. A transition that takes effect in that cycle counts
@@ -565,25 +569,63 @@ status is left as it is.
    * - Otherwise
      - OK with the PPN
 
-A response that leaves with OK increments the current-epoch in-flight counter
-of its interface in its handshake cycle. No other response is counted.
-
 Because the check is made at the handshake, the PPN and status of a response
 may change while ``dmaN_rsp_valid`` is high and ``dmaN_rsp_ready`` is low. They
 change only between OK with the PPN and BLOCKED or STALE with PPN 0. Valid
 stays high until the handshake, and the tag, interface and epoch do not
 change. A DMA engine must sample a response only at its handshake.
 
-5 Completions
-=============
+5 In-flight count
+=================
+
+5.1 Counting
+------------
+
+Each interface has a 12-bit in-flight counter for its current epoch and one for
+its previous epoch. A request is counted from its routing to a slice until it
+is known that no DMA of it remains. The events that change a counter are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 46
+
+   * - Event
+     - Effect
+   * - A request is sent to its slice at routing (section 4.2).
+     - The current-epoch counter of its interface is incremented in the
+       routing cycle.
+   * - The response of a routed request leaves with a status other than OK.
+     - At the handshake, the current-epoch counter is decremented if the
+       response epoch is current, else the previous-epoch counter.
+   * - The response of a routed request leaves with OK.
+     - No counter changes. The request stays counted until its completion
+       (section 5.2).
+   * - A request is answered with BLOCKED at routing.
+     - No counter changes, since the request was never counted.
+
+A request is counted from routing and not at its handshake, because a
+translation held at a response port with ready low, or a lookup held inside the
+block, would otherwise not be counted. The invalidation of its epoch could then
+be reported done, and after sixteen stop and relock cycles the epoch would come
+round to the held response's epoch, which would leave as a translation of a
+former lock.
+
+Each counter takes up to two routings, two non-translation handshakes and two
+completions in each cycle and changes by their sum. The DMA engines keep at
+most 4,095 requests and DMAs of one interface and epoch in flight together. A
+routing that would take a counter past 4,095 leaves it at 4,095 and sets
+``ERR_FLAGS[0]``. The count is then no longer exact, and a later done report
+for that interface can come early.
+
+5.2 Completions
+---------------
 
 A DMA engine reports each DMA made with a translation on the completion port,
 with the interface and the epoch of the response. Each beat carries up to two
 completions, one in each slot whose valid bit is set. ``cpl_ready`` is high
-whenever the core is out of reset, so completions never wait.
-
-Each interface has a 12-bit counter for its current epoch and one for its
-previous epoch. A completion is matched as listed below.
+whenever the core is out of reset, so completions never wait. A completion is
+matched as listed below.
 
 .. list-table::
    :header-rows: 1
@@ -597,11 +639,6 @@ previous epoch. A completion is matched as listed below.
      - The previous-epoch counter is decremented.
    * - Neither, or the matching counter is already 0
      - No counter changes and ``ERR_FLAGS[1]`` is set.
-
-An engine keeps at most 4,095 DMAs of one interface and epoch in flight. An
-issue that finds the counter at 4,095 leaves it there and sets
-``ERR_FLAGS[0]``. The count is then no longer exact, and a later done report
-for that interface can come early.
 
 6 TDISP state port
 ==================
@@ -691,15 +728,30 @@ pending, and at most two epochs of an interface are live.
 --------------------------------
 
 An invalidation removes all cached translations of the interface whose epoch
-is not the new one, in all four slices. Tracker entries of the interface with
-an older epoch are marked stale at once, so their fills install nothing. The
-pending flag is set at the handshake edge.
+is not the new one, in all four slices. The pending flag is set at the
+handshake edge.
+
+From the cycle in which the invalidate reaches a slice, the slice answers each
+request of the interface that carries an older epoch with STALE and PPN 0 at
+once, without a walker request. The waiters of the slice's tracker entries of
+the interface with an older epoch are answered with STALE at the same time.
+Such an entry stays allocated until its fill arrives, and the fill then
+installs nothing. The waiters are answered early because, with requests
+counted from routing, a waiter that waited for its fill would hold the
+previous-epoch count above zero for the walker's latency, which the done bound
+does not allow for. A request of an older epoch that was already reading the
+cache when the invalidate arrived can still hit a way of its epoch. It leaves
+with that epoch, and the last check turns it into STALE or BLOCKED
+(section 4.7).
 
 The invalidation is done when all four slices have walked the interface and
-the interface's previous-epoch in-flight count is zero. The pending flag then
-clears, and the interface is reported on the done port. Each interface has one
-done flag, so reports do not queue. When several interfaces are done, they are
-reported one per handshake, lowest interface number first. The block keeps
+the interface's previous-epoch in-flight count is zero. A response held at a
+port with ready low is still counted, so it keeps the invalidation from being
+done, and a relock or an exit from ERROR is refused with status 1 until it has
+left. When the invalidation is done, the pending flag clears and the interface
+is reported on the done port. Each interface has one done flag, so reports do
+not queue. When several interfaces are done, they are reported one per
+handshake, lowest interface number first. The block keeps
 ``tdisp_done_valid`` and ``tdisp_done_iface`` stable until the handshake. If
 ``tdisp_done_ready`` is held low while a second invalidation of the same
 interface finishes, the two are reported once.
@@ -822,7 +874,7 @@ The fields of each register are listed below.
      - Tag parity errors, saturating at 255.
    * - ERR_FLAGS
      - [0]
-     - An in-flight counter reached its limit of 4,095.
+     - A routing found an in-flight counter at its limit of 4,095.
    * - ERR_FLAGS
      - [1]
      - A completion matched no DMA in flight.
@@ -847,10 +899,10 @@ The fields of each register are listed below.
        bit n for slice n. Cleared at each advance.
    * - IFACE_INFLIGHT
      - [11:0]
-     - Current-epoch in-flight count.
+     - Current-epoch in-flight count of requests and DMAs (section 5.1).
    * - IFACE_INFLIGHT
      - [27:16]
-     - Previous-epoch in-flight count.
+     - Previous-epoch in-flight count of requests and DMAs.
    * - LOOKUP_COUNT
      - [31:0]
      - Request handshakes on both DMA ports, including requests answered
@@ -956,7 +1008,7 @@ The bounds below are measured at the ports. A cycle is one period of ``clk``.
      - Conditions
    * - Hit latency, from the request handshake edge to the response
        handshake edge
-     - at most 11 cycles (9 by design)
+     - at most 11 cycles
      - ``dmaN_rsp_ready`` high, and no contention. The slice takes no
        install, walk step or replay in the lookup's slot, and no other lookup
        to the same slice is queued ahead of it.
@@ -969,8 +1021,9 @@ The bounds below are measured at the ports. A cycle is one period of ``clk``.
      - While any slice walks.
    * - Invalidation done, from the transition's handshake edge to
        ``tdisp_done_valid``
-     - 600 cycles, or 10 cycles after the handshake of the old epoch's last
-       completion if that is later
+     - 600 cycles, or 10 cycles after the later of the handshake of the old
+       epoch's last completion and the handshake of its last non-translation
+       response, if that is later
      - ``tdisp_done_ready`` high.
    * - TDISP transitions
      - 1 every 2 cycles
@@ -1037,23 +1090,30 @@ below. Where the order is free, the outcome holds for either order.
      - The lookup is answered once with the installed translation, either
        by joining the entry or by a replay that hits.
    * - A fill meets an invalidation of its interface.
-     - The entry is marked stale when the invalidate reaches the slice. A
-       fill in that cycle or later installs nothing, and its waiters get
-       STALE. A fill installed earlier is removed by the walk. A hit on it
-       before the walk reaches its set returns the old epoch, which the last
-       check turns into STALE or BLOCKED.
+     - The entry is marked stale when the invalidate reaches the slice, and
+       its waiters are answered with STALE then. A fill in that cycle or
+       later installs nothing. A fill installed earlier is removed by the
+       walk. A hit on it before the walk reaches its set returns the old
+       epoch, which the last check turns into STALE or BLOCKED.
    * - A lookup routed before a transition reaches its slice after the
        invalidate.
-     - It carries the old epoch, so it hits no new translation. A miss joins
-       or allocates a stale entry and gets STALE. A hit on an old way not yet
-       walked is turned into STALE or BLOCKED by the last check.
+     - It carries the old epoch and is answered with STALE and PPN 0 at once,
+       without a walker request (section 6.3).
+   * - A lookup of the old epoch misses in the cycle in which the
+       invalidate reaches its slice.
+     - It is answered with STALE at once, or it allocates an entry and a
+       walker request, and the entry is marked stale with the others. Either
+       way it leaves with STALE and PPN 0, and its fill installs nothing.
    * - A request is routed in the handshake cycle of a transition of its
        interface.
-     - Routing sees the state before the transition. The last check of its
-       response sees the new state.
-   * - An issue and a completion of one counter in one cycle.
-     - Both count. The counter changes by the issues minus the completions,
-       up to two of each per cycle.
+     - Routing sees the state before the transition and counts the request
+       against the epoch before it, which becomes the previous epoch at that
+       edge. The last check of its response sees the new state, and done
+       waits for the response.
+   * - Routings, non-translation handshakes and completions of one counter
+       in one cycle.
+     - All count. The counter changes by the routings minus the others, up
+       to two of each per cycle.
    * - A completion in the handshake cycle of a transition that advances the
        epoch.
      - It is matched against the epochs before the transition and decrements
@@ -1079,7 +1139,9 @@ below. Where the order is free, the outcome holds for either order.
        interface.
      - Its PPN and status may change until the handshake, between OK and
        BLOCKED or STALE with PPN 0. The status at the handshake is the one
-       delivered and counted. Engines sample only at the handshake.
+       delivered. Engines sample only at the handshake. The request stays
+       counted in the previous epoch until then, so the invalidation is not
+       done and a relock or an exit from ERROR is refused while it is held.
    * - Several answers are ready for one response port in one cycle.
      - One leaves per cycle. The order is free.
    * - A DMA request meets the falling edge of ``rst_n``.

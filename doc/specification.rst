@@ -27,8 +27,8 @@ A translation is returned only for an interface whose TDISP state allows it,
 and only with the interface's current epoch. A transition from CONFIG_LOCKED or
 RUN to CONFIG_UNLOCKED or to ERROR advances the interface's epoch and starts an
 invalidation in all four slices. The invalidation is reported done once all
-four slices have walked the interface and no DMA of the old epoch is still in
-flight.
+four slices have walked the interface and no request or DMA of the old epoch
+is still in flight.
 
 The ports, registers and their rules are given in the Hazel-ATC interface
 specification. This document gives the design that implements them, with its
@@ -37,38 +37,56 @@ floorplan, clocking and budgets.
 2 Levels and sizes
 ==================
 
-The design has two levels. The sizes below are estimates made before the
-trial synthesis, which replaces them.
+The design has two levels. Their sizes are listed below, as planned and as
+found by the trial synthesis (run record Trial synthesis of both levels,
+sections 2 and 3) and by the slice flow's placement run. Cells are standard
+cells, the SRAM macros aside.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 14 8 20 22
+   :widths: 12 14 8 16 24 18
 
    * - Level
      - Module
      - Copies
-     - Cells (estimate)
+     - Cells planned
+     - Cells found
      - Macros
    * - Partition
      - ``atc_slice``
      - 4
      - 22,000 each
+     - 29,103 to 30,134 each
      - 4 tag, 4 data
    * - Top
      - ``hazel_atc``
      - 1
      - 17,000 of its own
+     - 36,473 to 37,402 of its own
      - the 4 slices
    * - Whole design
      -
      -
      - about 105,000
+     - about 158,000
      - 32 SRAM macros
 
+The slice figure of 29,103 is the trial synthesis at the chosen
+``MISS_ENTRIES``, and 30,134 is the netlist of the slice flow's placement run,
+both after later RTL changes. The top figure of 36,473 is the trial synthesis,
+and 37,402 a synthesis of the current RTL. The top is about twice its planned
+size. Its in-flight counters take about 14,400 cells (128 counters of 12 bits,
+each with six events a cycle), the response buffers about 6,800, the TDISP
+table about 3,500 and the per-slice request queues about 3,000.
+
 The sizing parameter is ``MISS_ENTRIES``, the number of miss-tracker entries in
-a slice. It is 16 in the plan and may lie between 8 and 24. It is set once,
-after the trial synthesis, to the value that brings a slice nearest to 22,000
-cells. Hit throughput and hit latency do not depend on it.
+a slice, which could lie between 8 and 24. The trial synthesis found the slice
+at 34,024 cells with the planned 16 entries, 28,541 with 8 and 40,028 with 24,
+about 690 cells per entry. No value in the range reaches 22,000 cells, so
+``MISS_ENTRIES`` is set to 8, the value nearest it. The rest of the slice is
+large whatever the tracker size, because the valid flip-flops, the pseudo-LRU
+bits and the walker hold about 2,800 flip-flops. Hit throughput and hit
+latency do not depend on ``MISS_ENTRIES``.
 
 3 Interfaces
 ============
@@ -163,7 +181,8 @@ The top is split into stations along the spine. Each unit below is one module.
    * - ``inflight_ctr``
      - south
      - A counter per interface for the current and the previous epoch. It
-       takes two issues and two completions in each cycle.
+       takes two routings, two non-translation handshakes and two completions
+       in each cycle.
    * - ``inval_ctrl``
      - south
      - Invalidate broadcast to the four slices, done gathering and the done
@@ -207,8 +226,8 @@ listed below.
    * - Unit
      - Function
    * - ``slice_arb``
-     - Picks the next SRAM access among fill install, walk step, replay and
-       lookup.
+     - Picks the next SRAM access among walk step, fill install, replay and
+       lookup, and the next use of the response output.
    * - ``tag_array``, ``data_array``
      - Four SRAM wrappers each, one per way.
    * - ``tag_match``
@@ -225,13 +244,24 @@ listed below.
      - ``MISS_ENTRIES`` entries with same-page merge, a shared pool of
        2 x ``MISS_ENTRIES`` waiter slots, fill install and waiter answers.
    * - ``inval_walker``
-     - Circular walk over the 256 sets for all pending interfaces.
+     - Circular walk over the 256 sets for all pending interfaces, and the
+       slice's copy of each interface's current epoch.
 
-A pending walk is given at least one slot in every two, ahead of all other
-work, and also uses any slot that nothing else needs. Otherwise a fill install
-goes first, then a replayed lookup, then a new lookup, which also needs a
-response credit of its port. Waiter answers use the response output and no
-SRAM slot, and they go ahead of new lookups at that output.
+``slice_arb`` gives each slot to the first of the requests below that is
+waiting.
+
+#. A walk step that is owed, because the walker did not have the previous slot
+   while a walk was pending.
+#. A fill install.
+#. A waiter answer. It uses the response output and no SRAM slot, so it can
+   share a slot with a walk step or an install.
+#. A replayed lookup.
+#. A new lookup, which also needs a response credit of its port.
+#. A walk step in an otherwise idle slot.
+
+A walk thus has at least one slot in every two and any slot that nothing else
+needs. A lookup of an old epoch is answered without an SRAM slot
+(section 6.2).
 
 5.2 Hit pipeline
 ----------------
@@ -275,13 +305,14 @@ which the request handshake completes.
      - Merge into the response output register.
    * - 9
      - south
-     - Response handshake, with the last state and epoch check and the
-       in-flight count.
+     - Response handshake, with the last state and epoch check.
 
 A hit therefore takes 9 cycles from request handshake to response handshake,
 against the limit of 11. The two spare cycles are held for spine stations. The
-longest flight on the hit path is about 100 um, which takes an estimated
-142 ps (section 10.2), so no station is expected on it. The macros change their
+lookup and response buses run about 80 um between the south station and a
+slice, an estimated flight of 140 ps (section 10.2), so no station is expected
+on them. The testbench's latency run measures 10 cycles on the RTL, one more
+than this table, and the extra cycle is an open point. The macros change their
 outputs at each access, and the kit's model drives them unknown in a cycle
 without an access, so the four data words are registered in cycle 5 together
 with the hit vector.
@@ -309,28 +340,69 @@ from being installed in two ways.
 6 Invalidation
 ==============
 
+6.1 Broadcast
+-------------
+
 A transition from CONFIG_LOCKED or RUN to CONFIG_UNLOCKED or to ERROR advances
 the interface's 4-bit epoch and sends an invalidate with the interface and its
 new epoch to the four slices. A transition into ERROR also blocks the
 interface.
 
-Each slice's walker records the set at which the interface joined and reads
-every set in turn, one tag read per step. It clears, in ``valid_bits``, the bit
-of each way whose interface is pending and whose epoch is not the new one. A
-walk step writes no SRAM. An interface is walked when the walker has come round
-to its start set. At the invalidate, the tracker entries of that interface with
-an older epoch are marked stale, so that their fills install nothing. A later
-lookup that still carries the old epoch allocates or joins a stale entry.
+The invalidate must reach each slice no later than any lookup routed after the
+epoch advance. It passes the same spine stations as the lookups of that slice,
+and the path from the table to the slice must have no more register stages
+than the lookup path from the table read at routing to the slice. A lookup of
+the new epoch that overtook the invalidate would otherwise meet the slice's old
+epoch copy and be answered STALE.
 
-The walker takes idle slots first and is guaranteed one slot in two, so the
-256 sets take at most 512 cycles and lookups keep at least half of each slice's
-slots during a walk. The broadcast, the done pulses and the gathering in
-``inval_ctrl`` add a few register stages to that. The invalidation is done when
-all four slices have walked the interface and the interface's previous-epoch
-in-flight count is zero. The bound of 600 cycles from the transition therefore
-leaves about 80 cycles for the broadcast and gathering stages. When the old
-epoch's last completion arrives later, the done report follows it within
-10 cycles.
+6.2 Slice epoch and STALE answers
+---------------------------------
+
+Each slice keeps a copy of the current epoch of every interface in
+``inval_walker``, taken from the invalidate broadcasts. A lookup whose epoch
+differs from the copy at the head of the input queue is answered STALE at once
+through the response output, with no SRAM slot. A lookup whose epoch becomes
+old after it has read the arrays is answered STALE if it misses, with no
+tracker entry and no replay. If it hits a way of its own epoch that the walk
+has not reached, it leaves with that epoch, and the last check at the response
+port turns it into STALE or BLOCKED.
+
+At an invalidate, the tracker entries of that interface with another epoch are
+marked stale, and their waiters are answered STALE at once. Such an entry stays
+allocated until its fill arrives, and the fill is then dropped without install.
+An entry allocated in the same cycle in which the slice takes the invalidate is
+marked stale too, because its fill would otherwise install a line of the old
+epoch behind the walker. Stale marking is sticky, and a lookup never joins a
+stale entry, because the entry's epoch can be current again after the epoch
+has wrapped. The reason for the early STALE answers is given in the Hazel-ATC
+interface specification, section 6.3.
+
+6.3 Walk
+--------
+
+Each slice's walker records the set at which the interface joined and reads
+every set in turn, one tag read per step. At the compare of each step, one
+cycle after the read, it clears in ``valid_bits`` the bit of each way whose
+interface is pending and whose epoch differs from the slice's copy. A walk step
+writes no SRAM. An interface stays pending until the compare of its last set
+has taken effect. Leaving when the walker's position comes round to the start
+set would be one cycle early, and the compare of the last set would then no
+longer clear it.
+
+The walker is owed one slot in every two (section 5.1), so the 256 sets take
+at most 512 cycles and lookups keep at least half of each slice's slots during
+a walk. Walks of several interfaces overlap, each ending one full turn after
+its start set.
+
+6.4 Done
+--------
+
+``inval_ctrl`` gathers the done pulses of the four slices and waits for the
+interface's previous-epoch in-flight count to reach zero. The done condition,
+the counting from routing and the bound are given in the Hazel-ATC interface
+specification, sections 5.1, 6.3 and 9. The walk takes at most 512 cycles, and
+the broadcast, the done pulses and the gathering add a few register stages, so
+the bound of 600 cycles leaves about 80 cycles for those stages.
 
 A transition into ERROR is always accepted. A transition out of ERROR, or from
 CONFIG_UNLOCKED to CONFIG_LOCKED, is refused while the interface's
@@ -482,9 +554,16 @@ Scan is full scan. All flip-flops are on a chain except the reset synchronizers
 (their asynchronous-reset flip-flop has no scan twin) and the first stage of
 each data synchronizer. ``scan_mode`` bypasses the reset synchronizers and
 ``scan_en`` drives the test enable of the clock gates. Each slice has four
-chains and the top four of its own, about 1,100 flip-flops each at the
-estimated size, which gives the top 20 ``scan_in`` and 20 ``scan_out`` ports.
-Chain lengths are taken from the scan insertion of the flow.
+chains and the top four of its own, which gives the top 20 ``scan_in`` and 20
+``scan_out`` ports.
+
+In the slice flow's placement run, 5,097 flip-flops were replaced by the scan
+flip-flop ``SDFHx1_ASAP7_75t`` and stitched into four chains of 1,275, 1,275,
+1,275 and 1,272 flip-flops, and the 115 clock gates take ``scan_en`` on their
+test enable. The scan flip-flop has an inverted output only, so the shifted
+data inverts at each flip-flop of a chain. The top's four chains hold about
+2,540 flip-flops each at the trial synthesis count of 10,156 flip-flops, an
+estimate until the top's scan insertion.
 
 9 Floorplan
 ===========
@@ -497,32 +576,30 @@ runs down the middle. The slices stand as a mirrored pair on either side, one
 north and one south, with a plain channel of at most 12 um between them. The
 master slice is the north-west one (R0). The south-west slice is placed MX, the
 north-east MY and the south-east R180. The main sizes are derived below from
-the plan's estimates. Each derivation is written so that the trial synthesis
-counts can be put in and the sizes recomputed.
+the cell area of the slice flow's placement run. The slice flow computes the
+outline from the same lines, so the outline follows each new netlist.
 
 9.2 Slice outline
 -----------------
 
 The slice core area follows from the starting utilization of 54%, counted as
-standard-cell plus macro area over the slice core area. The inputs and the
-resulting sizes are listed below.
+standard-cell plus macro area over the slice core area. The standard-cell area
+includes the scan flip-flops and leaves out the tap cells, which are added
+later. The inputs and the resulting sizes are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 18 36
+   :widths: 42 22 30
 
    * - Quantity
-     - Plan estimate
+     - Value
      - Source
    * - Cells per slice, N
-     - 22,000
-     - Estimate, replaced by the trial synthesis
-   * - Mean cell area, a
-     - 0.12 um²
-     - Estimate, replaced by the trial synthesis
+     - 30,134
+     - The slice flow's placement run
    * - Standard-cell area, N x a
-     - 2,640 um²
-     - Computed
+     - 4,298 um² (a = 0.143 um²)
+     - The slice flow's placement run
    * - Macro area, 4 x 375.06 + 4 x 702.24
      - 4,309 um²
      - Macro sizes
@@ -530,33 +607,48 @@ resulting sizes are listed below.
      - 54%
      - The specification's
    * - Core area, A = (N x a + 4,309) / U
-     - 12,869 um²
+     - 15,940 um²
      - Computed
-   * - Height, H (section 9.4)
-     - 95 um
-     - Computed for a 1.6:1 die
-   * - Width, W = A / H, rounded up
-     - 136 um
+   * - Core height, H
+     - 105.84 um (392 rows)
+     - Computed for a 1.6:1 die, below
+   * - Core width, W = A / H
+     - 150.6 um
      - Computed
-   * - Outline, W x H
-     - 136 x 95 um (12,920 um²)
-     - Utilization 53.8%
+   * - Outline with its 0.54 um margin
+     - 151.68 x 106.92 um
+     - The slice flow's placement run
+   * - Utilization
+     - 54.00%
+     - The slice flow's placement run
 
-The height is the free choice in this derivation. It is chosen so that the die
-comes out at 1.6:1, as shown in section 9.4. The slice must also hold two rows
-of 42.0 um macros with their halos, which needs at least 90 um, and 95 um
-leaves 2 um above and below the macro rows and 7 um between them. The outline
-is snapped to the placement grid (0.054 um) and the row height (0.27 um) when
-the floorplan is made.
+The height is the free choice in this derivation. It is chosen so that two
+slices side by side with the plan's spine of S = 50 um, and two slices one
+above the other with a channel of c = 10 um, make a die 1.6 times as wide as
+high::
 
-Inside the master slice the eight macros stand in two rows of four on the side
-away from the spine, paired by way, with the tag macro beside the data macro
-and their pins facing a shared channel of about 4 um. The macro region is
-about 65 um wide (two pairs of 25.65 um, two pin channels, a 2 um gap between
-the pairs and 2 um halos). The logic fills the remaining 71 x 95 um next to the
-spine. At the estimate its cells occupy about 39% of that region, which leaves
-room for the cells that scan insertion, timing repair, hold buffers at the
-macro pins and the clock tree add.
+    2 W + S = 1.6 (2 H + c)
+    W = 1.6 H - 17 um                    (S = 50 um, c = 10 um)
+    1.6 H^2 - 17 H - A = 0               (H = 105.27 um for A = 15,940 um²)
+
+The height is rounded up to a multiple of eight rows of 0.27 um, which gives
+392 rows or 105.84 um, and the width is A / H on the 0.054 um site grid. The
+multiple of eight rows makes the outline height an odd multiple of 24 nm, which
+keeps the pins of a mirrored slice on track (section 9.6). The slice must also
+hold two rows of 42.0 um macros with their 3 um keep-outs and a few rows
+between them, which needs at least 94 um.
+
+Inside the master slice the eight macros stand in two rows of four on the west
+side, away from the spine, flush with the core's west, south and north edges.
+Ways 0 and 1 stand in the south row and ways 2 and 3 in the north row. West to
+east a row holds the data macro of one way, a pin channel, the two tag macros,
+a pin channel and the data macro of the other way, so that the pins of each
+way's pair face one channel. The macros carry a 3 um keep-out, and the 6 um pin
+channels hold no rows. A macro row is about 63 um wide. The logic fills the
+east part of about 84 x 106 um next to the spine and the 16 um of rows between
+the two macro rows. Its cells take about 43% of the rows outside the macros and
+their keep-outs, which leaves room for timing repair, hold buffers at the macro
+pins and the clock tree.
 
 9.3 Spine width
 ---------------
@@ -646,79 +738,87 @@ over the keep-out is kept in reserve.
    * - Spine width, 24 + 2 x 16.5
      - 57 um
 
+The slice outline of section 9.2 is shaped for a spine of 50 um, the plan's
+figure. The top floorplan gives the spine what is left of a 1.6:1 die after the
+slices and its edge margins, and never less than 50 um. With the slice outline
+above that is about 65.7 um (section 9.4), more than the 57 um needed here.
+
 9.4 Die outline
 ---------------
 
-The die is built from the slice outline, the spine and the margins listed
-below. A 4 um margin between each slice and the die edge holds the 2 um halo
-around the slice and a 2 um core margin.
+The top floorplan sets the channel between the slices of a pair and the margins
+at the die edges, and gives the spine the rest of a die 1.6 times as wide as
+high, rounded to 0.432 um (a common multiple of the site and the M5 pitch). The
+slice outline of the placement run gives the figures below. They are
+estimates, because the top has so far been floorplanned only with a
+placeholder slice abstract.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20
+   :widths: 56 20
 
    * - Quantity
      - Value
    * - Slice outline, W x H
-     - 136 x 95 um
-   * - Spine width, S
-     - 57 um
+     - 151.68 x 106.92 um
    * - Channel between north and south slices, c
-     - 12 um
-   * - Margin between slice and die edge, m
-     - 4 um
-   * - Die width, 2W + S + 2m
-     - 337 um
-   * - Die height, 2H + c + 2m
-     - 210 um
+     - 8.64 um
+   * - Margin at the north and south die edges
+     - 5.40 um
+   * - Margin at the east and west die edges
+     - 2.16 um
+   * - Die height, 2 H + c + 2 x 5.40
+     - 233.28 um
+   * - Spine, 1.6 x die height - 2 (W + 2.16), rounded
+     - 65.66 um
+   * - Die width, 2 (W + 2.16) + spine, on the site grid
+     - 373.36 um
    * - Aspect ratio
      - 1.60
    * - Die area
-     - 70,770 um²
+     - about 87,100 um²
 
-Setting the die width to 1.6 times the die height, with W = A / H, gives the
-slice height directly::
+Without the top's margins, with the 50 um spine and the 10 um channel that the
+slice is shaped for, the die would be about 353 x 224 um. The north and south
+margins keep the slices clear of the port pins and the edge straps, and they
+widen the spine in turn.
 
-    k = S - 1.6 c - 1.2 m                      (33 um with the values above)
-    H = (k + sqrt(k^2 + 25.6 A)) / 6.4         (95.0 um for A = 12,869 um²)
-    W = A / H
+The first top floorplan was made with a placeholder slice abstract. It gave a
+die of 338.7 x 211.7 um (1.600) with channels of 8.6 um and a spine of
+78.6 um. These figures rest on the placeholder abstract and are estimates.
 
-When the trial synthesis gives a new core area A, the slice height and width
-follow from these lines, and the die from the table above. The channel is set
-to its limit of 12 um. It carries the TDISP route from the west edge, and a
-narrower channel would need a taller slice for the same aspect ratio.
-
-The placement of each part is listed below, with the origin at the die's
-south-west corner and before snapping.
+The placement of each part with the real slice outline is listed below, with
+the origin at the die's south-west corner and before the slices are moved onto
+the top's tracks.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 36
+   :widths: 30 14 40
 
    * - Part
      - Orientation
      - Lower-left to upper-right (um)
    * - North-west slice (master)
      - R0
-     - (4, 111) to (140, 206)
+     - (2.16, 120.96) to (153.84, 227.88)
    * - South-west slice
      - MX
-     - (4, 4) to (140, 99)
+     - (2.16, 5.40) to (153.84, 112.32)
    * - North-east slice
      - MY
-     - (197, 111) to (333, 206)
+     - (219.52, 120.96) to (371.20, 227.88)
    * - South-east slice
      - R180
-     - (197, 4) to (333, 99)
+     - (219.52, 5.40) to (371.20, 112.32)
    * - Spine
      -
-     - (140, 0) to (197, 210)
+     - (153.84, 0) to (219.52, 233.28)
    * - Keep-out
      -
-     - (158.5, 107) to (178.5, 131)
+     - (176.68, 118.64) to (196.68, 142.64)
    * - Keep-out with halo
      -
-     - (156.5, 105) to (180.5, 133)
+     - (174.68, 116.64) to (198.68, 144.64)
 
 9.5 Keep-out and stations
 -------------------------
@@ -731,8 +831,11 @@ fills the spine from the south die edge to the halo and holds ``dma_port``,
 ``inval_ctrl``. The north station fills the spine from the halo to the north
 die edge and holds ``walk_arb``, ``apb_regs`` and the scan ports. Pipeline
 stations for the passing signals stand in the side channels beside the
-keep-out when placement calls for them. At the estimate the top's cells
-(about 2,040 um²) fill about 18% of the spine outside the halo.
+keep-out when placement calls for them. The top's cells take 5,818 um² in the
+trial synthesis, before the scan flip-flops are swapped in, which made the
+slice's cells about 9% larger. The spine of section 9.4 holds about
+13,600 um² of rows outside the keep-out and its halo, so the top's cells fill
+about 47% of it after the swap, an estimate until the top is placed.
 
 9.6 Pins
 --------
@@ -750,36 +853,40 @@ inner end, next to the die's horizontal centre line, outward. The lookup
 request and response buses come first, then clock and reset, invalidate and
 configuration, scan, and last the miss and fill buses. Mirroring thus keeps
 each slice's lookup pins nearest the centre line and its walker pins nearest
-its die edge. The 240 pins on the 95 um edge leave about 0.4 um (eight M4
-tracks) per pin. The order itself is given in the Hazel-ATC integration notes,
+its die edge. The 240 pins stand in five groups on the 106.92 um edge, 2 um
+clear of each corner, every eight M4 tracks (0.384 um) and with 16 tracks
+between groups. The order itself is given in the Hazel-ATC integration notes,
 section 9.
 
 A pin on a slice track lies on a top track in all four placements when the
-slices' edges are chosen as follows. In y, the R0 and MY slices have their
-lower edge on a multiple of 48 nm, and the MX and R180 slices have their upper
-edge 24 nm above a multiple of 48 nm. In x, for the M7 supply pins, the R0 and
-MX slices have their left edge on a multiple of 64 nm, and the MY and R180
-slices have their right edge 32 nm above a multiple of 64 nm.
+slices' edges are chosen as follows. The slice's pins lie on its M4 tracks at
+12 nm plus a multiple of 48 nm, and its height is an odd multiple of 24 nm. In
+y, every slice therefore has its lower edge on a multiple of 48 nm, mirrored or
+not. In x, for the M7 supply pins, the R0 and MX slices have their left edge on
+a multiple of 64 nm, and the MY and R180 slices have their right edge 32 nm
+above a multiple of 64 nm.
 
 9.7 Routing layers and power grid
 ---------------------------------
 
 Slices route signals up to M6 and the top up to M7. M8 and M9 carry only
-power. Each slice has its own grid with M1 and M2 rails and M5 and M6 straps,
-and its supply pins on M7 straps. The top adds M8 and M9 across the die and its
-own M1 to M6 grid in the spine, with a hole below M6 at the keep-out. The
-macros block M1 to M4, so the slice routes over them on M5 and M6.
+power. Each slice has its own grid with M1 and M2 rails, M5 straps 0.12 um
+wide and M6 straps 0.288 um wide at a pitch of 4.32 um, and its supply pins on
+M7 straps 0.544 um wide at a pitch of 10.8 um. The top adds M8 and M9 across
+the die and its own M1 to M6 grid in the spine, with a hole below M6 at the
+keep-out. The macros block M1 to M4, so the slice routes over them on M5 and
+M6.
 
 9.8 Clock tree
 --------------
 
 The core clock enters at the south centre and runs up the spine to a root just
-south of the keep-out. The slice clock pins lie about 46 um from each slice's
-inner end, so that mirroring puts all four at nearly the same distance from
-the root (about 82 um to the north slices and 80 um to the south slices). From
-the root the tree reaches the four slice clock pins over matched paths, and
-the spine's registers are balanced to the slices' insertion delay as their
-timing views report it. The APB clock enters on the north edge and clocks only
+south of the keep-out. The slice clock pins lie about 47 um from each slice's
+inner end, so that mirroring puts all four at the same distance from the root,
+about 84 um with the die of section 9.4 (an estimate). From the root the tree
+reaches the four slice clock pins over matched paths, and the spine's
+registers are balanced to the slices' insertion delay as their timing views
+report it. The APB clock enters on the north edge and clocks only
 ``apb_regs``.
 
 10 Budgets
@@ -825,115 +932,81 @@ delays are 0 ps. Crossings and asynchronous inputs are bounded at 1.0 ns.
 -----------------------
 
 The slice is closed standalone against budgets derived from the spine's flight
-times. Each boundary path runs between a register in the spine and a register
-in the slice within one cycle. The part outside the slice is the flight, and
-the slice keeps what remains::
+times. Each boundary path runs between a register in a spine station and a
+register in the slice within one cycle. The budget is the spine's share of that
+cycle, given as the input or output delay at the slice's port and counted from
+the mean clock arrival at the slice's registers. It is derived as follows::
 
-    budget       = period - flight - uncertainty - margins
-    delay        = flight + margins          (set_input_delay or set_output_delay -max)
-    margins      = skew 30 ps + OCV 5% of the flight + design margin 50 ps
+    flight = 60 ps + 1.0 ps per um of route        (slow corner)
+    budget = flight + 250 ps, rounded up to 50 ps
 
-For a slice input the flight is the spine register's clock-to-output delay and
-the wire and repeaters up to the slice pin. For a slice output it is the wire
-and repeaters from the slice pin and the setup time of the spine register. The
-skew term is the skew target between spine and slice registers
-(section 10.4). The design margin covers detours around the keep-out and the
-error of the flight estimates.
-
-The flights are estimates from a static timing calculation at the slow corner
-with RVT cells. A ``DFFHQNx1_ASAP7_75t_R`` launches through
-``BUFx4_ASAP7_75t_R`` drivers into M5 wire with the kit's resistance and
-capacitance (19.3 ohm/um, 0.172 fF/um). The first placed top's extracted
-parasitics replace them. Two route lengths cover all placements, as listed
-below.
+The 60 ps are the clock-to-output delay of the spine register (52 ps) and one
+inverter (9 ps). The 250 ps allow 50 ps for clock skew between spine and slice,
+100 ps for fan-out and repeaters and 100 ps for detours around the keep-out.
+The route is the length from the slice pins of the farthest placement to the
+spine station. The budgets below stand in the slice's sign-off configuration
+and in its constraints, and they are not locked. The time left in the slice is
+the period less the budget and the 30 ps of setup uncertainty.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 40 16 16 16
-
-   * - Route
-     - Ports and worst placement
-     - Length
-     - Input flight
-     - Output flight
-   * - A
-     - Lookup, response and invalidate buses, to the north slices
-     - 100 um, no repeater
-     - 142 ps
-     - 53 ps
-   * - B
-     - Miss and fill buses of the south slices, to the north station
-     - 180 um, one repeater at 90 um
-     - 230 ps
-     - 142 ps
-
-The slice's SDC takes the delays below. Each slice input is driven by
-``BUFx4_ASAP7_75t_R``. Each slice output is loaded with 18 fF, the
-capacitance of 100 um of M5 wire and a register input. Minimum input and output
-delays are 0 ps, and the flat run checks hold across the boundary.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 8 8 10 10 14 14
+   :widths: 36 14 10 12 14 14
 
    * - Slice ports
-     - Dir
-     - Route
+     - Spine end
+     - Route (um)
      - Flight (ps)
-     - Margins (ps)
-     - Delay, -max (ps)
+     - Budget, in and out (ps)
      - Left in the slice (ps)
-   * - ``lkp_*`` except ``lkp_credit``, ``rsp_credit``, ``inval_valid``,
-       ``inval_iface``, ``inval_epoch``, ``rst_n``
-     - in
-     - A
-     - 142
-     - 87
-     - 230
-     - 740
-   * - ``rsp_*`` except ``rsp_credit``, ``lkp_credit``,
-       ``inval_done_valid``, ``inval_done_iface``
-     - out
-     - A
-     - 53
-     - 83
+   * - ``lkp_*``, ``lkp_credit``, ``rsp_*``, ``rsp_credit``, ``inval_*``,
+       ``inval_done_*``, ``rst_n``
+     - south station
+     - 80
      - 140
-     - 830
-   * - ``fill_*``, ``miss_credit``, ``cfg_inject``, and in ``func``
-       ``scan_in``
-     - in
-     - B
+     - 400
+     - 570
+   * - ``cfg_inject``, ``err_*``
+     - north station
+     - 120
+     - 180
+     - 450
+     - 520
+   * - ``miss_*``, ``miss_credit``, ``fill_*``
+     - north station
+     - 170
      - 230
-     - 92
-     - 330
-     - 640
-   * - ``miss_*`` except ``miss_credit``, ``err_*``, and in ``func``
-       ``scan_out``
-     - out
-     - B
-     - 142
-     - 87
-     - 230
-     - 740
-   * - ``scan_in``, ``scan_en`` in ``shift``
-     - in
+     - 500
+     - 470
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - top ports
+     - 170
+     - 350 + 170
+     - 550
+     - 420
+   * - Every port, in ``shift``
      -
      -
-     -
-     - 4,000
-     - 5,970
-   * - ``scan_out`` in ``shift``
-     - out
-     -
-     -
-     -
-     - 4,000
-     - 5,970
+     - 4,000 + route
+     - 4,500
+     - 5,470
 
-Delays are rounded up to 10 ps. ``scan_en`` is held at 0 by case analysis in
-``func``. The slice's budgets are not locked. The flat run
-across both levels and all four placements checks each boundary path against
-the sum of both sides.
+The scan ports run straight to the top's own scan ports, so their flight is
+the top's budget of 350 ps for those ports in ``func`` plus 170 ps of route,
+and their budget is that sum rounded up. In ``shift`` every port takes the
+top's shift budget of 4.0 ns plus 0.5 ns for the longest route. Each slice
+input is driven by ``BUFx4_ASAP7_75t_R`` and each slice output is loaded with
+5 fF. Minimum input and output delays are 0 ps, and the flat run checks hold
+across the boundary. ``scan_en`` is held at 0 by case analysis in ``func``.
+
+The flights are estimates until the first placed top gives extracted
+parasitics. The flat run across both levels and all four placements checks
+each boundary path against the sum of both sides.
+
+In the slice flow's placement run the slice meets these budgets with a worst
+slack of +2.2 ps and no failing endpoint after placement repair, with ideal
+clocks at the slow corner and the 5% derates. At global placement, before
+repair, the worst slack was -162 ps. Both figures rest on the typical-only
+SRAM Liberty and are estimates.
 
 10.3 Static IR drop
 -------------------
@@ -971,53 +1044,91 @@ The skew targets below hold at both corners.
 10.5 Other targets
 ------------------
 
-SLVT cells are at most 35% of the cells at each level. The starting slice
-utilization is 54%, and the plain channels between slices are at most 12 um
-wide. A hit takes 9 cycles against the limit of 11 (section 5.2). Throughput is
-two lookups per cycle on spread addresses. The testbench prints it in the
-workload run as ``FIGURE lookups_per_cycle`` and the hit latency in the latency
-run as ``FIGURE hit_latency_cycles``.
+SLVT cells are at most 35% of the cells at each level. The trial synthesis
+gives 7.8% in the slice and 7.1% in the top. The starting slice utilization is
+54%, and the plain channels between slices are at most 12 um wide. A hit takes
+9 cycles by the pipeline of section 5.2 against the limit of 11, and the
+latency run measures 10. Throughput is two lookups per cycle on spread
+addresses, and the workload run measures 2.0. The testbench prints them as
+``FIGURE hit_latency_cycles`` in the latency run and ``FIGURE
+lookups_per_cycle`` in the workload run.
 
-11 Estimates and the runs that replace them
-===========================================
+11 Estimates and measured figures
+=================================
 
-Several figures above are estimates. Each is listed below with the run that
-replaces it.
+The figures above that rest on an estimate, a placeholder abstract or the
+typical-only SRAM Liberty are listed below, with the run that gave each or
+that replaces it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 26 30
+   :widths: 30 24 24 22
 
    * - Figure
      - Value used here
-     - Replaced by
-   * - Cells per slice and mean cell area
-     - 22,000 and 0.12 um²
-     - The trial synthesis
+     - Source
+     - Status
+   * - Cells per slice
+     - 29,103 to 30,134
+     - Trial synthesis and the slice flow's placement run
+     - Measured
    * - Top cells
-     - 17,000
-     - The trial synthesis
+     - 36,473 to 37,402
+     - Trial synthesis and a synthesis of the current RTL
+     - Measured
    * - ``MISS_ENTRIES``
-     - 16
-     - The trial synthesis
-   * - Slice outline and die outline
-     - 136 x 95 um, 337 x 210 um
-     - Section 9, recomputed from the trial synthesis
+     - 8
+     - Trial synthesis
+     - Set
+   * - Slice outline and utilization
+     - 151.68 x 106.92 um, 54.00%
+     - The slice flow's placement run
+     - Measured
+   * - Die outline and spine
+     - 373.36 x 233.28 um, 65.66 um
+     - Section 9.4, from the slice outline
+     - Estimate until the top is floorplanned with the real abstract
+   * - First top floorplan
+     - 338.7 x 211.7 um, spine 78.6 um
+     - Top floorplan with a placeholder slice abstract
+     - Estimate, rests on the placeholder abstract
    * - Flight times
-     - 142, 53, 230 and 142 ps
-     - The first placed top, with extracted parasitics
+     - 140, 180 and 230 ps
+     - Section 10.2
+     - Estimate until the first placed top with extracted parasitics
+   * - Slice slack after placement
+     - +2.2 ps, ideal clocks
+     - The slice flow's placement run
+     - Estimate, rests on the typical-only SRAM Liberty
    * - SRAM read, setup and hold
-     - 218, 50 and 50 ps, typical view
-     - No slow or fast view exists, so these stay estimates
+     - 218, 50 and 50 ps
+     - Typical SRAM view
+     - Estimate, no slow or fast view exists
    * - Time left for the tag compare in cycle 5
      - about 700 ps
-     - The slice's timing run, which still rests on the typical SRAM view
+     - Section 5.2
+     - Estimate, rests on the typical-only SRAM Liberty
+   * - Slice chain lengths
+     - 1,275, 1,275, 1,275 and 1,272
+     - The slice flow's placement run
+     - Measured
+   * - Top chain lengths
+     - about 2,540
+     - Trial synthesis flip-flop count
+     - Estimate until the top's scan insertion
+   * - Top cells in the spine
+     - about 47% of the rows
+     - Section 9.5
+     - Estimate until the top is placed
    * - Signals between the top's stations
      - within the 122 held in the spine
-     - The trial synthesis of the top
-   * - Chain length
-     - about 1,100 flip-flops
-     - The scan insertion of the flow
+     - Section 9.3
+     - Estimate until the top is placed
+   * - Hit latency and throughput
+     - 10 cycles, 2.0 lookups per cycle
+     - Latency and workload runs of the testbench
+     - Measured on the RTL
    * - Slack, skew and IR drop at each level
      - Not yet measured
+     -
      - The sign-off run of each level and the flat timing run
