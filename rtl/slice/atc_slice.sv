@@ -70,8 +70,12 @@ module atc_slice
 );
 
   lookup_t                              lkp_request;
+  logic [IFACE_W-1:0]                   fresh_iface;
+  logic [EPOCH_W-1:0]                   fresh_epoch;
+  logic                                 fresh_stale;
   logic                                 head_valid;
   lookup_t                              head_request;
+  logic                                 head_stale;
   logic                                 head_pop;
 
   logic [1:0]                           credit_available;
@@ -94,7 +98,10 @@ module atc_slice
   logic [NUM_WAYS-1:0]                  data_enable;
   logic [NUM_WAYS-1:0]                  data_write;
   logic [NUM_WAYS-1:0][TAG_WORD_W-1:0]  tag_word;
-  logic [NUM_WAYS-1:0][DATA_WORD_W-1:0] data_word;
+  logic [NUM_WAYS-1:0][PAYLOAD_W-1:0]   way_payload;
+  logic [NUM_WAYS-1:0][ECC_CHECK_W-1:0] way_syndrome;
+  logic [NUM_WAYS-1:0]                  way_corrected;
+  logic [NUM_WAYS-1:0]                  way_uncorrectable;
 
   logic                                 s5_lookup;
   logic                                 s5_install;
@@ -107,7 +114,10 @@ module atc_slice
   logic [SET_W-1:0]                     s6_set;
   logic [1:0]                           s6_way;
   lookup_t                              s6_request;
+  logic                                 s6_stale;
   logic                                 s6_miss;
+  logic                                 s5_stale_check;
+  logic                                 s6_stale_check;
 
   logic [NUM_WAYS-1:0]                  lookup_valid;
   logic [SET_W-1:0]                     victim_set;
@@ -131,7 +141,6 @@ module atc_slice
 
   logic                                 park;
   logic                                 retry;
-  logic [EPOCH_W-1:0]                   current_epoch;
   logic                                 inval_q_valid;
   logic [IFACE_W-1:0]                   inval_q_iface;
   logic [EPOCH_W-1:0]                   inval_q_epoch;
@@ -161,8 +170,15 @@ module atc_slice
     .scan_en      (scan_en),
     .push         (lkp_valid),
     .push_request (lkp_request),
+    .fresh_iface  (fresh_iface),
+    .fresh_epoch  (fresh_epoch),
+    .fresh_stale  (fresh_stale),
+    .inval_valid  (inval_q_valid),
+    .inval_iface  (inval_q_iface),
+    .inval_epoch  (inval_q_epoch),
     .head_valid   (head_valid),
     .head_request (head_request),
+    .head_stale   (head_stale),
     .pop          (head_pop),
     .credit       (lkp_credit)
   );
@@ -173,6 +189,7 @@ module atc_slice
     .scan_en          (scan_en),
     .head_valid       (head_valid),
     .head_request     (head_request),
+    .head_stale       (head_stale),
     .head_pop         (head_pop),
     .rsp_credit       (rsp_credit),
     .credit_available (credit_available),
@@ -186,6 +203,8 @@ module atc_slice
     .walk_active      (walk_active),
     .walk_set         (walk_set),
     .walk_take        (walk_take),
+    .s5_stale_check   (s5_stale_check),
+    .s6_stale_check   (s6_stale_check),
     .hit_any          (hit_any),
     .park             (park),
     .sram_set         (sram_set),
@@ -204,6 +223,7 @@ module atc_slice
     .s6_set           (s6_set),
     .s6_way           (s6_way),
     .s6_request       (s6_request),
+    .s6_stale         (s6_stale),
     .s6_miss          (s6_miss)
   );
 
@@ -221,14 +241,17 @@ module atc_slice
   );
 
   data_array u_data_array (
-    .clk        (clk),
-    .scan_en    (scan_en),
-    .set        (sram_set),
-    .enable     (data_enable),
-    .write      (data_write),
-    .write_word (install_data_word),
-    .capture    (s5_lookup),
-    .word       (data_word)
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .set           (sram_set),
+    .enable        (data_enable),
+    .write         (data_write),
+    .write_word    (install_data_word),
+    .capture       (s5_lookup),
+    .payload       (way_payload),
+    .syndrome      (way_syndrome),
+    .corrected     (way_corrected),
+    .uncorrectable (way_uncorrectable)
   );
 
   valid_bits u_valid_bits (
@@ -272,15 +295,18 @@ module atc_slice
   // ==========================================================================
 
   data_select u_data_select (
-    .hit           (hit),
-    .word          (data_word),
-    .write         (s6_request.write),
-    .hit_any       (hit_any),
-    .hit_way       (hit_way),
-    .ppn           (hit_ppn),
-    .denied        (denied),
-    .corrected     (corrected),
-    .uncorrectable (uncorrectable)
+    .hit               (hit),
+    .way_payload       (way_payload),
+    .way_syndrome      (way_syndrome),
+    .way_corrected     (way_corrected),
+    .way_uncorrectable (way_uncorrectable),
+    .write             (s6_request.write),
+    .hit_any           (hit_any),
+    .hit_way           (hit_way),
+    .ppn               (hit_ppn),
+    .denied            (denied),
+    .corrected         (corrected),
+    .uncorrectable     (uncorrectable)
   );
 
   // An uncorrectable word invalidates its way, so a retry refills it
@@ -314,6 +340,7 @@ module atc_slice
     .uncorrectable     (uncorrectable),
     .parity_error      (parity_error),
     .retry             (retry),
+    .stale             (s6_stale),
     .answer_valid      (answer_valid),
     .answer_port       (answer_port),
     .answer_tag        (answer_tag),
@@ -346,7 +373,6 @@ module atc_slice
     .lookup_request    (s5_request),
     .miss              (s6_miss),
     .miss_request      (s6_request),
-    .current_epoch     (current_epoch),
     .park              (park),
     .retry             (retry),
     .inval_valid       (inval_q_valid),
@@ -410,10 +436,29 @@ module atc_slice
     .walk_iface       (walk_iface),
     .walk_epoch       (walk_epoch),
     .walk_clear       (walk_clear),
-    .epoch_iface      (s6_request.iface),
-    .epoch_current    (current_epoch),
+    .fresh_iface      (fresh_iface),
+    .fresh_epoch      (fresh_epoch),
+    .fresh_stale      (fresh_stale),
+    .s5_iface         (s5_request.iface),
+    .s5_epoch         (s5_request.epoch),
+    .s5_stale         (s5_stale_check),
+    .s6_iface         (s6_request.iface),
+    .s6_epoch         (s6_request.epoch),
+    .s6_stale         (s6_stale_check),
     .inval_done_valid (inval_done_valid),
     .inval_done_iface (inval_done_iface)
   );
+
+  // ==========================================================================
+  // Invalidation assertions
+  // ==========================================================================
+
+  // Every install is of the slice's current epoch for its interface
+  a_install_current_epoch : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    install_take |->
+      install_tag_word[TAG_EPOCH_LSB +: EPOCH_W] ==
+      u_inval_walker.epoch[install_tag_word[TAG_IFACE_LSB +: IFACE_W]]
+  ) else $error("install of a line of an old epoch");
 
 endmodule

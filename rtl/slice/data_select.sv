@@ -7,7 +7,10 @@ module data_select
   import atc_slice_pkg::*;
 (
   input  logic [NUM_WAYS-1:0]                  hit,
-  input  logic [NUM_WAYS-1:0][DATA_WORD_W-1:0] word,
+  input  logic [NUM_WAYS-1:0][PAYLOAD_W-1:0]   way_payload,
+  input  logic [NUM_WAYS-1:0][ECC_CHECK_W-1:0] way_syndrome,
+  input  logic [NUM_WAYS-1:0]                  way_corrected,
+  input  logic [NUM_WAYS-1:0]                  way_uncorrectable,
   input  logic                                 write,
 
   output logic                                 hit_any,
@@ -18,7 +21,8 @@ module data_select
   output logic                                 uncorrectable
 );
 
-  logic [DATA_WORD_W-1:0] selected;
+  logic [PAYLOAD_W-1:0]   selected;
+  logic [ECC_CHECK_W-1:0] syndrome;
   logic [PAYLOAD_W-1:0]   payload;
   logic [1:0]             perm;
 
@@ -37,22 +41,27 @@ module data_select
   );
 
   always_comb begin
-    selected = '0;
+    selected      = '0;
+    syndrome      = '0;
+    corrected     = 1'b0;
+    uncorrectable = 1'b0;
     for (int w = 0; w < NUM_WAYS; w++) begin
-      selected = selected | ({DATA_WORD_W{hit_way[w]}} & word[w]);
+      selected      = selected | ({PAYLOAD_W{hit_way[w]}} & way_payload[w]);
+      syndrome      = syndrome | ({ECC_CHECK_W{hit_way[w]}} & way_syndrome[w]);
+      corrected     = corrected | (hit_way[w] & way_corrected[w]);
+      uncorrectable = uncorrectable | (hit_way[w] & way_uncorrectable[w]);
     end
   end
 
   // ==========================================================================
-  // SEC-DED and permissions
+  // Correction and permissions
   // ==========================================================================
 
-  secded_decode u_decode (
-    .word          (selected),
-    .payload       (payload),
-    .corrected     (corrected),
-    .uncorrectable (uncorrectable)
-  );
+  // Only the payload bits are corrected; the attribute bits are zero and unused
+  for (genvar j = 0; j < PAYLOAD_W; j++) begin : g_correct
+    localparam logic [ECC_CHECK_W-1:0] POSITION = ecc_position(j);
+    assign payload[j] = selected[j] ^ (corrected && syndrome == POSITION);
+  end
 
   assign ppn    = payload[PPN_W-1:0];
   assign perm   = payload[PERM_LSB +: 2];

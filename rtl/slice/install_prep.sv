@@ -95,9 +95,11 @@ module install_prep
     .grant   (grant)
   );
 
+  // No entry is prepared while an invalidate is taken, because the entries that it makes
+  // stale show it only from the next cycle
   assign pick_answer   = (grant & (entry_fault | entry_stale)) != '0;
   assign answer_now    = pick_answer ? grant : '0;
-  assign prepared_load = candidate != '0 && !pick_answer;
+  assign prepared_load = candidate != '0 && !pick_answer && !inval_valid;
 
   // ==========================================================================
   // Fields of the chosen entry
@@ -133,7 +135,7 @@ module install_prep
                             prepared_tag_body[TAG_IFACE_LSB +: IFACE_W] == inval_iface &&
                             prepared_tag_body[TAG_EPOCH_LSB +: EPOCH_W] != inval_epoch;
   assign prepared_advance = prepared_valid && !prepared_drop && !install_valid;
-  assign prepared_free    = !prepared_valid || prepared_advance || prepared_drop;
+  assign prepared_free    = !prepared_valid || !install_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -32,9 +32,16 @@ module inval_walker
   input  logic [NUM_WAYS-1:0][EPOCH_W-1:0] walk_epoch,
   output logic [NUM_WAYS-1:0]              walk_clear,
 
-  // Current epoch of an interface, for the tracker
-  input  logic [IFACE_W-1:0]               epoch_iface,
-  output logic [EPOCH_W-1:0]               epoch_current,
+  // Epoch checks of a lookup after its push, in stage 5 and in stage 6
+  input  logic [IFACE_W-1:0]               fresh_iface,
+  input  logic [EPOCH_W-1:0]               fresh_epoch,
+  output logic                             fresh_stale,
+  input  logic [IFACE_W-1:0]               s5_iface,
+  input  logic [EPOCH_W-1:0]               s5_epoch,
+  output logic                             s5_stale,
+  input  logic [IFACE_W-1:0]               s6_iface,
+  input  logic [EPOCH_W-1:0]               s6_epoch,
+  output logic                             s6_stale,
 
   // Done report
   output logic                             inval_done_valid,
@@ -50,6 +57,7 @@ module inval_walker
   logic [NUM_IFACES-1:0]                   pending_next;
   logic [NUM_IFACES-1:0]                   done;
   logic [NUM_IFACES-1:0]                   done_first;
+  logic [NUM_IFACES-1:0]                   reported;
   logic [IFACE_W-1:0]                      done_index;
   logic [SET_W-1:0]                        position;
 
@@ -122,7 +130,19 @@ module inval_walker
                            epoch[walk_iface[w]] != walk_epoch[w];
   end
 
-  assign epoch_current = epoch[epoch_iface];
+  // ==========================================================================
+  // Lookup epoch checks
+  // ==========================================================================
+
+  // A lookup is stale when its epoch is not the slice's copy for its interface. The copy
+  // is taken from an invalidate held in the input register this cycle, as it is current
+  // from the next edge on. Stage 6 sees the copy through the stage-5 check and needs the
+  // invalidate of its own cycle alone.
+  assign fresh_stale = (inval_q_valid && inval_q_iface == fresh_iface) ?
+                       inval_q_epoch != fresh_epoch : epoch[fresh_iface] != fresh_epoch;
+  assign s5_stale    = (inval_q_valid && inval_q_iface == s5_iface) ?
+                       inval_q_epoch != s5_epoch : epoch[s5_iface] != s5_epoch;
+  assign s6_stale    = inval_q_valid && inval_q_iface == s6_iface && inval_q_epoch != s6_epoch;
 
   // ==========================================================================
   // Turn completion
@@ -152,7 +172,7 @@ module inval_walker
       done    <= '0;
     end else begin
       pending <= pending_next;
-      done    <= (done & ~done_first) | (finished & ~join_now);
+      done    <= (done & ~reported) | (finished & ~join_now);
     end
   end
 
@@ -160,17 +180,27 @@ module inval_walker
   // Done report, one interface a cycle
   // ==========================================================================
 
+  // The choice is registered for timing. Its done bit clears one cycle later, so the
+  // next choice masks it.
   first_one #(
     .WIDTH (NUM_IFACES)
   ) u_first_done (
-    .request (done),
+    .request (done & ~reported),
     .first   (done_first)
   );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reported <= '0;
+    end else begin
+      reported <= done_first;
+    end
+  end
 
   always_comb begin
     done_index = '0;
     for (int i = 0; i < NUM_IFACES; i++) begin
-      done_index = done_index | ({IFACE_W{done_first[i]}} & IFACE_W'(i));
+      done_index = done_index | ({IFACE_W{reported[i]}} & IFACE_W'(i));
     end
   end
 
@@ -179,7 +209,7 @@ module inval_walker
       inval_done_valid <= 1'b0;
       inval_done_iface <= '0;
     end else begin
-      inval_done_valid <= done != '0;
+      inval_done_valid <= reported != '0;
       inval_done_iface <= done_index;
     end
   end

@@ -18,7 +18,6 @@ module miss_tracker
   // Miss of stage 6
   input  logic                   miss,
   input  lookup_t                miss_request,
-  input  logic [EPOCH_W-1:0]     current_epoch,
   output logic                   park,
   output logic                   retry,
 
@@ -115,8 +114,9 @@ module miss_tracker
   logic [ENTRIES-1:0]                     merge;
   logic [ENTRIES-1:0]                     target;
   logic [INDEX_W-1:0]                     target_index;
-  logic                                   alloc_stale;
   logic [ENTRIES-1:0]                     mark;
+  logic [ENTRIES-1:0]                     drained;
+  logic [ENTRIES-1:0]                     starting;
 
   logic                                   fill_q_valid;
   logic [ENTRY_W-1:0]                     fill_q_entry;
@@ -149,10 +149,11 @@ module miss_tracker
 
   // Merge key: interface, page, epoch, trust and lock state. The entries are compared in
   // stage 5; the entry that the previous miss allocated is matched by comparing the two
-  // lookups, and an entry that has left the mergeable states since is masked.
+  // lookups, and an entry that has left the mergeable states since is masked. A stale
+  // entry takes no new waiter, as its key can be current again after the epoch wraps.
   for (genvar e = 0; e < ENTRIES; e++) begin : g_match
-    assign mergeable[e]   = state[e] == ENTRY_SEND || state[e] == ENTRY_WAIT ||
-                            state[e] == ENTRY_FILLED;
+    assign mergeable[e]   = (state[e] == ENTRY_SEND || state[e] == ENTRY_WAIT ||
+                             state[e] == ENTRY_FILLED) && !stale[e];
     assign early_match[e] = mergeable[e] &&
                             key_iface[e] == lookup_request.iface &&
                             key_vpn[e] == lookup_request.vpn &&
@@ -202,13 +203,6 @@ module miss_tracker
     end
   end
 
-  // A lookup of an older epoch than the slice knows for its interface gets a stale entry.
-  // One epoch ahead is current: the lookup overtook the invalidate that brings it.
-  assign alloc_stale = (miss_request.epoch != current_epoch &&
-                        miss_request.epoch != current_epoch + 1'b1) ||
-                       (inval_valid && inval_iface == miss_request.iface &&
-                        inval_epoch != miss_request.epoch);
-
   // ==========================================================================
   // Fill input register
   // ==========================================================================
@@ -238,6 +232,9 @@ module miss_tracker
 
   assign installed = install_take ? install_entry : '0;
 
+  // Waiters of a stale entry start to answer from the cycle after its marking
+  assign starting  = answer_now | installed | stale;
+
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic key_clk;
     logic fill_clk;
@@ -248,6 +245,7 @@ module miss_tracker
     assign mark[e]            = inval_valid && !idle[e] && key_iface[e] == inval_iface &&
                                 key_epoch[e] != inval_epoch;
     assign entry_filled[e]    = state[e] == ENTRY_FILLED;
+    assign drained[e]         = waiters[e] == '0 || (waiters[e] == NUMBER_W'(1) && answered[e]);
 
     clock_gate u_key_gate (
       .clk         (clk),
@@ -278,7 +276,8 @@ module miss_tracker
       fill_data_fault[e] <= fill_q_fault;
     end
 
-    // State
+    // State. The waiters of a stale entry are answered from its marking on, and its fill
+    // is dropped once it arrives.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         state[e] <= ENTRY_IDLE;
@@ -295,7 +294,9 @@ module miss_tracker
             end
           end
           ENTRY_WAIT: begin
-            if (fill_hit[e]) begin
+            if (fill_hit[e] && (stale[e] || mark[e])) begin
+              state[e] <= drained[e] ? ENTRY_IDLE : ENTRY_ANSWER;
+            end else if (fill_hit[e]) begin
               state[e] <= ENTRY_FILLED;
             end
           end
@@ -305,7 +306,7 @@ module miss_tracker
             end
           end
           ENTRY_ANSWER: begin
-            if (answered[e] && waiters[e] == NUMBER_W'(1)) begin
+            if (drained[e]) begin
               state[e] <= ENTRY_IDLE;
             end
           end
@@ -322,7 +323,7 @@ module miss_tracker
         stale[e]   <= 1'b0;
         waiters[e] <= '0;
       end else if (alloc[e]) begin
-        stale[e]   <= alloc_stale;
+        stale[e]   <= 1'b0;
         waiters[e] <= NUMBER_W'(1);
       end else begin
         stale[e]   <= stale[e] || mark[e];
@@ -411,7 +412,7 @@ module miss_tracker
     .scan_en           (scan_en),
     .entry_filled      (entry_filled),
     .entry_fault       (fill_data_fault),
-    .entry_stale       (stale | mark),
+    .entry_stale       (stale),
     .entry_iface       (key_iface),
     .entry_vpn         (key_vpn),
     .entry_epoch       (key_epoch),
@@ -451,9 +452,9 @@ module miss_tracker
     .add_port         (miss_request.port),
     .add_tag          (miss_request.tag),
     .add_write        (miss_request.write),
-    .add_answering    ((merge & (answer_now | installed)) != '0),
+    .add_answering    ((merge & starting) != '0),
     .slot_free        (waiter_free),
-    .entry_to_answer  (answer_now | installed),
+    .entry_to_answer  (starting),
     .credit_available (credit_available),
     .ready            (waiter_ready),
     .ready_port       (waiter_port),

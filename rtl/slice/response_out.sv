@@ -20,6 +20,7 @@ module response_out
   input  logic                uncorrectable,
   input  logic [NUM_WAYS-1:0] parity_error,
   input  logic                retry,
+  input  logic                stale,
 
   // Waiter answer of stage 6
   input  logic                answer_valid,
@@ -54,11 +55,14 @@ module response_out
   // Lookup status
   // ==========================================================================
 
-  assign lookup_answer = s6_lookup && (hit_any || retry);
+  // A stale answer is a missed lookup or a stale pass from the queue head
+  assign lookup_answer = (s6_lookup && (hit_any || retry)) || stale;
   assign translated    = hit_any && !uncorrectable && !denied;
 
   always_comb begin
-    if (!hit_any) begin
+    if (stale) begin
+      lookup_status = STATUS_STALE;
+    end else if (!hit_any) begin
       lookup_status = STATUS_RETRY;
     end else if (uncorrectable) begin
       lookup_status = STATUS_UNCORRECTABLE;

@@ -1,19 +1,18 @@
 // ============================================================================
-// secded_decode.sv : SEC-DED syndrome, payload correction and error flags
+// secded_decode.sv : SEC-DED syndrome and error class of a data word
 // ============================================================================
 
 module secded_decode
   import atc_slice_pkg::*;
 (
   input  logic [DATA_WORD_W-1:0] word,
-  output logic [PAYLOAD_W-1:0]   payload,
+  output logic [ECC_CHECK_W-1:0] syndrome,
   output logic                   corrected,
   output logic                   uncorrectable
 );
 
-  logic [ECC_DATA_W-1:0]  data;
-  logic [ECC_CHECK_W-1:0] syndrome;
-  logic                   odd;
+  logic [ECC_DATA_W-1:0] data;
+  logic                  odd;
 
   assign data = word[ECC_DATA_W-1:0];
 
@@ -24,12 +23,6 @@ module secded_decode
   end
 
   assign odd = ^word;
-
-  // Correction of the payload bits only; the attribute bits are zero and unused
-  for (genvar j = 0; j < PAYLOAD_W; j++) begin : g_correct
-    localparam logic [ECC_CHECK_W-1:0] POSITION = ecc_position(j);
-    assign payload[j] = data[j] ^ (odd && syndrome == POSITION);
-  end
 
   // An odd count is one error; an even count with a syndrome is two
   assign corrected     = odd;

@@ -13,6 +13,7 @@ module slice_arb
   // Lookup queue head
   input  logic             head_valid,
   input  lookup_t          head_request,
+  input  logic             head_stale,
   output logic             head_pop,
 
   // Response credits
@@ -34,6 +35,10 @@ module slice_arb
   input  logic             walk_active,
   input  logic [SET_W-1:0] walk_set,
   output logic             walk_take,
+
+  // Epoch checks of stages 5 and 6
+  input  logic             s5_stale_check,
+  input  logic             s6_stale_check,
 
   // Outcome of the lookup in stage 6
   input  logic             hit_any,
@@ -60,6 +65,7 @@ module slice_arb
   output logic [SET_W-1:0] s6_set,
   output logic [1:0]       s6_way,
   output lookup_t          s6_request,
+  output logic             s6_stale,
   output logic             s6_miss
 );
 
@@ -70,6 +76,8 @@ module slice_arb
   logic                     sram_free;
   logic                     take_replay;
   logic                     take_lookup;
+  logic                     take_stale;
+  logic                     record_move;
   logic                     take_walk_idle;
   logic                     lookup_slot;
   lookup_t                  slot_request;
@@ -79,6 +87,8 @@ module slice_arb
   logic                     reserve;
   logic                     reserve_port;
   logic [1:0][CREDIT_W-1:0] credit_count;
+  logic [1:0][CREDIT_W-1:0] credit_base;
+  logic [1:0]               credit_taken;
 
   lookup_t [1:0]            replay_request;
   logic                     replay_write_ptr;
@@ -86,6 +96,10 @@ module slice_arb
   logic [1:0]               replay_count;
   logic                     replay_pending;
   logic                     s6_replay;
+  logic                     s5_pass;
+  logic                     s6_pass;
+  logic                     s6_old;
+  logic                     s6_old_lookup;
 
   logic                     s5_request_clk;
   logic                     s6_request_clk;
@@ -105,13 +119,18 @@ module slice_arb
   assign waiter_take     = waiter_ready;
   assign take_replay     = sram_free && !waiter_ready && replay_pending;
   assign take_lookup     = sram_free && !waiter_ready && !replay_pending && head_valid &&
-                           credit_available[head_request.port];
+                           !head_stale && credit_available[head_request.port];
   assign take_walk_idle  = sram_free && !lookup_waiting && walk_active;
   assign walk_take       = walk_owed || take_walk_idle;
-  assign head_pop        = take_lookup;
+  assign head_pop        = take_lookup || take_stale;
+
+  // A stale head needs the response output only, so it passes beside a walk step or an install
+  assign take_stale      = !waiter_ready && !replay_pending && head_valid && head_stale &&
+                           credit_available[head_request.port];
 
   // New lookups wait while a replay is pending, so the pending flag alone picks the record
   assign lookup_slot     = take_lookup || take_replay;
+  assign record_move     = lookup_slot || take_stale;
   assign slot_request    = replay_pending ? replay_request[replay_read_ptr] : head_request;
 
   // ==========================================================================
@@ -145,32 +164,44 @@ module slice_arb
   // ==========================================================================
 
   // A lookup or a waiter answer reserves its port's credit; a parked miss gives it back
-  assign reserve      = take_lookup || waiter_take;
+  assign reserve      = take_lookup || take_stale || waiter_take;
   assign reserve_port = waiter_take ? waiter_port : head_request.port;
 
+  // The reservation is late, so it only picks between two sums, and the nonzero flag is
+  // registered with the count
   for (genvar p = 0; p < 2; p++) begin : g_credit
+    assign credit_base[p]  = credit_count[p]
+                           + CREDIT_W'(rsp_credit[p])
+                           + CREDIT_W'(park && s6_request.port == 1'(p));
+    assign credit_taken[p] = reserve && reserve_port == 1'(p);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        credit_count[p] <= CREDIT_W'(RSP_BUFFER_DEPTH);
+        credit_count[p]     <= CREDIT_W'(RSP_BUFFER_DEPTH);
+        credit_available[p] <= 1'b1;
+      end else if (credit_taken[p]) begin
+        credit_count[p]     <= credit_base[p] - 1'b1;
+        credit_available[p] <= credit_base[p] != CREDIT_W'(1);
       end else begin
-        credit_count[p] <= credit_count[p]
-                         + CREDIT_W'(rsp_credit[p])
-                         + CREDIT_W'(park && s6_request.port == 1'(p))
-                         - CREDIT_W'(reserve && reserve_port == 1'(p));
+        credit_count[p]     <= credit_base[p];
+        credit_available[p] <= credit_base[p] != '0;
       end
     end
-
-    assign credit_available[p] = credit_count[p] != '0;
   end
 
   // ==========================================================================
   // Replay buffer
   // ==========================================================================
 
+  // A miss of an epoch that is no longer the slice's is answered stale, neither replayed
+  // nor tracked
+  assign s6_old_lookup = s6_lookup && !hit_any && (s6_old || s6_stale_check);
+  assign s6_stale      = s6_pass || s6_old_lookup;
+
   // A miss that read its set just before an install to that set is replayed. New lookups
   // wait while a replay is pending, so at most two replays are ever outstanding.
-  assign s6_replay = s6_lookup && !hit_any && s5_install && s5_set == s6_set;
-  assign s6_miss   = s6_lookup && !hit_any && !s6_replay;
+  assign s6_replay = s6_lookup && !hit_any && !s6_old_lookup && s5_install && s5_set == s6_set;
+  assign s6_miss   = s6_lookup && !hit_any && !s6_old_lookup && !s6_replay;
 
   for (genvar i = 0; i < 2; i++) begin : g_replay
     logic replay_clk;
@@ -209,15 +240,19 @@ module slice_arb
       s5_lookup   <= 1'b0;
       s5_install  <= 1'b0;
       s5_walk     <= 1'b0;
+      s5_pass     <= 1'b0;
       s6_lookup   <= 1'b0;
       s6_install  <= 1'b0;
+      s6_pass     <= 1'b0;
     end else begin
       walked_last <= walk_take;
       s5_lookup   <= lookup_slot;
       s5_install  <= install_take;
       s5_walk     <= walk_take;
+      s5_pass     <= take_stale;
       s6_lookup   <= s5_lookup;
       s6_install  <= s5_install;
+      s6_pass     <= s5_pass;
     end
   end
 
@@ -226,19 +261,20 @@ module slice_arb
     s5_way <= install_way;
     s6_set <= s5_set;
     s6_way <= s5_way;
+    s6_old <= s5_stale_check;
   end
 
-  // Lookup records move only with a lookup
+  // Lookup records move only with a lookup or a stale pass
   clock_gate u_s5_gate (
     .clk         (clk),
-    .enable      (lookup_slot),
+    .enable      (record_move),
     .test_enable (scan_en),
     .gated_clk   (s5_request_clk)
   );
 
   clock_gate u_s6_gate (
     .clk         (clk),
-    .enable      (s5_lookup),
+    .enable      (s5_lookup || s5_pass),
     .test_enable (scan_en),
     .gated_clk   (s6_request_clk)
   );

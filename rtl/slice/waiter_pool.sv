@@ -183,10 +183,11 @@ module waiter_pool
   assign chosen_denied = !chosen_perm[0] || (chosen_write && !chosen_perm[1]);
 
   always_comb begin
-    if (entry_fault[chosen_entry]) begin
-      chosen_status = STATUS_FAULT;
-    end else if (entry_stale[chosen_entry]) begin
+    // A stale entry's waiters may be answered before its fill, so stale comes first
+    if (entry_stale[chosen_entry]) begin
       chosen_status = STATUS_STALE;
+    end else if (entry_fault[chosen_entry]) begin
+      chosen_status = STATUS_FAULT;
     end else if (chosen_denied) begin
       chosen_status = STATUS_DENIED;
     end else begin
