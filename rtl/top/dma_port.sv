@@ -1,5 +1,5 @@
 // ============================================================================
-// dma_port.sv : request skid buffer and response output stage
+// dma_port.sv : request skid buffer, table check and response stage
 // ============================================================================
 
 module dma_port
@@ -17,15 +17,28 @@ module dma_port
   input  logic                req_write,
   input  logic                req_trusted,
 
-  // Held request, offered to the router
+  // Table read for the request taken at the last edge
+  output logic [IFACE_W-1:0]  check_iface,
+  input  logic [1:0]          check_state,
+  input  logic [EPOCH_W-1:0]  check_epoch,
+
+  // Held request with its table verdict, offered to the router
   output logic                lookup_valid,
   output logic [IFACE_W-1:0]  lookup_iface,
   output logic [VPN_W-1:0]    lookup_vpn,
   output logic [TAG_W-1:0]    lookup_tag,
   output logic                lookup_write,
   output logic                lookup_trusted,
+  output logic                lookup_blocked,
+  output logic                lookup_locked,
+  output logic [EPOCH_W-1:0]  lookup_epoch,
   input  logic                lookup_take,
   output logic                accept_event,
+
+  // Request sent on to a slice, counted in flight from its table check
+  output logic                route_valid,
+  output logic [IFACE_W-1:0]  route_iface,
+  output logic                route_parity,
 
   // Response from the merge
   input  logic                merge_valid,
@@ -35,6 +48,7 @@ module dma_port
   input  logic [IFACE_W-1:0]  merge_iface,
   input  logic [EPOCH_W-1:0]  merge_epoch,
   input  logic [STATUS_W-1:0] merge_status,
+  input  logic                merge_local,
 
   // Response port
   output logic                rsp_valid,
@@ -61,14 +75,14 @@ module dma_port
   input  logic                last_blocked,
   input  logic [EPOCH_W-1:0]  last_epoch,
 
-  // Translation handed over, for the in-flight count
-  output logic                issue_valid,
-  output logic [IFACE_W-1:0]  issue_iface,
-  output logic                issue_parity
+  // Routed request that leaves as a non-translation, for the in-flight count
+  output logic                release_valid,
+  output logic [IFACE_W-1:0]  release_iface,
+  output logic                release_parity
 );
 
   localparam int REQUEST_W  = IFACE_W + VPN_W + TAG_W + 2;
-  localparam int RESPONSE_W = TAG_W + PPN_W + IFACE_W + EPOCH_W + STATUS_W;
+  localparam int RESPONSE_W = 1 + TAG_W + PPN_W + IFACE_W + EPOCH_W + STATUS_W;
 
   // ==========================================================================
   // Request input register and skid buffer
@@ -83,6 +97,8 @@ module dma_port
   logic [REQUEST_W-1:0] port_request;
   logic                 accept;
   logic                 entry_free;
+  logic                 entry_fresh;
+  logic                 skid_fresh;
 
   assign port_request = {req_iface, req_vpn, req_tag, req_write, req_trusted};
 
@@ -92,15 +108,20 @@ module dma_port
   assign entry_free = !entry_valid || lookup_take;
   assign skid_next  = !entry_free && (skid_valid || accept);
 
+  // A request taken lands in the entry when it frees, else in the skid buffer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready        <= 1'b0;
       entry_valid  <= 1'b0;
       skid_valid   <= 1'b0;
+      entry_fresh  <= 1'b0;
+      skid_fresh   <= 1'b0;
       accept_event <= 1'b0;
     end else begin
       ready        <= !skid_next;
       skid_valid   <= skid_next;
+      entry_fresh  <= accept && entry_free;
+      skid_fresh   <= accept && !entry_free;
       accept_event <= accept;
       if (entry_free) begin
         entry_valid <= skid_valid || accept;
@@ -117,8 +138,57 @@ module dma_port
     end
   end
 
+  // ==========================================================================
+  // Table check in the cycle after the handshake
+  // ==========================================================================
+
+  // A request may wait here for queue space, but its state and epoch are taken from
+  // the table in the cycle after its handshake and travel with it.
+
+  localparam int VERDICT_W = 2 + EPOCH_W;
+
+  logic                 check_trusted;
+  logic                 check_blocked;
+  logic                 check_locked;
+  logic [VERDICT_W-1:0] check_verdict;
+  logic [VERDICT_W-1:0] entry_verdict;
+  logic [VERDICT_W-1:0] entry_held;
+  logic [VERDICT_W-1:0] skid_verdict;
+  logic [VERDICT_W-1:0] skid_held;
+
+  assign check_iface   = skid_fresh ? skid_request[REQUEST_W-1 -: IFACE_W]
+                                    : entry_request[REQUEST_W-1 -: IFACE_W];
+  assign check_trusted = skid_fresh ? skid_request[0] : entry_request[0];
+
+  assign check_blocked = (check_state == TDISP_ERROR) || (check_trusted && check_state != TDISP_RUN);
+  assign check_locked  = (check_state == TDISP_LOCKED) || (check_state == TDISP_RUN);
+  assign check_verdict = {check_blocked, check_locked, check_epoch};
+
+  assign entry_verdict = entry_fresh ? check_verdict : entry_held;
+  assign skid_verdict  = skid_fresh ? check_verdict : skid_held;
+
+  always_ff @(posedge clk) begin
+    entry_held <= entry_free ? skid_verdict : entry_verdict;
+    skid_held  <= skid_verdict;
+  end
+
   assign lookup_valid = entry_valid;
   assign {lookup_iface, lookup_vpn, lookup_tag, lookup_write, lookup_trusted} = entry_request;
+  assign {lookup_blocked, lookup_locked, lookup_epoch} = entry_verdict;
+
+  // In-flight count from the check, by the epoch given there
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      route_valid <= 1'b0;
+    end else begin
+      route_valid <= (entry_fresh || skid_fresh) && !check_blocked;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    route_iface  <= check_iface;
+    route_parity <= check_epoch[0];
+  end
 
   // ==========================================================================
   // Response output register and skid buffer
@@ -133,7 +203,7 @@ module dma_port
   logic                  handshake;
   logic                  out_free;
 
-  assign merge_response = {merge_tag, merge_ppn, merge_iface, merge_epoch, merge_status};
+  assign merge_response = {merge_local, merge_tag, merge_ppn, merge_iface, merge_epoch, merge_status};
   assign merge_ready    = !spare_valid;
   assign handshake      = out_valid && rsp_ready;
   assign out_free       = !out_valid || handshake;
@@ -172,6 +242,7 @@ module dma_port
   // taken since, and by the one in its handshake cycle, so the port logic compares
   // registers only.
 
+  logic                out_local;
   logic [TAG_W-1:0]    out_tag;
   logic [PPN_W-1:0]    out_ppn;
   logic [IFACE_W-1:0]  out_iface;
@@ -189,7 +260,7 @@ module dma_port
   logic                out_ok;
   logic                translation;
 
-  assign {out_tag, out_ppn, out_iface, out_epoch, out_status} = out_response;
+  assign {out_local, out_tag, out_ppn, out_iface, out_epoch, out_status} = out_response;
 
   // Table read for the next content
   assign next_iface = next_response[EPOCH_W+STATUS_W +: IFACE_W];
@@ -237,18 +308,19 @@ module dma_port
     end
   end
 
-  // In-flight issue, only for a translation that leaves
+  // In-flight release of a routed request that leaves as a non-translation. A
+  // translation stays counted until its completion, and a local answer was never counted.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      issue_valid <= 1'b0;
+      release_valid <= 1'b0;
     end else begin
-      issue_valid <= handshake && translation;
+      release_valid <= handshake && !out_local && !translation;
     end
   end
 
   always_ff @(posedge clk) begin
-    issue_iface  <= out_iface;
-    issue_parity <= out_epoch[0];
+    release_iface  <= out_iface;
+    release_parity <= out_epoch[0];
   end
 
 endmodule

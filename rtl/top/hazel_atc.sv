@@ -158,10 +158,14 @@ module hazel_atc
   logic [1:0][TAG_W-1:0]               lookup_tag;
   logic [1:0]                          lookup_write;
   logic [1:0]                          lookup_trusted;
+  logic [1:0]                          lookup_blocked;
+  logic [1:0]                          lookup_locked;
+  logic [1:0][EPOCH_W-1:0]             lookup_epoch;
   logic [1:0]                          lookup_take;
   logic [1:0]                          lookup_event;
-  logic [1:0][1:0]                     route_state;
-  logic [1:0][EPOCH_W-1:0]             route_epoch;
+  logic [1:0][IFACE_W-1:0]             check_iface;
+  logic [1:0][1:0]                     check_state;
+  logic [1:0][EPOCH_W-1:0]             check_epoch;
   logic [1:0]                          local_valid;
   logic [1:0][TAG_W-1:0]               local_tag;
   logic [1:0][IFACE_W-1:0]             local_iface;
@@ -176,6 +180,7 @@ module hazel_atc
   logic [1:0][IFACE_W-1:0]             merge_iface;
   logic [1:0][EPOCH_W-1:0]             merge_epoch;
   logic [1:0][STATUS_W-1:0]            merge_status;
+  logic [1:0]                          merge_local;
   logic [1:0][NUM_IFACES-1:0]          load_select;
   logic [1:0][EPOCH_W-1:0]             load_epoch;
   logic [1:0]                          load_blocked;
@@ -188,9 +193,12 @@ module hazel_atc
   logic [IFACE_W-1:0]                  last_iface;
   logic                                last_blocked;
   logic [EPOCH_W-1:0]                  last_epoch;
-  logic [1:0]                          issue_valid;
-  logic [1:0][IFACE_W-1:0]             issue_iface;
-  logic [1:0]                          issue_parity;
+  logic [1:0]                          route_valid;
+  logic [1:0][IFACE_W-1:0]             route_iface;
+  logic [1:0]                          route_parity;
+  logic [1:0]                          release_valid;
+  logic [1:0][IFACE_W-1:0]             release_iface;
+  logic [1:0]                          release_parity;
 
   // Table, counters and invalidation
   logic [NUM_IFACES-1:0][EPOCH_W-1:0]  epoch_table;
@@ -316,14 +324,23 @@ module hazel_atc
     .req_tag        (dma0_req_tag),
     .req_write      (dma0_req_write),
     .req_trusted    (dma0_req_trusted),
+    .check_iface    (check_iface[0]),
+    .check_state    (check_state[0]),
+    .check_epoch    (check_epoch[0]),
     .lookup_valid   (lookup_valid[0]),
     .lookup_iface   (lookup_iface[0]),
     .lookup_vpn     (lookup_vpn[0]),
     .lookup_tag     (lookup_tag[0]),
     .lookup_write   (lookup_write[0]),
     .lookup_trusted (lookup_trusted[0]),
+    .lookup_blocked (lookup_blocked[0]),
+    .lookup_locked  (lookup_locked[0]),
+    .lookup_epoch   (lookup_epoch[0]),
     .lookup_take    (lookup_take[0]),
     .accept_event   (lookup_event[0]),
+    .route_valid    (route_valid[0]),
+    .route_iface    (route_iface[0]),
+    .route_parity   (route_parity[0]),
     .merge_valid    (merge_valid[0]),
     .merge_ready    (merge_ready[0]),
     .merge_tag      (merge_tag[0]),
@@ -331,6 +348,7 @@ module hazel_atc
     .merge_iface    (merge_iface[0]),
     .merge_epoch    (merge_epoch[0]),
     .merge_status   (merge_status[0]),
+    .merge_local    (merge_local[0]),
     .rsp_valid      (dma0_rsp_valid),
     .rsp_ready      (dma0_rsp_ready),
     .rsp_tag        (dma0_rsp_tag),
@@ -350,9 +368,9 @@ module hazel_atc
     .last_iface     (last_iface),
     .last_blocked   (last_blocked),
     .last_epoch     (last_epoch),
-    .issue_valid    (issue_valid[0]),
-    .issue_iface    (issue_iface[0]),
-    .issue_parity   (issue_parity[0])
+    .release_valid  (release_valid[0]),
+    .release_iface  (release_iface[0]),
+    .release_parity (release_parity[0])
   );
 
   dma_port u_dma_port1 (
@@ -365,14 +383,23 @@ module hazel_atc
     .req_tag        (dma1_req_tag),
     .req_write      (dma1_req_write),
     .req_trusted    (dma1_req_trusted),
+    .check_iface    (check_iface[1]),
+    .check_state    (check_state[1]),
+    .check_epoch    (check_epoch[1]),
     .lookup_valid   (lookup_valid[1]),
     .lookup_iface   (lookup_iface[1]),
     .lookup_vpn     (lookup_vpn[1]),
     .lookup_tag     (lookup_tag[1]),
     .lookup_write   (lookup_write[1]),
     .lookup_trusted (lookup_trusted[1]),
+    .lookup_blocked (lookup_blocked[1]),
+    .lookup_locked  (lookup_locked[1]),
+    .lookup_epoch   (lookup_epoch[1]),
     .lookup_take    (lookup_take[1]),
     .accept_event   (lookup_event[1]),
+    .route_valid    (route_valid[1]),
+    .route_iface    (route_iface[1]),
+    .route_parity   (route_parity[1]),
     .merge_valid    (merge_valid[1]),
     .merge_ready    (merge_ready[1]),
     .merge_tag      (merge_tag[1]),
@@ -380,6 +407,7 @@ module hazel_atc
     .merge_iface    (merge_iface[1]),
     .merge_epoch    (merge_epoch[1]),
     .merge_status   (merge_status[1]),
+    .merge_local    (merge_local[1]),
     .rsp_valid      (dma1_rsp_valid),
     .rsp_ready      (dma1_rsp_ready),
     .rsp_tag        (dma1_rsp_tag),
@@ -399,9 +427,9 @@ module hazel_atc
     .last_iface     (last_iface),
     .last_blocked   (last_blocked),
     .last_epoch     (last_epoch),
-    .issue_valid    (issue_valid[1]),
-    .issue_iface    (issue_iface[1]),
-    .issue_parity   (issue_parity[1])
+    .release_valid  (release_valid[1]),
+    .release_iface  (release_iface[1]),
+    .release_parity (release_parity[1])
   );
 
   // ==========================================================================
@@ -418,9 +446,10 @@ module hazel_atc
     .lookup_tag     (lookup_tag),
     .lookup_write   (lookup_write),
     .lookup_trusted (lookup_trusted),
+    .lookup_blocked (lookup_blocked),
+    .lookup_locked  (lookup_locked),
+    .lookup_epoch   (lookup_epoch),
     .lookup_take    (lookup_take),
-    .route_state    (route_state),
-    .route_epoch    (route_epoch),
     .local_valid    (local_valid),
     .local_tag      (local_tag),
     .local_iface    (local_iface),
@@ -461,7 +490,8 @@ module hazel_atc
     .merge_ppn    (merge_ppn),
     .merge_iface  (merge_iface),
     .merge_epoch  (merge_epoch),
-    .merge_status (merge_status)
+    .merge_status (merge_status),
+    .merge_local  (merge_local)
   );
 
   // ==========================================================================
@@ -476,9 +506,9 @@ module hazel_atc
     .tdisp_iface    (tdisp_iface),
     .tdisp_state    (tdisp_state),
     .tdisp_status   (tdisp_status),
-    .route_iface    (lookup_iface),
-    .route_state    (route_state),
-    .route_epoch    (route_epoch),
+    .route_iface    (check_iface),
+    .route_state    (check_state),
+    .route_epoch    (check_epoch),
     .load_select    (load_select),
     .load_epoch     (load_epoch),
     .load_blocked   (load_blocked),
@@ -512,9 +542,12 @@ module hazel_atc
     .cpl_iface1     (cpl_iface1),
     .cpl_epoch0     (cpl_epoch0),
     .cpl_epoch1     (cpl_epoch1),
-    .issue_valid    (issue_valid),
-    .issue_iface    (issue_iface),
-    .issue_parity   (issue_parity),
+    .route_valid    (route_valid),
+    .route_iface    (route_iface),
+    .route_parity   (route_parity),
+    .release_valid  (release_valid),
+    .release_iface  (release_iface),
+    .release_parity (release_parity),
     .epoch_table    (epoch_table),
     .previous_zero  (previous_zero),
     .overflow_event (overflow_event),
@@ -625,7 +658,9 @@ module hazel_atc
 
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_spine
 
-    // Lookups, response credits and invalidate to the slice
+    // Lookups, response credits and invalidate to the slice. The invalidate leaves
+    // inval_ctrl at the table write and rides these same stations, so it reaches the
+    // slice two cycles ahead of the first lookup routed with the new epoch.
     spine_stage #(
       .WIDTH  (4),
       .STAGES (LOOKUP_STAGES),

@@ -1,5 +1,5 @@
 // ============================================================================
-// inflight_ctr.sv : in-flight DMA counters per interface and epoch
+// inflight_ctr.sv : in-flight counters per interface and epoch
 // ============================================================================
 
 module inflight_ctr
@@ -16,10 +16,15 @@ module inflight_ctr
   input  logic [EPOCH_W-1:0]                  cpl_epoch0,
   input  logic [EPOCH_W-1:0]                  cpl_epoch1,
 
-  // Translations handed over at the response ports
-  input  logic [1:0]                          issue_valid,
-  input  logic [1:0][IFACE_W-1:0]             issue_iface,
-  input  logic [1:0]                          issue_parity,
+  // Requests routed to a slice, counted from routing
+  input  logic [1:0]                          route_valid,
+  input  logic [1:0][IFACE_W-1:0]             route_iface,
+  input  logic [1:0]                          route_parity,
+
+  // Routed requests that left the response ports as non-translations
+  input  logic [1:0]                          release_valid,
+  input  logic [1:0][IFACE_W-1:0]             release_iface,
+  input  logic [1:0]                          release_parity,
 
   // Current epochs
   input  logic [NUM_IFACES-1:0][EPOCH_W-1:0]  epoch_table,
@@ -106,8 +111,15 @@ module inflight_ctr
   end
 
   // ==========================================================================
-  // Counters, two issues and two completions each cycle
+  // Counters, two routings, two releases and two completions each cycle
   // ==========================================================================
+
+  // A request counts from its routing until it leaves as a non-translation, or
+  // until its completion if it left as a translation. Events reach the counters a
+  // cycle or two late. That only delays done, which comes hundreds of cycles after
+  // the last routing with the old epoch.
+
+  localparam int SUM_W = COUNT_W + 2;
 
   logic [NUM_IFACES-1:0][1:0][COUNT_W-1:0]  count;
   logic [NUM_IFACES-1:0][1:0]               zero;
@@ -116,52 +128,37 @@ module inflight_ctr
 
   for (genvar i = 0; i < NUM_IFACES; i++) begin : g_iface
 
-    logic [1:0] issue_hit;
+    logic [1:0] route_hit;
+    logic [1:0] release_hit;
     logic [1:0] settle_hit;
 
     for (genvar j = 0; j < 2; j++) begin : g_event
-      assign issue_hit[j]  = issue_valid[j] && issue_iface[j] == IFACE_W'(i);
-      assign settle_hit[j] = settle_valid[j] && settle_iface[j] == IFACE_W'(i);
+      assign route_hit[j]   = route_valid[j] && route_iface[j] == IFACE_W'(i);
+      assign release_hit[j] = release_valid[j] && release_iface[j] == IFACE_W'(i);
+      assign settle_hit[j]  = settle_valid[j] && settle_iface[j] == IFACE_W'(i);
     end
 
     for (genvar b = 0; b < 2; b++) begin : g_parity
 
-      logic [1:0]         plus;
-      logic [1:0]         minus;
-      logic               odd;
-      logic               two;
-      logic               rising;
-      logic [COUNT_W-1:0] toward;
-      logic [COUNT_W:0]   carry;
+      logic [1:0]       plus;
+      logic [2:0]       minus;
+      logic [3:0]       step;
+      logic [SUM_W-1:0] sum;
 
-      assign plus  = 2'(issue_hit[0] && issue_parity[0] == 1'(b)) +
-                     2'(issue_hit[1] && issue_parity[1] == 1'(b));
-      assign minus = 2'(settle_hit[0] && settle_parity[0] == 1'(b)) +
-                     2'(settle_hit[1] && settle_parity[1] == 1'(b));
+      assign plus  = 2'(route_hit[0] && route_parity[0] == 1'(b)) +
+                     2'(route_hit[1] && route_parity[1] == 1'(b));
+      assign minus = 3'(release_hit[0] && release_parity[0] == 1'(b)) +
+                     3'(release_hit[1] && release_parity[1] == 1'(b)) +
+                     3'(settle_hit[0] && settle_parity[0] == 1'(b)) +
+                     3'(settle_hit[1] && settle_parity[1] == 1'(b));
 
-      // Step of one or two, up or down
-      assign odd    = plus[0] ^ minus[0];
-      assign two    = (plus == 2'd2 && minus == 2'd0) || (plus == 2'd0 && minus == 2'd2);
-      assign rising = plus > minus;
-
-      // Carry when counting up, borrow when counting down
-      assign toward = rising ? count[i][b] : ~count[i][b];
-
-      always_comb begin
-        logic chain;
-        carry[0] = odd;
-        chain    = two || (odd && toward[0]);
-        for (int k = 1; k <= COUNT_W; k++) begin
-          carry[k] = chain;
-          if (k < COUNT_W) begin
-            chain = chain && toward[k];
-          end
-        end
-      end
+      // Net step from -4 to +2, sign-extended onto the count
+      assign step = {2'b00, plus} - {1'b0, minus};
+      assign sum  = {2'b00, count[i][b]} + {{(SUM_W-4){step[3]}}, step};
 
       // Saturate at both ends. The error flags report it.
-      assign overflow[i][b]  = rising && carry[COUNT_W];
-      assign underflow[i][b] = !rising && carry[COUNT_W];
+      assign underflow[i][b] = sum[SUM_W-1];
+      assign overflow[i][b]  = !sum[SUM_W-1] && sum[SUM_W-2];
 
       always_ff @(posedge clk) begin
         if (!rst_n || underflow[i][b]) begin
@@ -169,7 +166,7 @@ module inflight_ctr
         end else if (overflow[i][b]) begin
           count[i][b] <= '1;
         end else begin
-          count[i][b] <= count[i][b] ^ carry[COUNT_W-1:0];
+          count[i][b] <= sum[COUNT_W-1:0];
         end
       end
 

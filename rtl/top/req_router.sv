@@ -9,18 +9,17 @@ module req_router
   input  logic                                rst_n,
   input  logic                                scan_en,
 
-  // Held requests of both ports
+  // Held requests of both ports, with the verdict of their table check
   input  logic [1:0]                          lookup_valid,
   input  logic [1:0][IFACE_W-1:0]             lookup_iface,
   input  logic [1:0][VPN_W-1:0]               lookup_vpn,
   input  logic [1:0][TAG_W-1:0]               lookup_tag,
   input  logic [1:0]                          lookup_write,
   input  logic [1:0]                          lookup_trusted,
+  input  logic [1:0]                          lookup_blocked,
+  input  logic [1:0]                          lookup_locked,
+  input  logic [1:0][EPOCH_W-1:0]             lookup_epoch,
   output logic [1:0]                          lookup_take,
-
-  // Table entry of each held request's interface
-  input  logic [1:0][1:0]                     route_state,
-  input  logic [1:0][EPOCH_W-1:0]             route_epoch,
 
   // Local answers for blocked requests
   output logic [1:0]                          local_valid,
@@ -53,12 +52,10 @@ module req_router
   localparam logic [CREDIT_W-1:0] CREDIT_RESET = CREDIT_W'(LKP_QUEUE_DEPTH);
 
   // ==========================================================================
-  // Hash, state check and queue write in cycle 1
+  // Hash and queue write from cycle 1
   // ==========================================================================
 
   logic [1:0][1:0]                          target;
-  logic [1:0]                               blocked;
-  logic [1:0]                               locked;
   logic [1:0]                               space;
   logic [1:0][ROUTE_W-1:0]                  route_entry;
   logic [1:0][NUM_SLICES-1:0]               queue_push;
@@ -72,21 +69,18 @@ module req_router
 
   for (genvar p = 0; p < 2; p++) begin : g_port
 
-    assign target[p]  = slice_of(lookup_iface[p], lookup_vpn[p]);
-    assign blocked[p] = (route_state[p] == TDISP_ERROR) ||
-                        (lookup_trusted[p] && route_state[p] != TDISP_RUN);
-    assign locked[p]  = (route_state[p] == TDISP_LOCKED) || (route_state[p] == TDISP_RUN);
+    assign target[p] = slice_of(lookup_iface[p], lookup_vpn[p]);
 
-    assign space[p]       = blocked[p] ? !local_full[p] : !queue_full[p][target[p]];
+    assign space[p]       = lookup_blocked[p] ? !local_full[p] : !queue_full[p][target[p]];
     assign lookup_take[p] = lookup_valid[p] && space[p];
-    assign local_push[p]  = lookup_take[p] && blocked[p];
+    assign local_push[p]  = lookup_take[p] && lookup_blocked[p];
 
-    assign route_entry[p] = {lookup_tag[p], lookup_iface[p], lookup_vpn[p], route_epoch[p],
-                             lookup_trusted[p], lookup_write[p], locked[p]};
+    assign route_entry[p] = {lookup_tag[p], lookup_iface[p], lookup_vpn[p], lookup_epoch[p],
+                             lookup_trusted[p], lookup_write[p], lookup_locked[p]};
 
     for (genvar s = 0; s < NUM_SLICES; s++) begin : g_slice
 
-      assign queue_push[p][s] = lookup_take[p] && !blocked[p] && target[p] == 2'(s);
+      assign queue_push[p][s] = lookup_take[p] && !lookup_blocked[p] && target[p] == 2'(s);
 
       spine_fifo #(
         .WIDTH (ROUTE_W),
@@ -114,7 +108,7 @@ module req_router
       .rst_n      (rst_n),
       .scan_en    (scan_en),
       .push       (local_push[p]),
-      .push_data  ({lookup_tag[p], lookup_iface[p], route_epoch[p]}),
+      .push_data  ({lookup_tag[p], lookup_iface[p], lookup_epoch[p]}),
       .pop        (local_pop[p]),
       .head_valid (local_valid[p]),
       .head_data  (local_head[p]),

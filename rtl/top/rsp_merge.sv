@@ -33,7 +33,8 @@ module rsp_merge
   output logic [1:0][PPN_W-1:0]                merge_ppn,
   output logic [1:0][IFACE_W-1:0]              merge_iface,
   output logic [1:0][EPOCH_W-1:0]              merge_epoch,
-  output logic [1:0][STATUS_W-1:0]             merge_status
+  output logic [1:0][STATUS_W-1:0]             merge_status,
+  output logic [1:0]                           merge_local
 );
 
   localparam int RESPONSE_W = TAG_W + PPN_W + IFACE_W + EPOCH_W + STATUS_W;
@@ -157,6 +158,7 @@ module rsp_merge
     assign buffer_pop[p] = {NUM_SLICES{merge_ready[p]}} & grant[NUM_SLICES-1:0];
     assign local_pop[p]  = merge_ready[p] && grant[LOCAL];
     assign merge_valid[p] = take;
+    assign merge_local[p] = grant[LOCAL];
 
     assign {merge_tag[p], merge_ppn[p], merge_iface[p], merge_epoch[p], merge_status[p]} = selected;
 
