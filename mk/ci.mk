@@ -24,4 +24,4 @@ ci-bench:
 # The slice on its placed database, the top on its synthesized netlist
 ci-early: ci-slice synth-top
 	$(SIGNOFF) run signoff/atc_slice.toml --early $(SLICE_RESULTS)/5_global_place.odb --out $(CI_DIR)/slice_early
-	$(SIGNOFF) run signoff/hazel_atc.toml --early $(TOP_NETLIST) --out $(CI_DIR)/top_early
+	$(SIGNOFF) run signoff/hazel_atc.toml --early $(SYN_TOP_NETLIST) --out $(CI_DIR)/top_early
