@@ -73,8 +73,10 @@
       "+test=held",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=reset_random",
-      "+test=random"
+      "+test=reset_random +seed=1",
+      "+test=reset_random +seed=2",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0"

@@ -75,7 +75,7 @@ iverilog -g2012 -s xcheck_tb -o "$work/xcheck.vvp" $sources \
   "$root/tb/xcheck_tb.sv" > "$work/compile.log" 2>&1
 status=$?
 if [ $status -ne 0 ]; then
-  grep -v 'ifnone with an edge-sensitive path' "$work/compile.log" | head -20
+  grep -E 'error|syntax' "$work/compile.log" | head -20
   echo "XCHECK FAIL: iverilog exit status $status"
   exit 1
 fi

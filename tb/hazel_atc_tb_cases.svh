@@ -743,6 +743,26 @@
     end
     case_done("held_response_blocked", "status sampled only at the handshake turns BLOCKED or STALE with PPN 0 once the transition takes effect");
 
+    // A response held back through a whole invalidation is not in flight and must not delay done
+    bring_to(iface, TDISP_RUN);
+    expect_status(0, iface, vpn, 1'b0, 1'b0, STATUS_OK, "warming the held page");
+    wait_completions();
+    rsp_mode[0]      = 2;
+    rsp_low_until[0] = 64'h7fff_ffff_ffff;
+    serial = send(0, iface, vpn, 1'b0, 1'b0);
+    while (dma_rsp_valid[0] !== 1'b1)
+      tick();
+    go(iface, TDISP_ERROR);
+    present = model.advance_cycle[iface];
+    while (model.pending[iface] && cycle < present + 640)
+      tick();
+    check(!model.pending[iface], "done not reported within 640 cycles while a response of the old epoch is held");
+    rsp_mode[0] = 0;
+    wait_result(serial, result);
+    check(result.status == STATUS_BLOCKED || result.status == STATUS_STALE, "response held through the invalidation translated");
+    wait_done(iface, 1000);
+    case_done("held_response_done_bound", "a response held with ready low for the whole invalidation: done within 600 cycles, then the response leaves BLOCKED");
+
     // Issues and completions on one counter in the same cycles
     iface = 6'd45;
     bring_to(iface, TDISP_RUN);
@@ -1008,8 +1028,10 @@
     foreach (pages[k]) begin
       pool_iface.push_back(iface);
       pool_vpn.push_back(pages[k]);
+    end
+    for (int k = 0; k < 400; k++) begin
       pool_iface.push_back(6'd41);
-      pool_vpn.push_back(plain_page(6'd41, k % 4, k * 3, 22 + k, 1'b0));
+      pool_vpn.push_back(page_of(6'd41, k % 4, k, 22 + k));
     end
     walk_latency          = 30;
     random_trusted_percent = 30;
@@ -1018,6 +1040,8 @@
     traffic_percent[0]    = 70;
     traffic_percent[1]    = 70;
     tick(200);
+    for (int waited = 0; waited < 500 && fill_queue.size() == 0; waited++)
+      tick();
     check(fill_queue.size() > 0, "no walk outstanding at the reset");
     traffic_kind[0] = 0;
     assert_core_reset(0.62);

@@ -255,7 +255,7 @@ module xcheck_tb;
       @(posedge clk);
     end
 
-    // A transition, a completion and register reads
+    // A transition and register reads
     @(posedge clk);
     #0.2;
     tdisp_valid = 1'b1;

@@ -56,8 +56,8 @@ module data_array
     .gated_clk   (capture_clk)
   );
 
-  always_ff @(posedge capture_clk) begin
-    for (int w = 0; w < NUM_WAYS; w++) begin
+  for (genvar w = 0; w < NUM_WAYS; w++) begin : g_capture
+    always_ff @(posedge capture_clk) begin
       payload[w]       <= read_word[w][PAYLOAD_W-1:0];
       syndrome[w]      <= read_syndrome[w];
       corrected[w]     <= read_corrected[w];

@@ -152,17 +152,20 @@ module tdisp_table
       ready          <= 1'b0;
       effect_valid   <= 1'b0;
       effect_advance <= 1'b0;
+      tdisp_status   <= TDISP_ACCEPTED;
     end else begin
       ready          <= capture;
       effect_valid   <= capture && accept;
       effect_advance <= capture && accept && advance;
+      if (capture) begin
+        tdisp_status <= decision;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (capture) begin
       capture_iface <= tdisp_iface;
-      tdisp_status  <= decision;
       effect_state  <= tdisp_state;
       effect_base   <= from_epoch;
     end
