@@ -5,9 +5,9 @@
 CI_DIR     := $(BUILD)/ci
 SIGNOFF    ?= signoff
 
-.PHONY: ci ci-bench ci-early
+.PHONY: ci ci-bench ci-early ci-own
 
-ci: ci-bench ci-slice ci-early
+ci: ci-bench ci-slice ci-early ci-own
 
 # ----------------------------------------------------------------------------
 # Lock, design and bench at both levels
@@ -25,3 +25,10 @@ ci-bench:
 ci-early: ci-slice synth-top
 	$(SIGNOFF) run signoff/atc_slice.toml --early $(SLICE_RESULTS)/5_global_place.odb --out $(CI_DIR)/slice_early
 	$(SIGNOFF) run signoff/hazel_atc.toml --early $(SYN_TOP_NETLIST) --out $(CI_DIR)/top_early
+
+# ----------------------------------------------------------------------------
+# Own checks, each seen to fail once on its bad input
+# ----------------------------------------------------------------------------
+
+ci-own: synth-top
+	$(MAKE) xcheck check-tdisp-path check-tdisp-path-selftest
