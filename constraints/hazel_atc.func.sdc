@@ -95,7 +95,10 @@ set_output_delay {*}$apb -min 0    $apb_outputs
 
 # Both resets assert asynchronously and are released through a synchronizer
 # in each domain. Their assertion is bounded to one core cycle and has no hold
-# check, since the release is what the synchronizers retime.
+# check, since the release is what the synchronizers retime. They have no
+# input delay on purpose: a clocked port would keep its hold check, and the
+# bound below is the only timing that an asynchronous input has. The flow's
+# setup check accepts an input without delay only under such a bound.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

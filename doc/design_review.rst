@@ -182,8 +182,8 @@ on its feed model, which the specification now states.
 2 Second review of the plan
 ===========================
 
-The fixed plan was reviewed a second time in the same way. The cases found
-are listed below.
+A second reading of the fixed plan against the requirements, with nothing
+run, gave the cases below.
 
 .. list-table::
    :header-rows: 1
@@ -256,9 +256,11 @@ are listed below.
        rises from a register in the cycle in which the transition takes
        effect at the last check, so no combinational path runs from the
        ``tdisp_`` inputs to the response outputs.
-     - The timing run of the top's sign-off, in which the TDISP inputs end
-       at registers. +test=held, case review2_held_response_error, sweeps the
-       transition across the response's last cycles.
+     - ``make check-tdisp-path`` finds no path from a ``tdisp_`` input to a
+       response output in the synthesized top, and fails on a netlist with
+       such a path (``make check-tdisp-path-selftest``). +test=held, case
+       review2_held_response_error, sweeps the transition across the
+       response's last cycles.
 
 3 Model findings
 ================

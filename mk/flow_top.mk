@@ -1,5 +1,5 @@
 # ============================================================================
-# flow_top.mk : hazel_atc floorplan, power grid and placement
+# flow_top.mk : hazel_atc scan swap, floorplan, power grid and placement
 # ============================================================================
 
 TOP_FLOW_DIR    := flow/hazel_atc
@@ -38,14 +38,19 @@ define top_stage
 	@! grep -h "^\[ERROR" $(TOP_LOGS)/$(3).log
 endef
 
-.PHONY: top-floorplan top-place top-image top-clean
+TOP_CHECK = $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+.PHONY: top-floorplan top-place top-image top-clean check-floorplan-top check-floorplan-top-selftest
 
 # ----------------------------------------------------------------------------
-# Floorplan and power grid
+# Scan swap, floorplan and power grid
 # ----------------------------------------------------------------------------
-$(TOP_RESULTS)/2_1_floorplan.odb: $(TOP_VIEWS) $(TOP_FLOW_DIR)/floorplan.tcl $(TOP_FLOW_DIR)/pins.tcl \
+$(TOP_RESULTS)/1_scan.odb: $(TOP_VIEWS) $(TOP_FLOW_DIR)/scan.tcl
+	$(call top_stage,$(TOP_FLOW_DIR)/scan.tcl,,1_scan)
+
+$(TOP_RESULTS)/2_1_floorplan.odb: $(TOP_RESULTS)/1_scan.odb $(TOP_FLOW_DIR)/floorplan.tcl $(TOP_FLOW_DIR)/pins.tcl \
                                   $(TOP_FLOW_DIR)/keepout.tcl $(TOP_FLOW_DIR)/check_slice_tracks.tcl
-	$(call top_stage,$(TOP_FLOW_DIR)/floorplan.tcl,,2_1_floorplan)
+	$(call top_stage,$(TOP_FLOW_DIR)/floorplan.tcl,$<,2_1_floorplan)
 
 $(TOP_RESULTS)/2_2_pdn.odb: $(TOP_RESULTS)/2_1_floorplan.odb $(TOP_FLOW_DIR)/pdn.tcl
 	$(call top_stage,$(TOP_FLOW_DIR)/pdn.tcl,$<,2_2_pdn)
@@ -76,6 +81,30 @@ $(TOP_REPORTS)/hazel_atc_floorplan.png: $(TOP_RESULTS)/2_2_pdn.odb $(TOP_FLOW_DI
 	@test -s $@ || { grep GUI- $(TOP_LOGS)/image_floorplan.log; exit 1; }
 
 top-image: $(TOP_REPORTS)/hazel_atc_placed.png $(TOP_REPORTS)/hazel_atc_floorplan.png
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan rules
+# ----------------------------------------------------------------------------
+# The floorplan rules on the power grid's database, and again with the
+# placed cells
+check-floorplan-top: $(TOP_RESULTS)/2_2_pdn.odb $(TOP_RESULTS)/3_3_place.odb
+	CHECK_STAGE=floorplan CHECK_DB=$(TOP_RESULTS)/2_2_pdn.odb CHECK_REPORT_DIR=$(TOP_REPORTS) $(TOP_CHECK) \
+	  | tee $(TOP_REPORTS)/check_floorplan.floorplan.rpt | grep -v "^\[INFO"; exit $${PIPESTATUS[0]}
+	CHECK_STAGE=placed CHECK_DB=$(TOP_RESULTS)/3_3_place.odb CHECK_REPORT_DIR=$(TOP_REPORTS) $(TOP_CHECK) \
+	  | tee $(TOP_REPORTS)/check_floorplan.placed.rpt | grep -v "^\[INFO"; exit $${PIPESTATUS[0]}
+
+# The check must fail on a copy of the placed top with one cell moved into
+# the keep-out's halo.
+TOP_SELFTEST = $(TOP_BUILD)/selftest
+check-floorplan-top-selftest: $(TOP_RESULTS)/3_3_place.odb
+	@mkdir -p $(TOP_SELFTEST)
+	MOVE_CELL_DB=$< MOVE_CELL_OUT=$(TOP_SELFTEST)/moved_cell.odb \
+	  $(OPENROAD) -no_init -no_splash -exit $(TOP_FLOW_DIR)/move_cell.tcl > $(TOP_SELFTEST)/move_cell.log 2>&1
+	if CHECK_STAGE=placed CHECK_DB=$(TOP_SELFTEST)/moved_cell.odb CHECK_REPORT_DIR=$(TOP_SELFTEST) $(TOP_CHECK) \
+	    > $(TOP_SELFTEST)/moved_cell.rpt 2>&1; then \
+	  echo "selftest: the check passed a cell in the keep-out's halo"; exit 1; fi
+	grep "^FAIL" $(TOP_SELFTEST)/moved_cell.rpt
+	@echo "selftest: the check fails on the moved cell, as it must"
 
 top-clean:
 	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/reports $(TOP_BUILD)/logs

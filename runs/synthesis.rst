@@ -93,11 +93,59 @@ The tool's own lines for the current RTL were these.
 An elaboration that keeps the hierarchy puts about 42% of the top's generic
 gates in the in-flight counters (128 counters of 12 bits, each taking two
 issues and two completions a cycle) and about 23% in the response buffers
-(4,032 flip-flops). Buffers and ties aside, the top has 34,146 logic cells,
-over the specification's planned size of 34,000 and within the size check's
-bound of 1.5 times that.
+(4,032 flip-flops). Buffers and ties aside, the top had 34,146 logic cells.
+That is over 34,000, the ceiling that the specification's limits set for the
+top at twice the estimate of 17,000, and within the size check's bound of 1.5
+times the ceiling (51,000).
 
-4 Clock gates
+4 Synthesis for the first placement of both levels
+==================================================
+
+Both levels were synthesized again, with four threads, at commit c4bc75c,
+and these netlists are the ones that the placement records in this folder
+rest on. The commands were these.
+
+.. code-block:: none
+
+   make synth-slice synth-top SYN_THREADS=4
+
+The tool's own lines were these.
+
+.. code-block:: none
+
+   atc_slice cells             30647
+   LVT cells                    5423   17.7%
+   RVT cells                   22874   74.6%
+   SLVT cells                   2350    7.7%
+   DFF cells                    5177
+   ICG cells                     115
+   BUF cells                    3383
+   TIE cells                       2
+
+   hazel_atc cells             38551
+   LVT cells                   10636   27.6%
+   RVT cells                   24963   64.8%
+   SLVT cells                   2952    7.7%
+   DFF cells                   10089
+   ICG cells                     131
+   BUF cells                    2863
+   TIE cells                       2
+
+The counts are compared with the limits below. Logic cells leave out buffers
+and ties, as the size check does.
+
+=========  ======  ===========  ========  =========  ============
+Level      Cells   Logic cells  Ceiling   Bound      Cell area
+=========  ======  ===========  ========  =========  ============
+atc_slice  30,647  27,262       44,000    66,000     8,219.5 um2
+hazel_atc  38,551  35,686       34,000    51,000     6,105.1 um2
+=========  ======  ===========  ========  =========  ============
+
+The slice's cell area includes its eight SRAM macros, as the synthesis
+report counts them. The top's logic cells are 5% over its ceiling and within
+the bound. The size check itself was not run on these netlists.
+
+5 Clock gates
 =============
 
 The clock gate insertion converted no flip-flop in the slice, whose RTL already
@@ -105,7 +153,7 @@ gates every register with an enable through its clock gate wrapper, and 517
 flip-flops in the top. The inserted gates take the scan enable on their test
 pin, as the wrapped ones do.
 
-5 Not checked
+6 Not checked
 =============
 
 Timing after synthesis was not measured here. The counts rest on the RTL of

@@ -1,9 +1,9 @@
 # ============================================================================
-# check_floorplan.tcl : slice floorplan, pin and scan rules
+# check_floorplan.tcl : slice and top floorplan, pin and scan rules
 # ============================================================================
-# Run in openroad with CHECK_DB (a database) and CHECK_STAGE (floorplan or
-# placed). Every broken rule is listed and the run ends with a non-zero exit
-# status.
+# Run in openroad with CHECK_DB (a database of atc_slice or hazel_atc),
+# CHECK_STAGE (floorplan or placed) and, for the top, CHECK_REPORT_DIR.
+# Every broken rule is listed and the run ends with a non-zero exit status.
 
 set stage    $::env(CHECK_STAGE)
 if {$stage ni {floorplan placed}} {
@@ -12,10 +12,14 @@ if {$stage ni {floorplan placed}} {
 read_db $::env(CHECK_DB)
 
 set block     [ord::get_db_block]
+set level     [$block getName]
 set dbu       [$block getDbUnitsPerMicron]
 set die       [$block getDieArea]
 set core      [$block getCoreArea]
 set failures  0
+if {$level ni {atc_slice hazel_atc}} {
+  error "CHECK_DB holds $level, not atc_slice or hazel_atc"
+}
 
 proc fail {message} {
   global failures
@@ -35,264 +39,539 @@ proc plain_name {object} {
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-set util_target      54.0
-set util_tolerance   0.5
-set tag_macro        fakeram7_256x34
-set pin_layer        M4
-set max_signal_layer M6
-set supply_layer     M7
-set track_pitch      0.048
-set track_offset     0.012
-set chain_count      4
+if {$level eq "atc_slice"} {
+  set util_target      54.0
+  set util_tolerance   0.5
+  set tag_macro        fakeram7_256x34
+  set pin_layer        M4
+  set max_signal_layer M6
+  set supply_layer     M7
+  set track_pitch      0.048
+  set track_offset     0.012
+  set chain_count      4
 
-# Each way's pin channel is twice the 3 um macro keep-out, so it holds no row
-set min_channel      6.0
+  # Each way's pin channel is twice the 3 um macro keep-out, so it holds no row
+  set min_channel      6.0
 
-# Flops kept off the chains. The slice has no synchronizer, so none is.
-set scan_exempt      {}
+  # Flops kept off the chains. The slice has no synchronizer, so none is.
+  set scan_exempt      {}
 
-# Pin groups from the slice's inner (south) end outward
-set pin_groups {
-  {lkp_* rsp_*}
-  {clk rst_n}
-  {inval_* cfg_* err_*}
-  {scan_*}
-  {miss_* fill_*}
-}
-
-# ----------------------------------------------------------------------------
-# Utilization
-# ----------------------------------------------------------------------------
-# Standard cells (taps aside) and macros over the core. The starting figure
-# is held at the floorplan and reported after placement.
-set cell_area  0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area   [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } elseif {[$master getType] ne "CORE_WELLTAP"} {
-    set cell_area [expr {$cell_area + $area}]
+  # Pin groups from the slice's inner (south) end outward
+  set pin_groups {
+    {lkp_* rsp_*}
+    {clk rst_n}
+    {inval_* cfg_* err_*}
+    {scan_*}
+    {miss_* fill_*}
   }
-}
-set core_area   [expr {[um [$core dx]] * [um [$core dy]]}]
-set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set util_text   [format "utilization %.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
-                   $utilization $cell_area $macro_area $core_area]
-if {$stage eq "floorplan" && abs($utilization - $util_target) > $util_tolerance} {
-  fail "starting $util_text, target $util_target%"
 } else {
-  pass $util_text
+  set aspect_range      {1.5 1.7}
+  set channel_max       12.0
+  set edge_room_min     4.0
+  set keepout_size      {20.0 24.0}
+  set keepout_north     2.0
+  set keepout_halo      2.0
+  set keepout_layers    {M1 M2 M3 M4 M5}
+  set top_signal_layer  M7
+  set top_supply_layers {M8 M9}
+  set slice_orient      {NW R0 SW MX NE MY SE R180}
+  set centre_pins       {clk rst_n}
+  set centre_tolerance  5.0
+  set pin_sides {
+    south {dma0_* dma1_* cpl_* clk rst_n}
+    north {walk_* pclk presetn psel penable pwrite paddr* pwdata* pstrb* pprot* prdata* pready pslverr scan_*}
+    west  {tdisp_*}
+  }
+
+  # Flops kept off the chains, as instance and cell patterns: the reset
+  # synchronizers' asynchronous-reset flops and the first stage of each
+  # data synchronizer in the APB bridge
+  set scan_exempt {
+    u_*reset*.stage*            DFFASRHQN*
+    u_apb_regs.u_*_sync.stage1* DFFHQN*
+  }
 }
 
-# ----------------------------------------------------------------------------
-# Macros
-# ----------------------------------------------------------------------------
-# Legal: fixed, inside the core, on the manufacturing grid, no overlap.
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros $inst
-  }
-}
-set grid [[[ord::get_db] getTech] getManufacturingGrid]
-foreach inst $macros {
-  set box  [$inst getBBox]
-  set name [plain_name $inst]
-  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
-    fail "macro $name is not fixed ([$inst getPlacementStatus])"
-  }
-  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
-      || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-    fail "macro $name lies outside the core"
-  }
-  lassign [$inst getLocation] x y
-  if {$x % $grid || $y % $grid} {
-    fail "macro $name is off the manufacturing grid"
-  }
-  foreach other $macros {
-    set other_box [$other getBBox]
-    if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
-        && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
-      fail "macro $name overlaps [plain_name $other]"
+# ============================================================================
+# Slice level
+# ============================================================================
+if {$level eq "atc_slice"} {
+
+  # ----------------------------------------------------------------------------
+  # Utilization
+  # ----------------------------------------------------------------------------
+  # Standard cells (taps aside) and macros over the core. The starting figure
+  # is held at the floorplan and reported after placement.
+  set cell_area  0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area   [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] ne "CORE_WELLTAP"} {
+      set cell_area [expr {$cell_area + $area}]
     }
   }
-}
-
-# Rows: two rows of four, flush with the core's south and north edges, in the
-# half away from the spine (west). West to east each row holds
-#   data (MY) | channel | tag (R0)  tag (MY) | channel | data (R0)
-# with each channel between the two macros of one way.
-set rows [dict create]
-foreach inst $macros {
-  dict lappend rows [[$inst getBBox] yMin] $inst
-}
-if {[llength $macros] != 8 || [dict size $rows] != 2} {
-  fail "expected 8 macros in 2 rows, found [llength $macros] in [dict size $rows]"
-} else {
-  set row_bottoms [lsort -integer [dict keys $rows]]
-  set south [lindex $row_bottoms 0]
-  set north [lindex $row_bottoms 1]
-  set north_top [[[lindex [dict get $rows $north] 0] getBBox] yMax]
-  if {$south - [$core yMin] >= round($track_pitch * $dbu) || [$core yMax] - $north_top >= round($track_pitch * $dbu)} {
-    fail "macro rows are not flush with the core's south and north edges"
+  set core_area   [expr {[um [$core dx]] * [um [$core dy]]}]
+  set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+  set util_text   [format "utilization %.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
+                     $utilization $cell_area $macro_area $core_area]
+  if {$stage eq "floorplan" && abs($utilization - $util_target) > $util_tolerance} {
+    fail "starting $util_text, target $util_target%"
+  } else {
+    pass $util_text
   }
-  set core_middle [expr {([$core xMin] + [$core xMax]) / 2}]
-  set expected {{data MY} {tag R0} {tag MY} {data R0}}
-  foreach bottom $row_bottoms {
-    set row [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [dict get $rows $bottom]]
-    set layout {}
-    set ways   {}
-    foreach inst $row {
-      set kind [expr {[[$inst getMaster] getName] eq $tag_macro ? "tag" : "data"}]
-      lappend layout [list $kind [$inst getOrient]]
-      regexp {g_way\[(\d+)\]} [plain_name $inst] -> way
-      lappend ways $way
-      if {[[$inst getBBox] xMax] > $core_middle} {
-        fail "macro [plain_name $inst] reaches into the spine-side half"
+
+  # ----------------------------------------------------------------------------
+  # Macros
+  # ----------------------------------------------------------------------------
+  # Legal: fixed, inside the core, on the manufacturing grid, no overlap.
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  foreach inst $macros {
+    set box  [$inst getBBox]
+    set name [plain_name $inst]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      fail "macro $name is not fixed ([$inst getPlacementStatus])"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      fail "macro $name lies outside the core"
+    }
+    lassign [$inst getLocation] x y
+    if {$x % $grid || $y % $grid} {
+      fail "macro $name is off the manufacturing grid"
+    }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+          && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        fail "macro $name overlaps [plain_name $other]"
       }
     }
-    if {$layout ne $expected} {
-      fail "macro row at [um $bottom] um reads $layout, expected $expected"
-    } elseif {[lindex $ways 0] ne [lindex $ways 1] || [lindex $ways 2] ne [lindex $ways 3]} {
-      fail "macro row at [um $bottom] um pairs ways $ways, not tag beside data of one way"
-    } elseif {[[[lindex $row 0] getBBox] xMin] != [$core xMin]} {
-      fail "macro row at [um $bottom] um is not flush with the core's west edge"
-    } else {
-      set channel_a [um [expr {[[[lindex $row 1] getBBox] xMin] - [[[lindex $row 0] getBBox] xMax]}]]
-      set channel_b [um [expr {[[[lindex $row 3] getBBox] xMin] - [[[lindex $row 2] getBBox] xMax]}]]
-      if {min($channel_a, $channel_b) < $min_channel} {
-        fail [format "macro row at %.3f um has a pin channel of %.2f um, under %.1f um" \
-                [um $bottom] [expr {min($channel_a, $channel_b)}] $min_channel]
+  }
+
+  # Rows: two rows of four, flush with the core's south and north edges, in the
+  # half away from the spine (west). West to east each row holds
+  #   data (MY) | channel | tag (R0)  tag (MY) | channel | data (R0)
+  # with each channel between the two macros of one way.
+  set rows [dict create]
+  foreach inst $macros {
+    dict lappend rows [[$inst getBBox] yMin] $inst
+  }
+  if {[llength $macros] != 8 || [dict size $rows] != 2} {
+    fail "expected 8 macros in 2 rows, found [llength $macros] in [dict size $rows]"
+  } else {
+    set row_bottoms [lsort -integer [dict keys $rows]]
+    set south [lindex $row_bottoms 0]
+    set north [lindex $row_bottoms 1]
+    set north_top [[[lindex [dict get $rows $north] 0] getBBox] yMax]
+    if {$south - [$core yMin] >= round($track_pitch * $dbu) || [$core yMax] - $north_top >= round($track_pitch * $dbu)} {
+      fail "macro rows are not flush with the core's south and north edges"
+    }
+    set core_middle [expr {([$core xMin] + [$core xMax]) / 2}]
+    set expected {{data MY} {tag R0} {tag MY} {data R0}}
+    foreach bottom $row_bottoms {
+      set row [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [dict get $rows $bottom]]
+      set layout {}
+      set ways   {}
+      foreach inst $row {
+        set kind [expr {[[$inst getMaster] getName] eq $tag_macro ? "tag" : "data"}]
+        lappend layout [list $kind [$inst getOrient]]
+        regexp {g_way\[(\d+)\]} [plain_name $inst] -> way
+        lappend ways $way
+        if {[[$inst getBBox] xMax] > $core_middle} {
+          fail "macro [plain_name $inst] reaches into the spine-side half"
+        }
+      }
+      if {$layout ne $expected} {
+        fail "macro row at [um $bottom] um reads $layout, expected $expected"
+      } elseif {[lindex $ways 0] ne [lindex $ways 1] || [lindex $ways 2] ne [lindex $ways 3]} {
+        fail "macro row at [um $bottom] um pairs ways $ways, not tag beside data of one way"
+      } elseif {[[[lindex $row 0] getBBox] xMin] != [$core xMin]} {
+        fail "macro row at [um $bottom] um is not flush with the core's west edge"
       } else {
-        pass [format "macro row at %.3f um: ways %s, pin channels %.2f and %.2f um" \
-                [um $bottom] [lsort -unique $ways] $channel_a $channel_b]
-      }
-    }
-  }
-}
-
-# ----------------------------------------------------------------------------
-# Pins
-# ----------------------------------------------------------------------------
-# Signal pins on the east (spine-facing) edge only, on M4 tracks. An odd
-# multiple of 24 nm in die height keeps them on the top's tracks when the
-# slice is mirrored in y.
-set die_height_nm [expr {round([um [$die dy]] * 1000)}]
-if {$die_height_nm % 48 != 24} {
-  fail "die height [um [$die dy]] um is not an odd multiple of 24 nm"
-}
-set failures_before $failures
-set group_spans [lrepeat [llength $pin_groups] {}]
-set signal_pins 0
-foreach bterm [$block getBTerms] {
-  set name [plain_name $bterm]
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    foreach pin [$bterm getBPins] {
-      foreach box [$pin getBoxes] {
-        if {[[$box getTechLayer] getName] ne $supply_layer} {
-          fail "supply pin $name has a shape on [[$box getTechLayer] getName]"
+        set channel_a [um [expr {[[[lindex $row 1] getBBox] xMin] - [[[lindex $row 0] getBBox] xMax]}]]
+        set channel_b [um [expr {[[[lindex $row 3] getBBox] xMin] - [[[lindex $row 2] getBBox] xMax]}]]
+        if {min($channel_a, $channel_b) < $min_channel} {
+          fail [format "macro row at %.3f um has a pin channel of %.2f um, under %.1f um" \
+                  [um $bottom] [expr {min($channel_a, $channel_b)}] $min_channel]
+        } else {
+          pass [format "macro row at %.3f um: ways %s, pin channels %.2f and %.2f um" \
+                  [um $bottom] [lsort -unique $ways] $channel_a $channel_b]
         }
       }
     }
-    continue
   }
-  incr signal_pins
-  set boxes {}
-  foreach pin [$bterm getBPins] {
-    lappend boxes {*}[$pin getBoxes]
+
+  # ----------------------------------------------------------------------------
+  # Pins
+  # ----------------------------------------------------------------------------
+  # Signal pins on the east (spine-facing) edge only, on M4 tracks. An odd
+  # multiple of 24 nm in die height keeps them on the top's tracks when the
+  # slice is mirrored in y.
+  set die_height_nm [expr {round([um [$die dy]] * 1000)}]
+  if {$die_height_nm % 48 != 24} {
+    fail "die height [um [$die dy]] um is not an odd multiple of 24 nm"
   }
-  if {[llength $boxes] != 1} {
-    fail "pin $name has [llength $boxes] shapes"
-    continue
+  set failures_before $failures
+  set group_spans [lrepeat [llength $pin_groups] {}]
+  set signal_pins 0
+  foreach bterm [$block getBTerms] {
+    set name [plain_name $bterm]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+          if {[[$box getTechLayer] getName] ne $supply_layer} {
+            fail "supply pin $name has a shape on [[$box getTechLayer] getName]"
+          }
+        }
+      }
+      continue
+    }
+    incr signal_pins
+    set boxes {}
+    foreach pin [$bterm getBPins] {
+      lappend boxes {*}[$pin getBoxes]
+    }
+    if {[llength $boxes] != 1} {
+      fail "pin $name has [llength $boxes] shapes"
+      continue
+    }
+    set box   [lindex $boxes 0]
+    set layer [[$box getTechLayer] getName]
+    set y     [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {$layer ne $pin_layer} {
+      fail "pin $name on $layer, not $pin_layer"
+    }
+    if {[$box xMax] != [$die xMax] || [$box xMin] <= [$die xMin]} {
+      fail [format "pin %s is not on the east edge (%.3f, %.3f)" $name [um [$box xMin]] $y]
+    }
+    set track [expr {($y - $track_offset) / $track_pitch}]
+    if {abs($track - round($track)) > 1e-6} {
+      fail [format "pin %s at y %.4f um is off the %s tracks" $name $y $pin_layer]
+    }
+    set found 0
+    for {set group 0} {$group < [llength $pin_groups]} {incr group} {
+      foreach pattern [lindex $pin_groups $group] {
+        if {!$found && [string match $pattern $name]} {
+          lset group_spans $group [concat [lindex $group_spans $group] $y]
+          set found 1
+        }
+      }
+    }
+    if {!$found} {
+      fail "pin $name belongs to no pin group"
+    }
   }
-  set box   [lindex $boxes 0]
-  set layer [[$box getTechLayer] getName]
-  set y     [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-  if {$layer ne $pin_layer} {
-    fail "pin $name on $layer, not $pin_layer"
-  }
-  if {[$box xMax] != [$die xMax] || [$box xMin] <= [$die xMin]} {
-    fail [format "pin %s is not on the east edge (%.3f, %.3f)" $name [um [$box xMin]] $y]
-  }
-  set track [expr {($y - $track_offset) / $track_pitch}]
-  if {abs($track - round($track)) > 1e-6} {
-    fail [format "pin %s at y %.4f um is off the %s tracks" $name $y $pin_layer]
-  }
-  set found 0
+  set previous_top -1.0
   for {set group 0} {$group < [llength $pin_groups]} {incr group} {
-    foreach pattern [lindex $pin_groups $group] {
-      if {!$found && [string match $pattern $name]} {
-        lset group_spans $group [concat [lindex $group_spans $group] $y]
-        set found 1
+    set span [lsort -real [lindex $group_spans $group]]
+    if {[llength $span] == 0} {
+      fail "no pin of group [lindex $pin_groups $group]"
+      continue
+    }
+    if {[lindex $span 0] <= $previous_top} {
+      fail "pin group [lindex $pin_groups $group] starts below the group before it"
+    }
+    set previous_top [lindex $span end]
+  }
+  if {$failures == $failures_before} {
+    pass "$signal_pins signal pins on the east edge, on $pin_layer tracks, in group order"
+  }
+
+  # ----------------------------------------------------------------------------
+  # Routing layers
+  # ----------------------------------------------------------------------------
+  set tech      [[ord::get_db] getTech]
+  set max_layer [$block getMaxRoutingLayer]
+  set layer_top [[$tech findLayer $max_signal_layer] getRoutingLevel]
+  if {$max_layer != $layer_top} {
+    fail "signal routing ends on routing level $max_layer, not $max_signal_layer"
+  } else {
+    pass "signal routing up to $max_signal_layer"
+  }
+  set supply_level [[$tech findLayer $supply_layer] getRoutingLevel]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          continue
+        }
+        set layer [$box getTechLayer]
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $supply_level} {
+          fail "supply wire of [$net getName] on [$layer getName], above $supply_layer"
+          break
+        }
       }
     }
   }
-  if {!$found} {
-    fail "pin $name belongs to no pin group"
-  }
-}
-set previous_top -1.0
-for {set group 0} {$group < [llength $pin_groups]} {incr group} {
-  set span [lsort -real [lindex $group_spans $group]]
-  if {[llength $span] == 0} {
-    fail "no pin of group [lindex $pin_groups $group]"
-    continue
-  }
-  if {[lindex $span 0] <= $previous_top} {
-    fail "pin group [lindex $pin_groups $group] starts below the group before it"
-  }
-  set previous_top [lindex $span end]
-}
-if {$failures == $failures_before} {
-  pass "$signal_pins signal pins on the east edge, on $pin_layer tracks, in group order"
-}
-
-# ----------------------------------------------------------------------------
-# Routing layers
-# ----------------------------------------------------------------------------
-set tech      [[ord::get_db] getTech]
-set max_layer [$block getMaxRoutingLayer]
-set layer_top [[$tech findLayer $max_signal_layer] getRoutingLevel]
-if {$max_layer != $layer_top} {
-  fail "signal routing ends on routing level $max_layer, not $max_signal_layer"
-} else {
-  pass "signal routing up to $max_signal_layer"
-}
-set supply_level [[$tech findLayer $supply_layer] getRoutingLevel]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    continue
-  }
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia]} {
+  pass "supply straps up to $supply_layer"
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    foreach shape [odb::getWireShapes $wire] {
+      if {[$shape isVia]} {
         continue
       }
-      set layer [$box getTechLayer]
-      if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $supply_level} {
-        fail "supply wire of [$net getName] on [$layer getName], above $supply_layer"
+      set layer [$shape getTechLayer]
+      if {[$layer getRoutingLevel] > $layer_top} {
+        fail "signal net [$net getName] routed on [$layer getName]"
         break
       }
     }
   }
 }
-pass "supply straps up to $supply_layer"
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {[$net isSpecial] || $wire eq "NULL"} {
-    continue
+
+# ============================================================================
+# Top level
+# ============================================================================
+if {$level eq "hazel_atc"} {
+
+  set die_x0 [um [$die xMin]]
+  set die_y0 [um [$die yMin]]
+  set die_x1 [um [$die xMax]]
+  set die_y1 [um [$die yMax]]
+  set mid_x  [expr {($die_x0 + $die_x1) / 2.0}]
+  set mid_y  [expr {($die_y0 + $die_y1) / 2.0}]
+
+  # Die shape
+  set aspect [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
+  if {$aspect < [lindex $aspect_range 0] || $aspect > [lindex $aspect_range 1]} {
+    fail [format "die aspect %.3f outside %s" $aspect $aspect_range]
+  } else {
+    pass [format "die %.3f x %.3f um, aspect %.3f" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $aspect]
   }
-  foreach shape [odb::getWireShapes $wire] {
-    if {[$shape isVia]} {
+
+  # Slices: one in each quadrant, in its orientation, fixed
+  set quadrants [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "atc_slice"} {
       continue
     }
-    set layer [$shape getTechLayer]
-    if {[$layer getRoutingLevel] > $layer_top} {
-      fail "signal net [$net getName] routed on [$layer getName]"
-      break
+    set box [$inst getBBox]
+    set ns  [expr {[um [$box yMin]] >= $mid_y ? "N" : "S"}]
+    set we  [expr {[um [$box xMax]] <= $mid_x ? "W" : "E"}]
+    if {[dict exists $quadrants $ns$we]} {
+      fail "two slices in quadrant $ns$we"
     }
+    dict set quadrants $ns$we [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    if {[$inst getOrient] ne [dict get $slice_orient $ns$we]} {
+      fail "slice [plain_name $inst] in $ns$we is [$inst getOrient], expected [dict get $slice_orient $ns$we]"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      fail "slice [plain_name $inst] is not fixed"
+    }
+  }
+  if {[dict size $quadrants] != 4} {
+    fail "expected one slice in each quadrant, found [dict keys $quadrants]"
+  } else {
+    pass "slices in NW, SW, NE and SE, oriented $slice_orient"
+
+    # Plain channels between the slices of a pair, and room at the edges
+    foreach side {W E} {
+      lassign [dict get $quadrants N$side] nx0 ny0 nx1 ny1
+      lassign [dict get $quadrants S$side] sx0 sy0 sx1 sy1
+      set channel [expr {$ny0 - $sy1}]
+      if {$channel > $channel_max || $channel < 0} {
+        fail [format "channel %s is %.3f um, limit %.1f um" $side $channel $channel_max]
+      } else {
+        pass [format "channel %s %.3f um" $side $channel]
+      }
+      foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+          continue
+        }
+        set box [$inst getBBox]
+        if {[um [$box xMax]] > max($nx0, $sx0) && [um [$box xMin]] < min($nx1, $sx1)
+            && [um [$box yMax]] > $sy1 && [um [$box yMin]] < $ny0} {
+          fail "cell [plain_name $inst] stands in channel $side"
+          break
+        }
+      }
+      if {$sy0 - $die_y0 < $edge_room_min || $die_y1 - $ny1 < $edge_room_min} {
+        fail [format "slices %s leave %.3f and %.3f um at the south and north edges" $side \
+                [expr {$sy0 - $die_y0}] [expr {$die_y1 - $ny1}]]
+      }
+    }
+  }
+
+  # Keep-out: size and place, routing obstructions on M1 to M5, a placement
+  # blockage over it and its halo, no cell and no row in that area
+  set failures_before $failures
+  set ko_w  [lindex $keepout_size 0]
+  set ko_h  [lindex $keepout_size 1]
+  set ko    [list [expr {$mid_x - $ko_w / 2}] [expr {$mid_y + $keepout_north}] \
+                  [expr {$mid_x + $ko_w / 2}] [expr {$mid_y + $keepout_north + $ko_h}]]
+  set halo  [list [expr {[lindex $ko 0] - $keepout_halo}] [expr {[lindex $ko 1] - $keepout_halo}] \
+                  [expr {[lindex $ko 2] + $keepout_halo}] [expr {[lindex $ko 3] + $keepout_halo}]]
+  proc covers {box rect} {
+    lassign $rect x0 y0 x1 y1
+    return [expr {[um [$box xMin]] <= $x0 + 0.001 && [um [$box yMin]] <= $y0 + 0.001
+                  && [um [$box xMax]] >= $x1 - 0.001 && [um [$box yMax]] >= $y1 - 0.001}]
+  }
+  proc overlaps {box rect} {
+    lassign $rect x0 y0 x1 y1
+    return [expr {[um [$box xMax]] > $x0 + 0.001 && [um [$box xMin]] < $x1 - 0.001
+                  && [um [$box yMax]] > $y0 + 0.001 && [um [$box yMin]] < $y1 - 0.001}]
+  }
+  foreach layer $keepout_layers {
+    set covered 0
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[[$box getTechLayer] getName] eq $layer && [covers $box $ko]} {
+        set covered 1
+      }
+    }
+    if {!$covered} {
+      fail "no $layer obstruction covers the keep-out [format {%.3f %.3f %.3f %.3f} {*}$ko]"
+    }
+  }
+  set blocked 0
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft] && [covers [$blockage getBBox] $halo]} {
+      set blocked 1
+    }
+  }
+  if {!$blocked} {
+    fail "no hard placement blockage covers the keep-out and its halo"
+  }
+  foreach inst [$block getInsts] {
+    if {[overlaps [$inst getBBox] $halo]} {
+      fail "instance [plain_name $inst] stands in the keep-out or its halo"
+    }
+  }
+  foreach row [$block getRows] {
+    if {[overlaps [$row getBBox] $halo]} {
+      fail "row [$row getName] crosses the keep-out or its halo"
+    }
+  }
+  set level_limit [[[ord::get_db_tech] findLayer [lindex $keepout_layers end]] getRoutingLevel]
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getRoutingLevel] <= $level_limit && [overlaps $box $ko]} {
+          fail "supply wire of [$net getName] on [[$box getTechLayer] getName] in the keep-out"
+          break
+        }
+      }
+    }
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    foreach shape [odb::getWireShapes $wire] {
+      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] <= $level_limit && [overlaps $shape $ko]} {
+        fail "signal net [$net getName] routed on [[$shape getTechLayer] getName] in the keep-out"
+        break
+      }
+    }
+  }
+  if {$failures == $failures_before} {
+    pass [format "keep-out %.3f %.3f %.3f %.3f obstructed on %s, its %.1f um halo free of cells and rows" \
+            {*}$ko [join $keepout_layers ,] $keepout_halo]
+  }
+
+  # Port pins on their edges, clock and reset at the south centre, and the
+  # TDISP pins in the channel between the two west slices
+  set failures_before $failures
+  set west_channel {}
+  if {[dict exists $quadrants NW] && [dict exists $quadrants SW]} {
+    set west_channel [list [lindex [dict get $quadrants SW] 3] [lindex [dict get $quadrants NW] 1]]
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [plain_name $bterm]
+    set side ""
+    foreach {edge patterns} $pin_sides {
+      foreach pattern $patterns {
+        if {$side eq "" && [string match $pattern $name]} {
+          set side $edge
+        }
+      }
+    }
+    set box [$bterm getBBox]
+    set on  [dict create \
+      south [expr {[$box yMin] == [$die yMin]}] \
+      north [expr {[$box yMax] == [$die yMax]}] \
+      west  [expr {[$box xMin] == [$die xMin]}]]
+    if {$side eq ""} {
+      fail "port $name has no edge in the plan"
+    } elseif {![dict get $on $side]} {
+      fail "port $name is not on the $side edge"
+    }
+    if {$name in $centre_pins && abs([um [$box xCenter]] - $mid_x) > $centre_tolerance} {
+      fail [format "port %s is %.3f um from the south centre" $name [expr {[um [$box xCenter]] - $mid_x}]]
+    }
+    if {$side eq "west" && [llength $west_channel] == 2} {
+      lassign $west_channel channel_y0 channel_y1
+      if {[um [$box yMin]] < $channel_y0 || [um [$box yMax]] > $channel_y1} {
+        fail [format "port %s at y %.3f um is outside the west channel" $name [um [$box yCenter]]]
+      }
+    }
+  }
+  if {$failures == $failures_before} {
+    pass "port pins on their edges, clk and rst_n at the south centre, TDISP in the west channel"
+  }
+
+  # Slice pins on the top's M4 tracks, on each copy's spine-facing edge
+  set report_dir [expr {[info exists ::env(CHECK_REPORT_DIR)] ? $::env(CHECK_REPORT_DIR)
+                                                             : [file dirname $::env(CHECK_DB)]}]
+  set track_script [file join [file dirname [file normalize [info script]]] .. flow hazel_atc check_slice_tracks.tcl]
+  if {[catch {source $track_script} message]} {
+    fail "slice pins: $message"
+  } else {
+    pass "slice pins on the top's M4 tracks ($pins_checked pins, $report_dir/slice_pin_tracks.rpt)"
+  }
+
+  # Routing layers: signals up to M7, the top's supply on M8 and M9
+  set failures_before $failures
+  set top_level [[[ord::get_db_tech] findLayer $top_signal_layer] getRoutingLevel]
+  if {[$block getMaxRoutingLayer] != $top_level} {
+    fail "signal routing ends on routing level [$block getMaxRoutingLayer], not $top_signal_layer"
+  }
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    foreach shape [odb::getWireShapes $wire] {
+      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+        fail "signal net [$net getName] routed on [[$shape getTechLayer] getName]"
+        break
+      }
+    }
+  }
+  foreach layer $top_supply_layers {
+    set found 0
+    foreach net [$block getNets] {
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
+            set found 1
+          }
+        }
+      }
+    }
+    if {!$found} {
+      fail "no supply strap on $layer"
+    }
+  }
+  if {$failures == $failures_before} {
+    pass "signals up to $top_signal_layer, supply straps on $top_supply_layers"
   }
 }
 
@@ -342,28 +621,57 @@ proc source_of {pin} {
   return $source
 }
 
+# Every other sequential cell, macros and blocks aside, is a flop that an
+# exemption names, by instance and cell, and each exemption names at least one.
 set scan_flops  {}
 set clock_gates 0
+set exempt      [dict create]
+set failures_before $failures
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} {
+  set master [$inst getMaster]
+  set cell   [$master getName]
+  if {[string match SDFH* $cell]} {
     lappend scan_flops $inst
     if {[source_of [$inst findITerm SE]] ne {port scan_en}} {
       fail "scan flop [plain_name $inst] has SE off scan_en"
     }
-  } elseif {[string match ICG* $master]} {
+  } elseif {[string match ICG* $cell]} {
     incr clock_gates
     if {[source_of [$inst findITerm SE]] ne {port scan_en}} {
       fail "clock gate [plain_name $inst] has SE off scan_en"
     }
-  } elseif {[regexp {^(DFF|SDFL|DHL|DLL)} $master] && [plain_name $inst] ni $scan_exempt} {
-    fail "non-scan flop [plain_name $inst] ($master)"
+  } elseif {[$master isSequential] && ![$master isBlock]} {
+    set kept 0
+    foreach {pattern cell_pattern} $scan_exempt {
+      if {!$kept && [string match $pattern [plain_name $inst]] && [string match $cell_pattern $cell]} {
+        dict lappend exempt $pattern [plain_name $inst]
+        set kept 1
+      }
+    }
+    if {!$kept} {
+      fail "non-scan flop [plain_name $inst] ($cell)"
+    }
   }
 }
-pass "[llength $scan_flops] scan flops and $clock_gates clock gates with SE on scan_en"
+foreach {pattern cell_pattern} $scan_exempt {
+  if {![dict exists $exempt $pattern]} {
+    fail "scan exemption $pattern ($cell_pattern) names no flop"
+  } else {
+    pass "[llength [dict get $exempt $pattern]] flops off the chains as $pattern ($cell_pattern)"
+  }
+}
+if {[llength $scan_flops] == 0} {
+  fail "no scan flop"
+}
+if {$failures == $failures_before} {
+  pass "[llength $scan_flops] scan flops and $clock_gates clock gates with SE on scan_en"
+}
 
-# Chains, after placement: traced back from each scan_out through SI and QN
-if {$stage eq "placed"} {
+# Chains, after placement: traced back from each scan_out through SI and QN.
+# The top's chains are not stitched yet, so they are not checked there.
+if {$level eq "hazel_atc"} {
+  puts "skip  scan chains of the top: not stitched yet"
+} elseif {$stage eq "placed"} {
   set on_chain [dict create]
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set length 0

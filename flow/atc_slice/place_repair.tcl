@@ -8,8 +8,24 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------------
-# Slew, capacitance and fanout, and long wires, before the cells are legal
+# Slew, capacitance and fanout, and long wires, before the cells are legal.
+# The functional SDC holds scan_en at 0, and repair skips a constant net, so
+# scan_en, which reaches every scan flop and clock gate, would stay a single
+# unbuffered net, and the top would see its load on the slice's pin. It is
+# freed for this repair and gets its port buffer by hand, since
+# buffer_ports skipped it.
+unset_case_analysis [get_ports scan_en]
+buffer_held_port scan_en BUFx2_ASAP7_75t_$primary_vt
+estimate_parasitics -placement
+
 repair_design
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $report_dir/6_place.electrical.rpt
+report_port_fanout {scan_en rst_n} $report_dir/6_place.port_fanout.rpt
+
+# scan_en is held at 0 again for setup repair, since its paths belong to the
+# shift mode
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 estimate_parasitics -placement
 

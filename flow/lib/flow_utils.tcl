@@ -25,16 +25,236 @@ proc read_sdc_strict {files} {
 
 # A clean check_setup: every endpoint constrained, every register clocked,
 # no combinational loop and no generated clock without a source.
+# An input without an input delay passes only as an asynchronous input, as
+# the sign-off takes it: every path from it ends at a set_max_delay and none
+# has a hold check. The resets are such inputs. A scan flop's SI with no net
+# is an endpoint that only the chains will constrain, so before they are
+# stitched such pins are counted and reported, not failed.
 proc check_constrained {report_file} {
   utl::teeStringBegin
   check_setup -verbose
   set log [utl::teeStringEnd]
+
+  set open_scan_inputs [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set scan_input [$inst findITerm SI]
+    if {$scan_input ne "NULL" && [$scan_input getNet] eq "NULL"} {
+      dict set open_scan_inputs "[string map {\\ ""} [$inst getName]]/SI" 1
+    }
+  }
+
+  set remaining    {}
+  set asynchronous {}
+  set unstitched   0
+  set list_kind    ""
+  foreach line [split $log "\n"] {
+    if {[regexp {input ports? missing set_input_delay} $line]} {
+      set list_kind input
+      continue
+    }
+    if {[regexp {unconstrained endpoints?\.} $line]} {
+      set list_kind endpoint
+      continue
+    }
+    if {$list_kind ne "" && [regexp {^\s+(\S+)$} $line -> name]} {
+      if {$list_kind eq "input" && [is_bounded_asynchronous $name]} {
+        lappend asynchronous $name
+      } elseif {$list_kind eq "input"} {
+        lappend remaining "input $name has no input delay and no set_max_delay bound"
+      } elseif {[dict exists $open_scan_inputs $name]} {
+        incr unstitched
+      } else {
+        lappend remaining "unconstrained endpoint $name"
+      }
+      continue
+    }
+    set list_kind ""
+    if {[string trim $line] ne ""} {
+      lappend remaining $line
+    }
+  }
+
   set channel [open $report_file w]
-  puts $channel $log
+  foreach port $asynchronous {
+    puts $channel "asynchronous input $port: set_max_delay on every path, no hold check"
+  }
+  if {$unstitched > 0} {
+    puts $channel "$unstitched scan inputs (SI) are open until the chains are stitched"
+  }
+  puts $channel [join $remaining "\n"]
   close $channel
-  if {[string trim $log] ne ""} {
+  foreach line [lrange [split [exec cat $report_file] "\n"] 0 19] {
+    puts $line
+  }
+  if {[llength $remaining] > 0} {
     error "check_setup is not clean, see $report_file"
   }
+}
+
+proc is_bounded_asynchronous {port_name} {
+  set port [get_ports -quiet $port_name]
+  if {[llength $port] != 1} {
+    return 0
+  }
+  set setup_ends [find_timing_paths -from $port -path_delay max -group_path_count 1000000 \
+                    -endpoint_path_count 1 -unconstrained]
+  if {[llength $setup_ends] == 0} {
+    return 0
+  }
+  foreach path_end $setup_ends {
+    if {![$path_end is_path_delay]} {
+      return 0
+    }
+  }
+  return [expr {[llength [find_timing_paths -from $port -path_delay min]] == 0}]
+}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Each DFFHQNxN becomes SDFHxN of the same flavour, with SE on scan_en. Both
+# drive QN with the inverse of the captured data (SDFH inverts the muxed D
+# or SI), so with SE low the logic is unchanged. SI stays open until the
+# chains are stitched. The kit's scan flop has no asynchronous reset and no
+# Q output, so a flop of any other kind stops the stage unless it matches
+# an exemption: a pair of instance and cell patterns, each of which must
+# match at least one flop.
+proc swap_scan_flops {exemptions} {
+  set block [ord::get_db_block]
+  set db    [ord::get_db]
+
+  set scan_enable [[$block findBTerm scan_en] getNet]
+  if {$scan_enable eq "NULL"} {
+    error "scan_en drives nothing in the netlist"
+  }
+
+  # Clock gates
+  # The wrapper and synthesis tie every gate's test enable to scan_en, so
+  # that the gated registers take the shift clock.
+  set clock_gates 0
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+        error "clock gate [$inst getName] has its SE off scan_en"
+      }
+      incr clock_gates
+    }
+  }
+
+  # Flop swap
+  set swapped 0
+  set exempt  [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set cell   [$master getName]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* $cell]} {
+      continue
+    }
+    set name [string map {\\ ""} [$inst getName]]
+    set kept 0
+    foreach {pattern cell_pattern} $exemptions {
+      if {[string match $pattern $name] && [string match $cell_pattern $cell]} {
+        dict lappend exempt $pattern $name
+        set kept 1
+        break
+      }
+    }
+    if {$kept} {
+      continue
+    }
+    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $cell -> drive flavour]} {
+      error "flop $name ($cell) has no scan twin and no exemption"
+    }
+
+    set inst_name [$inst getName]
+    set scan [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour] ${inst_name}_scan]
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && [[$pin getMTerm] getSigType] ni {POWER GROUND}} {
+        [$scan findITerm [[$pin getMTerm] getName]] connect $net
+      }
+    }
+    [$scan findITerm SE] connect $scan_enable
+    odb::dbInst_destroy $inst
+    $scan rename $inst_name
+    incr swapped
+  }
+
+  foreach {pattern cell_pattern} $exemptions {
+    if {![dict exists $exempt $pattern]} {
+      error "scan exemption $pattern ($cell_pattern) matches no flop"
+    }
+    puts "scan swap: [llength [dict get $exempt $pattern]] flops kept off the chains by $pattern"
+  }
+  puts "scan swap: $swapped flops replaced by SDFH, $clock_gates clock gates with SE on scan_en"
+}
+
+# A port that the functional mode holds constant gets no buffer from
+# buffer_ports, so its buffer is inserted here, 2 um inside its pin.
+proc buffer_held_port {port_name buffer_cell} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set die   [$block getDieArea]
+  set port  [$block findBTerm $port_name]
+  set box   [$port getBBox]
+  set x     [expr {double([$box xCenter]) / $dbu}]
+  set y     [expr {double([$box yCenter]) / $dbu}]
+
+  # Inward from the nearest die edge
+  set edges [list \
+    [list [expr {[$box xCenter] - [$die xMin]}]  2.0  0.0] \
+    [list [expr {[$die xMax] - [$box xCenter]}] -2.0  0.0] \
+    [list [expr {[$box yCenter] - [$die yMin]}]  0.0  2.0] \
+    [list [expr {[$die yMax] - [$box yCenter]}]  0.0 -2.0]]
+  lassign [lindex [lsort -real -index 0 $edges] 0] distance step_x step_y
+
+  insert_buffer -buffer_cell $buffer_cell -net [get_nets [[$port getNet] getName]] \
+    -buffer_name ${port_name}_port -location [list [expr {$x + $step_x}] [expr {$y + $step_y}]]
+}
+
+# The buffer tree behind each input port: buffers, levels, the largest
+# fanout of any of its nets, and the cells that it reaches
+proc report_port_fanout {ports report_file} {
+  set block   [ord::get_db_block]
+  set channel [open $report_file w]
+  puts $channel [format "%-10s %8s %8s %7s %12s %8s" port port_net buffers levels max_fanout sinks]
+  foreach port_name $ports {
+    set net     [[$block findBTerm $port_name] getNet]
+    set first   [llength [$net getITerms]]
+    set buffers 0
+    set levels  0
+    set largest 0
+    set sinks   0
+    set level   [list $net]
+    while {[llength $level] > 0} {
+      incr levels
+      set next {}
+      foreach net $level {
+        set loads 0
+        foreach pin [$net getITerms] {
+          if {![$pin isInputSignal]} {
+            continue
+          }
+          incr loads
+          set inst [$pin getInst]
+          if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            incr buffers
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+              lappend next $output
+            }
+          } else {
+            incr sinks
+          }
+        }
+        set largest [expr {max($largest, $loads)}]
+      }
+      set level $next
+    }
+    puts $channel [format "%-10s %8d %8d %7d %12d %8d" $port_name $first $buffers $levels $largest $sinks]
+  }
+  close $channel
+  puts [exec cat $report_file]
 }
 
 # ----------------------------------------------------------------------------
