@@ -5,9 +5,9 @@
 CI_DIR     := $(BUILD)/ci
 SIGNOFF    ?= signoff
 
-.PHONY: ci ci-bench ci-early ci-own
+.PHONY: ci ci-bench ci-early ci-own ci-mutants-slice ci-mutants-top
 
-ci: ci-bench ci-slice ci-early ci-own
+ci: ci-bench ci-slice ci-early ci-own ci-mutants-slice ci-mutants-top
 
 # ----------------------------------------------------------------------------
 # Lock, design and bench at both levels
@@ -16,6 +16,16 @@ ci: ci-bench ci-slice ci-early ci-own
 ci-bench:
 	$(SIGNOFF) run signoff/atc_slice.toml --only lock,design,bench --out $(CI_DIR)/slice_bench
 	$(SIGNOFF) run signoff/hazel_atc.toml --only lock,design,bench --out $(CI_DIR)/top_bench
+
+# ----------------------------------------------------------------------------
+# Mutants at both levels
+# ----------------------------------------------------------------------------
+
+ci-mutants-slice:
+	$(SIGNOFF) run signoff/atc_slice.toml --only mutants -j 4 --out $(CI_DIR)/slice_mutants
+
+ci-mutants-top:
+	$(SIGNOFF) run signoff/hazel_atc.toml --only mutants -j 4 --out $(CI_DIR)/top_mutants
 
 # ----------------------------------------------------------------------------
 # Constraints held to the limits before routing
