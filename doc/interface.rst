@@ -651,9 +651,11 @@ coded as follows: 0 CONFIG_UNLOCKED, 1 CONFIG_LOCKED, 2 RUN, 3 ERROR. After a
 core reset all interfaces are in CONFIG_UNLOCKED with epoch 0 and no pending
 invalidation.
 
-A transition request is taken in two cycles. Let edge k be the first rising
-edge of ``clk`` at which ``tdisp_valid`` is high and ``tdisp_ready`` is low.
-The steps are listed below.
+A transition request is taken in three cycles. Let edge k be the first rising
+edge of ``clk`` at which ``tdisp_valid`` is high and ``tdisp_ready`` is low,
+after the previous handshake. The request is registered at the port at edge k
+before any decode, because the table select does not fit the port's input
+budget. The steps are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -662,21 +664,23 @@ The steps are listed below.
    * - Time
      - Action
    * - Edge k
+     - The request is registered at the port.
+   * - Edge k+1
      - The request is captured and its status is decided from the table.
-   * - Cycle from edge k to edge k+1
+   * - Cycle from edge k+1 to edge k+2
      - ``tdisp_ready`` is high and ``tdisp_status`` is valid. An accepted
        transition applies to the last check of each response whose
-       handshake is at edge k+1.
-   * - Edge k+1
+       handshake is at edge k+2.
+   * - Edge k+2
      - Handshake. The table holds the new state, epoch and pending flag from
        this edge on, and an invalidation starts.
-   * - Cycle from edge k+1 to edge k+2
-     - ``tdisp_ready`` is low. The next request is captured at edge k+2 at
+   * - Cycle from edge k+2 to edge k+3
+     - ``tdisp_ready`` is low. The next request is registered at edge k+3 at
        the earliest.
 
-So one transition is taken every two cycles at most, and no combinational path
-runs from the ``tdisp_`` inputs to the DMA response outputs. The status is
-decided at edge k and does not change before the handshake.
+So one transition is taken every three cycles at most, and no combinational
+path runs from the ``tdisp_`` inputs to the DMA response outputs. The status
+is decided at edge k+1 and does not change before the handshake.
 
 6.2 Transitions
 ---------------

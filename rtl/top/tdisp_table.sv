@@ -63,15 +63,21 @@ module tdisp_table
   // Capture with decision, then handshake
   // ==========================================================================
 
-  // The status is decided as the request is captured, so tdisp_ready and
-  // tdisp_status come from registers in the next cycle. To keep the path from
-  // the port short, the rules are evaluated per interface ahead of the request,
-  // and the epoch increment is made after the capture register.
+  // The request is registered at the port before any decode, because the
+  // table select from the west edge does not fit the 450 ps input budget. The
+  // status is decided from that copy as the request is captured, so
+  // tdisp_ready and tdisp_status come from registers in the next cycle. The
+  // rules are evaluated per interface ahead of the request, and the epoch
+  // increment is made after the capture register.
 
   localparam int RULE_W = 5;
 
   logic                               ready;
   logic                               capture;
+  logic                               port_valid;
+  logic [IFACE_W-1:0]                 port_iface;
+  logic [1:0]                         port_state;
+  logic                               port_spent;
   logic [IFACE_W-1:0]                 capture_iface;
   logic [NUM_IFACES-1:0][RULE_W-1:0]  rules;
   logic                               refuse_unlock;
@@ -100,7 +106,24 @@ module tdisp_table
     };
   end
 
-  assign capture = tdisp_valid && !ready;
+  // Port register
+  always_ff @(posedge clk) begin
+    port_iface <= tdisp_iface;
+    port_state <= tdisp_state;
+  end
+
+  // The copy taken in a handshake cycle is the request just completed
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+      port_spent <= 1'b0;
+    end else begin
+      port_valid <= tdisp_valid;
+      port_spent <= ready;
+    end
+  end
+
+  assign capture = port_valid && !port_spent && !ready;
 
   always_comb begin
     logic [RULE_W-1:0]  rule;
@@ -108,8 +131,8 @@ module tdisp_table
     rule  = '0;
     epoch = '0;
     for (int i = 0; i < NUM_IFACES; i++) begin
-      rule  = rule | ({RULE_W{tdisp_iface == IFACE_W'(i)}} & rules[i]);
-      epoch = epoch | ({EPOCH_W{tdisp_iface == IFACE_W'(i)}} & epoch_table[i]);
+      rule  = rule | ({RULE_W{port_iface == IFACE_W'(i)}} & rules[i]);
+      epoch = epoch | ({EPOCH_W{port_iface == IFACE_W'(i)}} & epoch_table[i]);
     end
     {refuse_unlock, refuse_lock, illegal_lock, illegal_run, may_advance} = rule;
     from_epoch = epoch;
@@ -119,7 +142,7 @@ module tdisp_table
   always_comb begin
     decision = TDISP_ACCEPTED;
     advance  = 1'b0;
-    case (tdisp_state)
+    case (port_state)
       TDISP_UNLOCKED: begin
         if (refuse_unlock) begin
           decision = TDISP_PENDING;
@@ -165,8 +188,8 @@ module tdisp_table
 
   always_ff @(posedge clk) begin
     if (capture) begin
-      capture_iface <= tdisp_iface;
-      effect_state  <= tdisp_state;
+      capture_iface <= port_iface;
+      effect_state  <= port_state;
       effect_base   <= from_epoch;
     end
   end
