@@ -24,12 +24,12 @@ SLICE_ENV = SLICE_RESULT_DIR=$(SLICE_RESULTS) SLICE_REPORT_DIR=$(SLICE_REPORTS) 
 
 SLICE_SETUP = $(SLICE_FLOW_DIR)/setup.tcl flow/lib/flow_utils.tcl $(SLICE_FLOW_SDC) constraints/common.sdc
 
-# Run one stage: script, input database (or none), log name
+# Run one stage: script, input database (or none), log name, more settings
 define slice_stage
 	@mkdir -p $(SLICE_RESULTS) $(SLICE_REPORTS) $(SLICE_LOGS)
 	@echo "atc_slice: $(3)"
 	@start=$$(date +%s); \
-	$(SLICE_ENV) $(if $(2),SLICE_INPUT_DB=$(2)) $(SLICE_OPENROAD) $(1) > $(SLICE_LOGS)/$(3).log 2>&1 \
+	$(SLICE_ENV) $(4) $(if $(2),SLICE_INPUT_DB=$(2)) $(SLICE_OPENROAD) $(1) > $(SLICE_LOGS)/$(3).log 2>&1 \
 	  || { tail -n 30 $(SLICE_LOGS)/$(3).log; exit 1; }; \
 	echo "atc_slice: $(3) took $$(( $$(date +%s) - start )) s"
 	@! grep -h "^\[ERROR" $(SLICE_LOGS)/$(3).log
@@ -74,11 +74,16 @@ slice-place: $(SLICE_RESULTS)/6_place.odb $(SLICE_BUILD)/atc_slice_place.png
 # ----------------------------------------------------------------------------
 # Views for the top
 # ----------------------------------------------------------------------------
-$(SLICE_RESULTS)/atc_slice.lef $(SLICE_RESULTS)/atc_slice_ss.lib &: $(SLICE_RESULTS)/6_place.odb \
-                                                                  $(SLICE_FLOW_DIR)/views.tcl
-	$(call slice_stage,$(SLICE_FLOW_DIR)/views.tcl,$<,7_views)
+# One session a corner
+SLICE_VIEWS = $(SLICE_RESULTS)/atc_slice.lef $(SLICE_RESULTS)/atc_slice_ss.lib \
+              $(SLICE_RESULTS)/atc_slice_tt.lib $(SLICE_RESULTS)/atc_slice_ff.lib
 
-slice-views: $(SLICE_RESULTS)/atc_slice.lef $(SLICE_RESULTS)/atc_slice_ss.lib
+$(SLICE_VIEWS) &: $(SLICE_RESULTS)/6_place.odb $(SLICE_FLOW_DIR)/views.tcl
+	$(call slice_stage,$(SLICE_FLOW_DIR)/views.tcl,$<,7_views_ss,SLICE_CORNER=SS)
+	$(call slice_stage,$(SLICE_FLOW_DIR)/views.tcl,$<,7_views_tt,SLICE_CORNER=TT)
+	$(call slice_stage,$(SLICE_FLOW_DIR)/views.tcl,$<,7_views_ff,SLICE_CORNER=FF)
+
+slice-views: $(SLICE_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Layout picture

@@ -40,7 +40,7 @@ endef
 
 TOP_CHECK = $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-.PHONY: top-floorplan top-place top-image top-clean check-floorplan-top check-floorplan-top-selftest
+.PHONY: top-floorplan top-global-place top-place top-image top-clean check-floorplan-top check-floorplan-top-selftest
 
 # ----------------------------------------------------------------------------
 # Scan swap, floorplan and power grid
@@ -60,9 +60,15 @@ top-floorplan: $(TOP_RESULTS)/2_2_pdn.odb
 # ----------------------------------------------------------------------------
 # Placement and placed timing
 # ----------------------------------------------------------------------------
-$(TOP_RESULTS)/3_3_place.odb: $(TOP_RESULTS)/2_2_pdn.odb $(TOP_FLOW_DIR)/place.tcl
-	$(call top_stage,$(TOP_FLOW_DIR)/place.tcl,$<,3_place)
+$(TOP_RESULTS)/3_1_global_place.odb: $(TOP_RESULTS)/2_2_pdn.odb $(TOP_FLOW_DIR)/place_global.tcl
+	$(call top_stage,$(TOP_FLOW_DIR)/place_global.tcl,$<,3_1_global_place)
 
+# Repair in a session of its own, as the global placement's session left
+# scan_en unbuffered
+$(TOP_RESULTS)/3_3_place.odb: $(TOP_RESULTS)/3_1_global_place.odb $(TOP_FLOW_DIR)/place_repair.tcl
+	$(call top_stage,$(TOP_FLOW_DIR)/place_repair.tcl,$<,3_3_place)
+
+top-global-place: $(TOP_RESULTS)/3_1_global_place.odb
 top-place: $(TOP_RESULTS)/3_3_place.odb
 
 # ----------------------------------------------------------------------------

@@ -18,8 +18,12 @@ source $flow_dir/../lib/flow_utils.tcl
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
-# Slow corner only (SS, 0.63 V, 100 C): placement repairs and reports setup.
-# The first flavour is synthesis's first: flops, ties and taps.
+# One corner a session. Placement repairs and reports setup at the slow
+# corner (SS, 0.63 V, 100 C), and each timing view is written in a session
+# of its own corner (SLICE_CORNER), since a view written with several
+# corners loaded takes the slow clock-to-output. The first flavour is
+# synthesis's first: flops, ties and taps.
+set corner        [expr {[info exists ::env(SLICE_CORNER)] ? $::env(SLICE_CORNER) : "SS"}]
 set vt_tags       [expr {[info exists ::env(SLICE_VT_TAGS)] ? $::env(SLICE_VT_TAGS) : "L R SL"}]
 set primary_vt    [lindex $vt_tags 0]
 set site          asap7sc7p5t
@@ -31,9 +35,9 @@ source $platform_dir/liberty_suppressions.tcl
 foreach vt $vt_tags {
   foreach group {AO INVBUF OA SIMPLE} {
     set stamp [expr {$group eq "INVBUF" ? "220122" : "211120"}]
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}VT_SS_nldm_${stamp}.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_${stamp}.lib.gz
   }
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
 }
 read_liberty $lib_dir/$tag_macro.lib
 read_liberty $lib_dir/$data_macro.lib

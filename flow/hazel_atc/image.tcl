@@ -16,4 +16,6 @@ gui::set_display_controls "Misc/Instances/Blockages" visible true
 set die  [[ord::get_db_block] getDieArea]
 set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
-save_image -area $area -resolution 0.2 $::env(TOP_IMAGE)
+# A third of a micron a pixel keeps the picture near 30 kB. At that scale
+# the viewer draws the slices, the keep-out and the grid, but no standard cell.
+save_image -area $area -resolution 0.3 $::env(TOP_IMAGE)

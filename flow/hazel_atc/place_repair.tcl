@@ -1,41 +1,22 @@
 # ============================================================================
-# place.tcl : hazel_atc placement, repair and placed timing
+# place_repair.tcl : hazel_atc placed repair and detailed placement
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
 
-# Every endpoint constrained before anything is placed
-check_constrained $report_dir/3_check_setup.rpt
-
-# ----------------------------------------------------------------------------
-# Port buffers
-# ----------------------------------------------------------------------------
-# Every switching port gets its own buffer next to its pin.
-buffer_ports -inputs -outputs
-
-# ----------------------------------------------------------------------------
-# Global placement
-# ----------------------------------------------------------------------------
-# The cells fill about 45% of the spine rows (6,100 of 13,550 um2 with the
-# slice views of the first placement), so a target density of 0.6 keeps
-# the stations near their ports and slices and leaves room for repair.
-global_placement -density 0.60 -timing_driven -routability_driven
-
-report_stage_timing 3_1_global_place 50
-save_stage 3_1_global_place
-
 # ----------------------------------------------------------------------------
 # Scan enable
 # ----------------------------------------------------------------------------
-# The functional SDC holds scan_en at 0, and repair skips a constant net:
-# scan_en, which reaches every scan flop, clock gate and slice, kept a slew
-# of 1.6 ns. It is freed here, after global placement, whose timing-driven
-# rebuffering stopped on that die-wide net (RSZ-2008), and gets its port
-# buffer by hand, since buffer_ports skipped it while it was constant.
-# scan_mode stays at 0: freeing it opens the reset bypass into every reset
-# and ready path.
+# The functional SDC holds scan_en at 0, and repair skips a constant net, so
+# scan_en, which reaches every scan flop, clock gate and slice, is freed for
+# electrical repair and gets its port buffer by hand (buffer_ports skipped
+# it while it was constant). Repair runs in a session of its own, since in
+# the global placement's session repair_design left the port buffer driving
+# all 10,214 loads. scan_mode stays at 0: freeing it opens the reset bypass
+# into every reset and ready path.
 unset_case_analysis [get_ports scan_en]
 buffer_held_port scan_en BUFx2_ASAP7_75t_R
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Electrical repair

@@ -1,0 +1,45 @@
+=======
+Runs
+=======
+
+1 Table of runs
+===============
+
+Every flow run that decided something is listed below, with its record.
+WNS and TNS are setup at the SS corner with ideal clocks and placement
+parasitics. Hold is timed only once the clock tree is built, and no run has
+reached global routing yet. The slice's cell area leaves out taps and its
+eight SRAM macros (4,309 um2), and its utilization counts cells and macros
+over the slice core. The top's area and utilization are the tool's
+``report_design_area`` figures, which count the four slices as blocks.
+
+=============  ==========  =========  =========  ==============  ========  =========  ==============  ===========  ===========  ============  ===========
+Run            Date        Commit     Level      Stage reached   WNS (ps)  TNS (ps)   Hold            Overflow     DRC count    Cell area     Utilization
+=============  ==========  =========  =========  ==============  ========  =========  ==============  ===========  ===========  ============  ===========
+slice_place A  2026-12-25  see [1]    atc_slice  placed, views   +2.2      0.0        not yet timed   not routed   not routed   not recorded  not recorded
+slice_place B  2026-12-25  c4bc75c    atc_slice  placed, views   +57.6     0.0        not yet timed   not routed   not routed   4,336 um2     53.70%
+top_place A    2026-12-25  see [1]    hazel_atc  placed          +18.6     0.0        not yet timed   not routed   not routed   70,974 um2    83%
+top_place B    2026-12-25  c4bc75c    hazel_atc  placed          -132.8    -545.0     not yet timed   not routed   not routed   72,973 um2    85%
+top_place C    2026-12-25  102a7d2    hazel_atc  placed          -138.1    -95,469.7  not yet timed   not routed   not routed   not recorded  not recorded
+top_place D    2026-12-25  1e892aa    hazel_atc  running         running   running    not yet timed   not routed   not routed   running       running
+=============  ==========  =========  =========  ==============  ========  =========  ==============  ===========  ===========  ============  ===========
+
+[1] Run A of the slice used a netlist synthesized at 01:23 from the working
+tree of that time, whose commit was not recorded. Run A of the top used a
+netlist synthesized at 00:17, before the top's RTL was first committed.
+
+2 Records
+=========
+
+The records below give each run's report lines, its diagnosis and the fix
+that followed.
+
+- ``synthesis.rst``: trial synthesis of both levels and the choice of
+  ``MISS_ENTRIES``
+- ``slice_place.rst``: slice placement, the ``scan_en`` buffer tree and the
+  slice's timing views
+- ``top_place.rst``: top placement on those views, the reset constraints,
+  the top's scan swap and the ``scan_en`` repair
+
+The pictures ``atc_slice_place.png`` and ``hazel_atc_place.png`` are
+generated files, written by ``make slice-image`` and ``make top-image``.
