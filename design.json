@@ -87,8 +87,8 @@
       "+test=apb_reset",
       "+test=reset_random +seed=1",
       "+test=reset_random +seed=2",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=1 +seed_count=2",
+      "+test=inval_models"
     ],
     "timescale": "1ns/1ps"
   },

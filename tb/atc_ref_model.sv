@@ -28,6 +28,8 @@ package atc_ref_pkg;
     int          slice;
     logic [39:0] key;
     bit          measure;
+    bit          routed;
+    logic [3:0]  route_epoch;
   } request_t;
 
   typedef struct {
@@ -51,9 +53,10 @@ package atc_ref_pkg;
     longint       advance_cycle[NUM_IFACES];
     table_event_t history      [NUM_IFACES][$];
 
-    // In-flight translations by interface and epoch
+    // Requests and DMAs in flight by interface and epoch, counted from routing
     int           inflight     [NUM_IFACES][16];
     longint       last_completion[NUM_IFACES][16];
+    longint       last_release [NUM_IFACES][16];
 
     // Page table
     int           generation;
@@ -96,6 +99,7 @@ package atc_ref_pkg;
         for (int e = 0; e < 16; e++) begin
           inflight[i][e]        = 0;
           last_completion[i][e] = -1;
+          last_release[i][e]    = -1;
         end
       end
       for (int s = 0; s < NUM_SLICES; s++)
@@ -251,7 +255,9 @@ package atc_ref_pkg;
         advances[iface]++;
         pending[iface]       = 1'b1;
         advance_cycle[iface] = cycle;
-        inflight[iface][epoch[iface]] = 0;
+        inflight[iface][epoch[iface]]        = 0;
+        last_completion[iface][epoch[iface]] = -1;
+        last_release[iface][epoch[iface]]    = -1;
       end
       state[iface] = target;
       if (changes) begin
@@ -293,18 +299,39 @@ package atc_ref_pkg;
     // In-flight counts
     // ------------------------------------------------------------------------
 
+    // Routing in the cycle after the handshake edge reads the table as that edge left it
+    function bit routes(request_t request, output logic [3:0] route_epoch);
+      table_event_t at_route;
+      at_route    = table_at(request.iface, request.accept_cycle);
+      route_epoch = at_route.epoch;
+      return !(at_route.state == TDISP_ERROR || (request.trusted && at_route.state != TDISP_RUN));
+    endfunction
+
     function void issue(logic [5:0] iface, logic [3:0] issue_epoch);
       inflight[iface][issue_epoch]++;
     endfunction
 
+    // A routed request that leaves as a non-translation is released at its handshake
+    function void release_request(logic [5:0] iface, logic [3:0] release_epoch, longint cycle);
+      inflight[iface][release_epoch]--;
+      last_release[iface][release_epoch] = cycle;
+    endfunction
+
     // Returns 0 when the completion names neither the current nor the previous epoch
     function bit complete(logic [5:0] iface, logic [3:0] done_epoch, longint cycle);
-      if (done_epoch == epoch[iface] || done_epoch == prev_epoch[iface]) begin
+      if ((done_epoch == epoch[iface] || done_epoch == prev_epoch[iface]) && inflight[iface][done_epoch] > 0) begin
         inflight[iface][done_epoch]--;
         last_completion[iface][done_epoch] = cycle;
         return 1'b1;
       end
       return 1'b0;
+    endfunction
+
+    // Later of the last completion and the last non-translation handshake of an epoch
+    function longint last_leave(logic [5:0] iface, logic [3:0] old_epoch);
+      if (last_release[iface][old_epoch] > last_completion[iface][old_epoch])
+        return last_release[iface][old_epoch];
+      return last_completion[iface][old_epoch];
     endfunction
 
     // ------------------------------------------------------------------------
@@ -316,90 +343,68 @@ package atc_ref_pkg;
                                   logic [3:0] rsp_epoch, bit retry_possible,
                                   output string reason);
       table_event_t at_check;
-      table_event_t at_route;
-      bit           may_route;
-      bit           may_block;
       logic         fault;
       logic         denied;
 
-      // A stalled request reaches routing late, so any state up to the handshake may route it
-      at_check  = table_at(request.iface, handshake);
-      at_route  = table_at(request.iface, request.accept_cycle - 1);
-      may_route = 1'b0;
-      may_block = at_check.state == TDISP_ERROR;
-      for (int k = -1; k < history[request.iface].size(); k++) begin
-        if (k >= 0) begin
-          if (history[request.iface][k].cycle < request.accept_cycle - 1 ||
-              history[request.iface][k].cycle > handshake)
-            continue;
-          at_route = history[request.iface][k];
-        end
-        if (at_route.state == TDISP_ERROR || (request.trusted && at_route.state != TDISP_RUN))
-          may_block = 1'b1;
-        else
-          may_route = 1'b1;
-      end
-      fault  = page_fault(request.iface, request.vpn, request.trusted);
-      denied = page_denied(request.iface, request.vpn, request.trusted, request.write);
-      reason = "";
+      at_check = table_at(request.iface, handshake);
+      fault    = page_fault(request.iface, request.vpn, request.trusted);
+      denied   = page_denied(request.iface, request.vpn, request.trusted, request.write);
+      reason   = "";
 
-      case (status)
-        STATUS_OK: begin
-          if (!may_route)
-            reason = "translation for a request that routing had to block";
-          else if (at_check.state == TDISP_ERROR)
-            reason = "translation for an interface in ERROR at the handshake";
-          else if (rsp_epoch != at_check.epoch)
-            reason = $sformatf("translation of epoch %0d while epoch %0d is current",
-                               rsp_epoch, at_check.epoch);
-          else if (request.trusted && at_check.state != TDISP_RUN)
-            reason = "trusted translation while the interface is not in RUN";
-          else if (fault)
-            reason = "translation for a page that the walker faults";
-          else if (denied)
-            reason = "translation for an access that the permissions refuse";
-        end
-        STATUS_FAULT: begin
-          if (!may_route)
-            reason = "FAULT for a request that routing had to block";
-          else if (!fault)
-            reason = "FAULT for a page that the walker translates";
-        end
-        STATUS_DENIED: begin
-          if (!may_route)
-            reason = "DENIED for a request that routing had to block";
-          else if (fault)
-            reason = "DENIED for a page that the walker faults";
-          else if (!denied)
-            reason = "DENIED for an access that the permissions allow";
-        end
-        STATUS_BLOCKED: begin
-          if (!may_block)
-            reason = "BLOCKED while the interface was neither in ERROR nor refusing a trusted request";
-        end
-        STATUS_STALE: begin
-          if (!may_route)
-            reason = "STALE for a request that routing had to block";
-          else if (table_at(request.iface, request.accept_cycle - 1).epoch == at_check.epoch)
-            reason = "STALE with no epoch advance since the request";
-        end
-        STATUS_RETRY: begin
-          if (!may_route)
-            reason = "RETRY for a request that routing had to block";
-          else if (!retry_possible)
-            reason = "RETRY while fewer misses were outstanding than the smallest tracker holds";
-        end
-        STATUS_UNCORRECTABLE: begin
-          if (!may_route)
-            reason = "UNCORRECTABLE for a request that routing had to block";
-          else if (fault)
-            reason = "UNCORRECTABLE for a page that was never installed";
-          else if (!double_error_seen[request.slice])
-            reason = "UNCORRECTABLE with no double-bit error injected in the slice";
-        end
-        default:
-          reason = $sformatf("undefined status code 0x%02h", status);
-      endcase
+      if (!request.routed) begin
+        if (status != STATUS_BLOCKED)
+          reason = $sformatf("status 0x%02h for a request that routing had to answer BLOCKED", status);
+        return reason == "";
+      end
+      if (rsp_epoch != request.route_epoch)
+        reason = $sformatf("response carries epoch %0d, the request was routed with epoch %0d", rsp_epoch,
+                           request.route_epoch);
+      else
+        case (status)
+          STATUS_OK: begin
+            if (at_check.state == TDISP_ERROR)
+              reason = "translation for an interface in ERROR at the handshake";
+            else if (rsp_epoch != at_check.epoch)
+              reason = $sformatf("translation of epoch %0d while epoch %0d is current",
+                                 rsp_epoch, at_check.epoch);
+            else if (request.trusted && at_check.state != TDISP_RUN)
+              reason = "trusted translation while the interface is not in RUN";
+            else if (fault)
+              reason = "translation for a page that the walker faults";
+            else if (denied)
+              reason = "translation for an access that the permissions refuse";
+          end
+          STATUS_FAULT: begin
+            if (!fault)
+              reason = "FAULT for a page that the walker translates";
+          end
+          STATUS_DENIED: begin
+            if (fault)
+              reason = "DENIED for a page that the walker faults";
+            else if (!denied)
+              reason = "DENIED for an access that the permissions allow";
+          end
+          STATUS_BLOCKED: begin
+            if (at_check.state != TDISP_ERROR)
+              reason = "BLOCKED for a routed request while the interface is not in ERROR at the handshake";
+          end
+          STATUS_STALE: begin
+            if (request.route_epoch == at_check.epoch)
+              reason = "STALE with no epoch advance since routing";
+          end
+          STATUS_RETRY: begin
+            if (!retry_possible)
+              reason = "RETRY while fewer misses were outstanding than the smallest tracker holds";
+          end
+          STATUS_UNCORRECTABLE: begin
+            if (fault)
+              reason = "UNCORRECTABLE for a page that was never installed";
+            else if (!double_error_seen[request.slice])
+              reason = "UNCORRECTABLE with no double-bit error injected in the slice";
+          end
+          default:
+            reason = $sformatf("undefined status code 0x%02h", status);
+        endcase
       return reason == "";
     endfunction
 

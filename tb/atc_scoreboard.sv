@@ -146,6 +146,9 @@ package atc_scoreboard_pkg;
       request.slice = int'(slice_of(request.iface, request.vpn));
       request.key   = model.request_key(request.iface, request.vpn, request.trusted,
                                         request.accept_cycle);
+      request.routed = model.routes(request, request.route_epoch);
+      if (request.routed)
+        model.issue(request.iface, request.route_epoch);
       outstanding[port][request.tag] = request;
       is_open[port][request.tag]     = 1'b1;
       open_count++;
@@ -234,7 +237,8 @@ package atc_scoreboard_pkg;
         expected = model.page_ppn(request.iface, request.vpn, model.advances[request.iface], request.trusted);
         if (ppn != expected)
           fail(cycle, $sformatf("%s translation PPN 0x%09h, page table gives 0x%09h", where, ppn, expected));
-        model.issue(request.iface, epoch);
+      end else if (request.routed) begin
+        model.release_request(request.iface, request.route_epoch, cycle);
       end else if (!model.epoch_plausible(request, cycle, epoch)) begin
         fail(cycle, $sformatf("%s status 0x%02h carries epoch %0d, which the interface did not hold",
                               where, status, epoch));
@@ -327,7 +331,7 @@ package atc_scoreboard_pkg;
       longint limit;
       longint last;
       limit = model.advance_cycle[iface] + 600;
-      last  = model.last_completion[iface][model.prev_epoch[iface]];
+      last  = model.last_leave(iface, model.prev_epoch[iface]);
       if (last >= 0 && last + 10 > limit)
         limit = last + 10;
       return limit;
@@ -343,14 +347,15 @@ package atc_scoreboard_pkg;
         return;
       end
       old_count = model.inflight[iface][model.prev_epoch[iface]];
-      last      = model.last_completion[iface][model.prev_epoch[iface]];
+      last      = model.last_leave(iface, model.prev_epoch[iface]);
       if (old_count != 0)
-        fail(cycle, $sformatf("%s while %0d translations of epoch %0d are in flight", where, old_count,
+        fail(cycle, $sformatf("%s while %0d requests and DMAs of epoch %0d are in flight", where, old_count,
                               model.prev_epoch[iface]));
       else if (last >= cycle)
-        fail(cycle, $sformatf("%s in the cycle of the old epoch's last completion (%0d)", where, last));
+        fail(cycle, $sformatf("%s in the cycle of the old epoch's last completion or non-translation (%0d)",
+                              where, last));
       if (cycle > done_limit(iface))
-        fail(cycle, $sformatf("%s %0d cycles after the transition at %0d, bound %0d (last completion %0d)",
+        fail(cycle, $sformatf("%s %0d cycles after the transition at %0d, bound %0d (last completion or non-translation %0d)",
                               where, cycle - model.advance_cycle[iface], model.advance_cycle[iface],
                               done_limit(iface), last));
       if (cycle - model.advance_cycle[iface] > worst_done_cycles && last < model.advance_cycle[iface])

@@ -1115,6 +1115,7 @@ module hazel_atc_tb;
   // ==========================================================================
 
   `include "hazel_atc_tb_cases.svh"
+  `include "hazel_atc_tb_models.svh"
 
   task automatic finish_run();
     stop_traffic();
@@ -1242,6 +1243,7 @@ module hazel_atc_tb;
       "apb_reset":    run_apb_reset();
       "reset_random": run_reset_random();
       "random":       run_random();
+      "inval_models": run_inval_models();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -324,11 +324,15 @@
       tick(3);
     end
 
-    // Both ports in one cycle, different slices
+    // Both ports in one cycle, different slices: a page of slice s beside one of slice s + 1
     for (int k = 0; k + 1 < vpns.size(); k += 2) begin
+      int other;
+      other = (k + 13) % vpns.size();
+      check(slice_of(ifaces[k], vpns[k]) != slice_of(ifaces[other], vpns[other]),
+            "latency pair in one slice");
       handshake_edge     = cycle + 3;
       serial_a = send(0, ifaces[k], vpns[k], 1'b0, trusted[k], 1'b1, handshake_edge);
-      serial_b = send(1, ifaces[k + 1], vpns[k + 1], 1'b0, trusted[k + 1], 1'b1, handshake_edge);
+      serial_b = send(1, ifaces[other], vpns[other], 1'b0, trusted[other], 1'b1, handshake_edge);
       wait_result(serial_a, result);
       wait_result(serial_b, result);
       tick(3);
@@ -396,7 +400,9 @@
     int          covered_low;
     int          covered_high;
 
-    cycle_limit = 40000;
+    cycle_limit = 60000;
+    plru_victim_cases();
+    back_to_back_fills();
     model.fault_percent     = 10;
     model.read_only_percent = 15;
     model.no_access_percent = 5;
@@ -743,7 +749,7 @@
     end
     case_done("held_response_blocked", "status sampled only at the handshake turns BLOCKED or STALE with PPN 0 once the transition takes effect");
 
-    // A response held back through a whole invalidation is not in flight and must not delay done
+    // A response held back through a whole invalidation stays counted and holds done back
     bring_to(iface, TDISP_RUN);
     expect_status(0, iface, vpn, 1'b0, 1'b0, STATUS_OK, "warming the held page");
     wait_completions();
@@ -754,14 +760,22 @@
       tick();
     go(iface, TDISP_ERROR);
     present = model.advance_cycle[iface];
-    while (model.pending[iface] && cycle < present + 640)
+    go(iface, TDISP_UNLOCKED, TDISP_PENDING);
+    while (cycle < present + 700)
       tick();
-    check(!model.pending[iface], "done not reported within 640 cycles while a response of the old epoch is held");
+    check(model.pending[iface], "done reported while a response of the old epoch is held at its port");
+    go(iface, TDISP_UNLOCKED, TDISP_PENDING);
     rsp_mode[0] = 0;
     wait_result(serial, result);
-    check(result.status == STATUS_BLOCKED || result.status == STATUS_STALE, "response held through the invalidation translated");
-    wait_done(iface, 1000);
-    case_done("held_response_done_bound", "a response held with ready low for the whole invalidation: done within 600 cycles, then the response leaves BLOCKED");
+    check(result.status == STATUS_BLOCKED && result.ppn == 36'h0,
+          $sformatf("response held through the ERROR transition answered 0x%02h PPN 0x%09h, expected BLOCKED with PPN 0",
+                    result.status, result.ppn));
+    wait_done(iface, 100);
+    check(scoreboard.done_cycle[iface] - result.handshake <= 10,
+          $sformatf("done %0d cycles after the held response's handshake, bound 10",
+                    scoreboard.done_cycle[iface] - result.handshake));
+    case_done("held_response_done_bound", $sformatf("a response held with ready low for 700 cycles after ERROR: no done and the exit refused while held, then BLOCKED with PPN 0 and done %0d cycles after its handshake",
+                                                    scoreboard.done_cycle[iface] - result.handshake));
 
     // Issues and completions on one counter in the same cycles
     iface = 6'd45;
@@ -892,7 +906,7 @@
     cpl_hold[iface] = 1'b0;
     release_completions(iface, 1);
     wait_completions();
-    last_edge = model.last_completion[iface][model.prev_epoch[iface]];
+    last_edge = model.last_leave(iface, model.prev_epoch[iface]);
     wait_done(iface, 100);
     $display("FIGURE inval_after_completion_cycles %0d", scoreboard.done_cycle[iface] - last_edge);
     case_done("inval_completion_10", $sformatf("last old-epoch completion held to %0d cycles after ERROR; done %0d cycles after it",
@@ -1040,10 +1054,17 @@
     traffic_percent[0]    = 70;
     traffic_percent[1]    = 70;
     tick(200);
-    for (int waited = 0; waited < 500 && fill_queue.size() == 0; waited++)
-      tick();
-    check(fill_queue.size() > 0, "no walk outstanding at the reset");
+
+    // A cold page with a slow walker, so that a walk is outstanding at the reset
     traffic_kind[0] = 0;
+    walk_latency    = 400;
+    vpn             = plain_page(iface, 2, 201, 24, 1'b0);
+    void'(send(0, iface, vpn, 1'b0, 1'b0));
+    while (scoreboard.page_walks(iface, vpn, 1'b0) == 0)
+      tick();
+    tick(4);
+    walk_latency = 30;
+    check(fill_queue.size() > 0, "no walk outstanding at the reset");
     assert_core_reset(0.62);
     serial = send(0, iface, pages[0], 1'b0, 1'b0);
     tdisp_serial = push_transition(iface, TDISP_LOCKED, 0);
@@ -1101,6 +1122,8 @@
     wait_completions();
     check_counters("after resets under full traffic");
     case_done("reset_core_min_length", "five rst_n pulses of the minimum length under full traffic, asserted at five points of a cycle with requests valid: ready falls at once, every request before the reset is dropped and every one after it answered");
+
+    core_reset_full_sets();
   endtask
 
   // ==========================================================================
@@ -1354,14 +1377,31 @@
   // random: mixed traffic, transitions, back-pressure and error injection
   // ==========================================================================
 
+  // Several seeds in one run, each after a core reset of its own
   task automatic run_random();
+    int seed_count;
+    if (!$value$plusargs("seed_count=%d", seed_count))
+      seed_count = 1;
+    for (int round = 0; round < seed_count; round++) begin
+      if (round > 0) begin
+        void'($urandom((seed + round) * 7919 + test_name.len()));
+        pulse_core_reset(0.0, 0.47);
+        wait_core_ready();
+        walk_latency_spread = 0;
+        cpl_delay           = 16;
+      end
+      run_random_seed(seed + round);
+    end
+  endtask
+
+  task automatic run_random_seed(int round_seed);
     logic [5:0]  ifaces [6];
     logic [5:0]  iface;
     logic [31:0] data;
     int          transitions;
     longint      stop_at;
 
-    cycle_limit = 60000;
+    cycle_limit = cycle + 40000;
     ifaces = '{6'd4, 6'd13, 6'd26, 6'd39, 6'd48, 6'd58};
     model.fault_percent     = 8;
     model.read_only_percent = 10;
@@ -1444,6 +1484,7 @@
     check_counters("after random traffic");
     foreach (ifaces[k])
       check_iface_registers(ifaces[k], "after random traffic");
-    case_done("random_mix", $sformatf("%0d transitions, evictions, faults, permissions, error injection and back-pressure on every port",
-                                      transitions));
+    case_done($sformatf("random_mix_seed%0d", round_seed),
+              $sformatf("%0d transitions, evictions, faults, permissions, error injection and back-pressure on every port",
+                        transitions));
   endtask
