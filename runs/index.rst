@@ -21,7 +21,7 @@ slice_place B  2026-12-25  c4bc75c    atc_slice  placed, views   +57.6     0.0  
 top_place A    2026-12-25  see [1]    hazel_atc  placed          +18.6     0.0        not yet timed   not routed   not routed   70,974 um2    83%
 top_place B    2026-12-25  c4bc75c    hazel_atc  placed          -132.8    -545.0     not yet timed   not routed   not routed   72,973 um2    85%
 top_place C    2026-12-25  102a7d2    hazel_atc  placed          -138.1    -95,469.7  not yet timed   not routed   not routed   not recorded  not recorded
-top_place D    2026-12-25  1e892aa    hazel_atc  running         running   running    not yet timed   not routed   not routed   running       running
+top_place D    2026-12-25  1e892aa    hazel_atc  placed          +17.3     0.0        not yet timed   not routed   not routed   73,005 um2    85%
 =============  ==========  =========  =========  ==============  ========  =========  ==============  ===========  ===========  ============  ===========
 
 [1] Run A of the slice used a netlist synthesized at 01:23 from the working
