@@ -163,8 +163,8 @@ it is the one whose ``CHECKED`` line the run prints.
      - low
      - The cycle table counts to the response handshake.
      - +test=latency, case latency_hit, which prints ``FIGURE
-       hit_latency_cycles``. It measures 10 cycles on the RTL, one more than
-       the cycle table, and the extra cycle is an open point.
+       hit_latency_cycles``. It measures 9 cycles on the RTL, as the cycle
+       table gives.
    * - 13
      - The asynchronous-reset flip-flop of a reset synchronizer has no scan
        twin, and the plan tied the clock-gate test enable to both

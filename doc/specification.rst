@@ -311,8 +311,8 @@ A hit therefore takes 9 cycles from request handshake to response handshake,
 against the limit of 11. The two spare cycles are held for spine stations. The
 lookup and response buses run about 80 um between the south station and a
 slice, an estimated flight of 140 ps (section 10.2), so no station is expected
-on them. The testbench's latency run measures 10 cycles on the RTL, one more
-than this table, and the extra cycle is an open point. The macros change their
+on them. The testbench's latency run measures 9 cycles on the RTL, as this
+table gives. The macros change their
 outputs at each access, and the kit's model drives them unknown in a cycle
 without an access, so the four data words are registered in cycle 5 together
 with the hit vector.
@@ -1048,7 +1048,7 @@ SLVT cells are at most 35% of the cells at each level. The trial synthesis
 gives 7.8% in the slice and 7.1% in the top. The starting slice utilization is
 54%, and the plain channels between slices are at most 12 um wide. A hit takes
 9 cycles by the pipeline of section 5.2 against the limit of 11, and the
-latency run measures 10. Throughput is two lookups per cycle on spread
+latency run measures 9. Throughput is two lookups per cycle on spread
 addresses, and the workload run measures 2.0. The testbench prints them as
 ``FIGURE hit_latency_cycles`` in the latency run and ``FIGURE
 lookups_per_cycle`` in the workload run.
