@@ -295,7 +295,7 @@ module hazel_atc_tb;
   int          apb_cycle_in_transfer;
 
   // ==========================================================================
-  // Small helpers
+  // Small functions
   // ==========================================================================
 
   function automatic void fail(string message);
@@ -770,7 +770,7 @@ module hazel_atc_tb;
     presetn_release_time = longint'($realtime * 1000.0);
 
   // ==========================================================================
-  // Test helpers
+  // Test functions
   // ==========================================================================
 
   task automatic tick(int count = 1);

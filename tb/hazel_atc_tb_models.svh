@@ -3,7 +3,7 @@
 // ============================================================================
 
   // ==========================================================================
-  // Shared helpers
+  // Shared functions
   // ==========================================================================
 
   // A page of an interface that falls in a given set of a given slice
@@ -223,7 +223,7 @@
   // One interface for each offset, 32 cycles apart. Three lines of another interface share
   // each look-up's set, so a stale fill that was installed would evict one of them.
   task automatic model_f2_invalidate_race();
-    logic [5:0]  helper;
+    logic [5:0]  neighbour;
     logic [5:0]  newcomer;
     logic [5:0]  sweep_iface [21];
     logic [27:0] sweep_vpn   [21];
@@ -231,9 +231,9 @@
     int          sweep_set   [21];
     int          serials     [21];
     int          transitions [21];
-    logic [5:0]  helper_ifaces [$];
-    logic [27:0] helper_vpns   [$];
-    logic        helper_trusted[$];
+    logic [5:0]  neighbour_ifaces [$];
+    logic [27:0] neighbour_vpns   [$];
+    logic        neighbour_trusted[$];
     logic [5:0]  new_ifaces [$];
     logic [27:0] new_vpns   [$];
     logic        new_trusted[$];
@@ -246,7 +246,7 @@
     int          walked;
     string       offsets;
 
-    helper   = 6'd60;
+    neighbour   = 6'd60;
     newcomer = 6'd61;
     for (int k = 0; k < 21; k++) begin
       sweep_iface[k] = 6'(8 + k);
@@ -254,9 +254,9 @@
       sweep_set[k]   = (16 + 11 * k) % 256;
       sweep_vpn[k]   = page_in_set(sweep_iface[k], sweep_slice[k], sweep_set[k], 300 + k);
       for (int r = 1; r <= 3; r++) begin
-        helper_ifaces.push_back(helper);
-        helper_vpns.push_back(page_in_set(helper, sweep_slice[k], sweep_set[k], 310 + r));
-        helper_trusted.push_back(1'b0);
+        neighbour_ifaces.push_back(neighbour);
+        neighbour_vpns.push_back(page_in_set(neighbour, sweep_slice[k], sweep_set[k], 310 + r));
+        neighbour_trusted.push_back(1'b0);
       end
       new_ifaces.push_back(newcomer);
       new_vpns.push_back(page_in_set(newcomer, sweep_slice[k], sweep_set[k], 320));
@@ -264,7 +264,7 @@
       bring_to(sweep_iface[k], TDISP_LOCKED);
     end
     walk_latency = 4;
-    warm_pages(helper_ifaces, helper_vpns, helper_trusted, 1);
+    warm_pages(neighbour_ifaces, neighbour_vpns, neighbour_trusted, 1);
 
     // Transition latency from presentation to handshake
     present     = cycle + 3;
@@ -304,7 +304,7 @@
 
     // A newcomer per set takes the way that no stale fill may hold
     warm_pages(new_ifaces, new_vpns, new_trusted, 1);
-    expect_hits_all(helper_ifaces, helper_vpns, "line beside a stale fill");
+    expect_hits_all(neighbour_ifaces, neighbour_vpns, "line beside a stale fill");
     case_done("model_f2_invalidate_race", $sformatf("ERROR at offsets%s from a missing look-up's handshake with a 600-cycle walker (%0d walks out): BLOCKED before routing, STALE with PPN 0 after it, done in bound, no stale fill installed",
                                                     offsets, walked));
   endtask
@@ -317,7 +317,7 @@
   // STALE when the invalidate arrives, and no late fill takes the way beside three bystanders
   task automatic stale_every_entry();
     logic [5:0]  iface;
-    logic [5:0]  helper;
+    logic [5:0]  neighbour;
     logic [5:0]  newcomer;
     logic [5:0]  own_ifaces [$];
     logic [27:0] own_vpns   [$];
@@ -336,7 +336,7 @@
     int          latest;
 
     iface    = 6'd29;
-    helper   = 6'd60;
+    neighbour   = 6'd60;
     newcomer = 6'd61;
     bring_to(iface, TDISP_LOCKED);
     for (int k = 0; k < 8; k++)
@@ -344,8 +344,8 @@
         own_ifaces.push_back(iface);
         own_vpns.push_back(page_in_set(iface, s, 150 + 13 * k, 600));
         for (int r = 1; r <= 3; r++) begin
-          by_ifaces.push_back(helper);
-          by_vpns.push_back(page_in_set(helper, s, 150 + 13 * k, 610 + r));
+          by_ifaces.push_back(neighbour);
+          by_vpns.push_back(page_in_set(neighbour, s, 150 + 13 * k, 610 + r));
           by_trusted.push_back(1'b0);
         end
         new_ifaces.push_back(newcomer);

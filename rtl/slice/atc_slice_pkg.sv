@@ -50,7 +50,7 @@ package atc_slice_pkg;
   localparam int PERM_WRITE     = 1;
 
   // ==========================================================================
-  // Helpers
+  // Functions
   // ==========================================================================
 
   function automatic logic [PAGE_W-1:0] page_of(input logic [VPN_W-1:0] vpn);

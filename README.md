@@ -45,8 +45,8 @@ It runs, four jobs side by side: `signoff run --only lock,design,bench` and `sig
 levels; synthesis and the slice's flow through global placement with the floorplan and scan check (and the check
 failing once on a moved pin); `signoff run --early` on the slice's placed database and the top's synthesized
 netlist; the Icarus four-state check of the control outputs after reset; and the check that no path runs from the
-TDISP port to the response ports (with its failure on a bad netlist). `.ci/run` calls it and takes about 35 minutes
-on this machine.
+TDISP port to the response ports (with its failure on a bad netlist). `.ci/run` calls it. A rehearsal on a clean clone of commit
+2c6e6de took 18 min 47 s on this machine.
 
 ## Tools
 
@@ -79,8 +79,8 @@ and its platform in `$FLOW_HOME`, and Rumur (Debian package `rumur`) for `make m
 
 ## Open items and known weaknesses
 
-What `signoff` finds unmet stands in `signoff/pending`, a row each, with its figure. The items below are open
-beyond it.
+Every check that CI runs passes, so `signoff/pending` has no rows yet. A whole `signoff` run has not been made,
+and the items below are open.
 
 - No clock tree, hold repair, routing, GDS, extracted parasitics, flat timing, IR drop or whole `signoff` run yet.
 - The top's own logic is 35,686 cells without buffers, against the 17,000 estimate and 5% over the limits'
