@@ -37,7 +37,8 @@ endef
 
 SLICE_CHECK = $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-.PHONY: slice-floorplan slice-global-place slice-place slice-views slice-image check-floorplan \
+.PHONY: slice-floorplan slice-global-place slice-place slice-cts slice-grt slice-route slice-final slice-gds \
+        slice-views slice-place-views slice-image check-floorplan \
         check-floorplan-selftest ci-slice slice-clean
 
 # ----------------------------------------------------------------------------
@@ -72,18 +73,75 @@ slice-place: $(SLICE_RESULTS)/6_place.odb $(SLICE_BUILD)/atc_slice_place.png
 	@cat $(SLICE_REPORTS)/6_place.setup.rpt | head -n 1
 
 # ----------------------------------------------------------------------------
+# Clock tree, routing and fill
+# ----------------------------------------------------------------------------
+# From the clock tree on, setup is repaired at the slow corner and hold at
+# the fast one, in one session.
+SLICE_TWO_CORNERS = SLICE_CORNERS="SS FF"
+
+$(SLICE_RESULTS)/7_cts.odb: $(SLICE_RESULTS)/6_place.odb $(SLICE_FLOW_DIR)/cts.tcl
+	$(call slice_stage,$(SLICE_FLOW_DIR)/cts.tcl,$<,7_cts,$(SLICE_TWO_CORNERS))
+
+$(SLICE_RESULTS)/8_grt.odb: $(SLICE_RESULTS)/7_cts.odb $(SLICE_FLOW_DIR)/grt.tcl
+	$(call slice_stage,$(SLICE_FLOW_DIR)/grt.tcl,$<,8_grt,$(SLICE_TWO_CORNERS))
+
+$(SLICE_RESULTS)/9_route.odb: $(SLICE_RESULTS)/8_grt.odb $(SLICE_FLOW_DIR)/route.tcl
+	$(call slice_stage,$(SLICE_FLOW_DIR)/route.tcl,$<,9_route)
+
+SLICE_FINAL = $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.def $(SLICE_RESULTS)/6_final.v \
+              $(SLICE_RESULTS)/6_final.spef $(SLICE_RESULTS)/6_final.sdc
+
+$(SLICE_FINAL) &: $(SLICE_RESULTS)/9_route.odb $(SLICE_FLOW_DIR)/final.tcl
+	$(call slice_stage,$(SLICE_FLOW_DIR)/final.tcl,$<,10_final)
+
+slice-cts:   $(SLICE_RESULTS)/7_cts.odb
+slice-grt:   $(SLICE_RESULTS)/8_grt.odb
+slice-route: $(SLICE_RESULTS)/9_route.odb
+slice-final: $(SLICE_FINAL)
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# The DEF is streamed with the cells' layouts merged in. The SRAMs are the
+# kit's abstract models and have no layout, so their cells stay empty.
+SLICE_GDS_CELLS = $(foreach vt,$(SLICE_VT_TAGS),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(SLICE_BUILD)/klayout.lyt: $(SLICE_RESULTS)/6_final.def
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $@ \
+	  --lef-files $(SLICE_LEFS) --reference-dir $(SLICE_RESULTS)
+
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.def $(SLICE_BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=atc_slice \
+	  -rd in_def=$(SLICE_RESULTS)/6_final.def -rd in_files="$(SLICE_GDS_CELLS)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(SLICE_BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(SLICE_LOGS)/11_gds.log 2>&1 \
+	  || { tail -n 20 $(SLICE_LOGS)/11_gds.log; rm -f $@; exit 1; }
+	@! grep "^\[ERROR" $(SLICE_LOGS)/11_gds.log
+
+slice-gds: $(SLICE_RESULTS)/6_final.gds
+
+# ----------------------------------------------------------------------------
 # Views for the top
 # ----------------------------------------------------------------------------
-# One session a corner
-SLICE_VIEWS = $(SLICE_RESULTS)/atc_slice.lef $(SLICE_RESULTS)/atc_slice_ss.lib \
-              $(SLICE_RESULTS)/atc_slice_tt.lib $(SLICE_RESULTS)/atc_slice_ff.lib
+# One session a corner, from the routed slice
+SLICE_VIEWS = $(SLICE_RESULTS)/atc_slice.lef $(SLICE_RESULTS)/atc_slice_ss.lib $(SLICE_RESULTS)/atc_slice_ss.insertion \
+              $(SLICE_RESULTS)/atc_slice_tt.lib $(SLICE_RESULTS)/atc_slice_ff.lib $(SLICE_RESULTS)/atc_slice_ff.insertion
 
-$(SLICE_VIEWS) &: $(SLICE_RESULTS)/6_place.odb $(SLICE_FLOW_DIR)/views.tcl
-	$(call slice_stage,$(SLICE_FLOW_DIR)/views.tcl,$<,7_views_ss,SLICE_CORNER=SS)
-	$(call slice_stage,$(SLICE_FLOW_DIR)/views.tcl,$<,7_views_tt,SLICE_CORNER=TT)
-	$(call slice_stage,$(SLICE_FLOW_DIR)/views.tcl,$<,7_views_ff,SLICE_CORNER=FF)
+$(SLICE_VIEWS) &: $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef $(SLICE_FLOW_DIR)/views.tcl
+	$(call slice_stage,$(SLICE_FLOW_DIR)/views.tcl,$<,11_views_ss,SLICE_CORNER=SS)
+	$(call slice_stage,$(SLICE_FLOW_DIR)/views.tcl,$<,11_views_tt,SLICE_CORNER=TT)
+	$(call slice_stage,$(SLICE_FLOW_DIR)/views.tcl,$<,11_views_ff,SLICE_CORNER=FF)
+
+# The placed slice's views, for the top's floorplan and placement
+SLICE_PLACE_VIEW_DIR = $(SLICE_BUILD)/place_views
+SLICE_PLACE_VIEWS    = $(SLICE_PLACE_VIEW_DIR)/atc_slice.lef $(SLICE_PLACE_VIEW_DIR)/atc_slice_ss.lib
+
+$(SLICE_PLACE_VIEWS) &: $(SLICE_RESULTS)/6_place.odb $(SLICE_FLOW_DIR)/views.tcl
+	$(call slice_stage,$(SLICE_FLOW_DIR)/views.tcl,$<,7_place_views,SLICE_CORNER=SS SLICE_VIEW_SOURCE=place SLICE_VIEW_DIR=$(SLICE_PLACE_VIEW_DIR))
 
 slice-views: $(SLICE_VIEWS)
+slice-place-views: $(SLICE_PLACE_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Layout picture
@@ -96,7 +154,10 @@ SLICE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 $(SLICE_BUILD)/atc_slice_place.png: $(SLICE_RESULTS)/6_place.odb flow/lib/layout_image.py
 	$(PYTHON_EXE) flow/lib/layout_image.py $(SLICE_RESULTS)/6_place.def $@ $(SLICE_LEFS)
 
-slice-image: $(SLICE_BUILD)/atc_slice_place.png
+$(SLICE_BUILD)/atc_slice_final.png: $(SLICE_RESULTS)/6_final.def flow/lib/layout_image.py
+	$(PYTHON_EXE) flow/lib/layout_image.py $(SLICE_RESULTS)/6_final.def $@ $(SLICE_LEFS)
+
+slice-image: $(SLICE_BUILD)/atc_slice_place.png $(SLICE_BUILD)/atc_slice_final.png
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan rules

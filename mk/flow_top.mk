@@ -12,8 +12,12 @@ TOP_LOGS        := $(TOP_BUILD)/logs
 # abstract and slow-corner timing view
 TOP_FLOW_NETLIST ?= $(BUILD)/syn/hazel_atc/hazel_atc.v
 TOP_FLOW_SDC     ?= constraints/hazel_atc.func.sdc
-TOP_SLICE_LEF    ?= $(BUILD)/flow/atc_slice/results/atc_slice.lef
-TOP_SLICE_LIB    ?= $(BUILD)/flow/atc_slice/results/atc_slice_ss.lib
+# The placed slice's views serve the floorplan and placement, the routed
+# slice's views the clock tree on.
+TOP_PLACE_VIEWS  ?= $(BUILD)/flow/atc_slice/place_views
+TOP_SLICE_VIEWS  ?= $(BUILD)/flow/atc_slice/results
+TOP_SLICE_LEF    ?= $(TOP_PLACE_VIEWS)/atc_slice.lef
+TOP_SLICE_LIB    ?= $(TOP_PLACE_VIEWS)/atc_slice_ss.lib
 TOP_VT_TAGS      ?= L R SL
 
 OPENROAD        ?= openroad
@@ -22,7 +26,7 @@ TOP_OPENROAD     = $(OPENROAD) -no_init -exit -threads $(NUM_CORES)
 export FLOW_HOME
 TOP_ENV = TOP_RESULT_DIR=$(TOP_RESULTS) TOP_REPORT_DIR=$(TOP_REPORTS) \
           TOP_NETLIST=$(TOP_FLOW_NETLIST) TOP_SDC="$(TOP_FLOW_SDC)" \
-          TOP_SLICE_LEF=$(TOP_SLICE_LEF) TOP_SLICE_LIB=$(TOP_SLICE_LIB) TOP_VT_TAGS="$(TOP_VT_TAGS)"
+          TOP_SLICE_LEF=$(TOP_SLICE_LEF) TOP_SLICE_VIEWS=$(TOP_PLACE_VIEWS) TOP_VT_TAGS="$(TOP_VT_TAGS)"
 
 TOP_VIEWS  = $(TOP_FLOW_NETLIST) $(TOP_FLOW_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_FLOW_DIR)/setup.tcl \
              flow/lib/flow_utils.tcl
@@ -32,7 +36,7 @@ define top_stage
 	@mkdir -p $(TOP_RESULTS) $(TOP_REPORTS) $(TOP_LOGS)
 	@echo "hazel_atc: $(3)"
 	@start=$$(date +%s); \
-	$(TOP_ENV) $(if $(2),TOP_INPUT_DB=$(2)) $(TOP_OPENROAD) $(1) > $(TOP_LOGS)/$(3).log 2>&1 \
+	$(TOP_ENV) $(4) $(if $(2),TOP_INPUT_DB=$(2)) $(TOP_OPENROAD) $(1) > $(TOP_LOGS)/$(3).log 2>&1 \
 	  || { tail -n 30 $(TOP_LOGS)/$(3).log; exit 1; }; \
 	echo "hazel_atc: $(3) took $$(( $$(date +%s) - start )) s"
 	@! grep -h "^\[ERROR" $(TOP_LOGS)/$(3).log
@@ -40,7 +44,7 @@ endef
 
 TOP_CHECK = $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-.PHONY: top-floorplan top-global-place top-place top-image top-clean check-floorplan-top check-floorplan-top-selftest
+.PHONY: top-floorplan top-global-place top-place top-cts top-grt top-route top-final top-gds top-image top-clean check-floorplan-top check-floorplan-top-selftest
 
 # ----------------------------------------------------------------------------
 # Scan swap, floorplan and power grid
@@ -74,6 +78,64 @@ top-place: $(TOP_RESULTS)/3_3_place.odb
 # ----------------------------------------------------------------------------
 # Layout picture
 # ----------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
+# Clock trees, routing and fill
+# ----------------------------------------------------------------------------
+# From the clock tree on, setup is repaired at the slow corner and hold at
+# the fast one, in one session, with the slice's view of each corner.
+# The placed top holds the placed slice's abstract, which must equal the
+# routed slice's.
+TOP_TWO_CORNERS = TOP_CORNERS="SS FF" TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS)
+TOP_SLICE_FINAL = $(TOP_SLICE_VIEWS)/atc_slice.lef $(TOP_SLICE_VIEWS)/atc_slice_ss.insertion \
+                  $(TOP_SLICE_VIEWS)/atc_slice_ff.lib
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_3_place.odb $(TOP_FLOW_DIR)/cts.tcl $(TOP_SLICE_FINAL)
+	@cmp $(TOP_SLICE_LEF) $(TOP_SLICE_VIEWS)/atc_slice.lef \
+	  || { echo "the routed slice's abstract differs from the placed slice's"; exit 1; }
+	$(call top_stage,$(TOP_FLOW_DIR)/cts.tcl,$<,4_cts,$(TOP_TWO_CORNERS))
+
+$(TOP_RESULTS)/5_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW_DIR)/grt.tcl
+	$(call top_stage,$(TOP_FLOW_DIR)/grt.tcl,$<,5_grt,$(TOP_TWO_CORNERS))
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_grt.odb $(TOP_FLOW_DIR)/route.tcl
+	$(call top_stage,$(TOP_FLOW_DIR)/route.tcl,$<,5_route,TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS))
+
+TOP_FINAL = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v \
+            $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.sdc
+
+$(TOP_FINAL) &: $(TOP_RESULTS)/5_route.odb $(TOP_FLOW_DIR)/final.tcl
+	$(call top_stage,$(TOP_FLOW_DIR)/final.tcl,$<,6_final,TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS))
+
+top-cts:   $(TOP_RESULTS)/4_cts.odb
+top-grt:   $(TOP_RESULTS)/5_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_FINAL)
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# The slices' layout comes from their own GDS, by the slice's abstract.
+TOP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+           $(foreach vt,$(TOP_VT_TAGS),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+           $(TOP_SLICE_VIEWS)/atc_slice.lef
+TOP_GDS_CELLS = $(foreach vt,$(TOP_VT_TAGS),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+                $(TOP_SLICE_VIEWS)/6_final.gds
+
+$(TOP_BUILD)/klayout.lyt: $(TOP_RESULTS)/6_final.def
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $@ \
+	  --lef-files $(TOP_LEFS) --reference-dir $(TOP_RESULTS)
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/klayout.lyt $(TOP_SLICE_VIEWS)/6_final.gds
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=hazel_atc \
+	  -rd in_def=$(TOP_RESULTS)/6_final.def -rd in_files="$(TOP_GDS_CELLS)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_LOGS)/7_gds.log 2>&1 \
+	  || { tail -n 20 $(TOP_LOGS)/7_gds.log; rm -f $@; exit 1; }
+	@! grep "^\[ERROR" $(TOP_LOGS)/7_gds.log
+
+top-gds: $(TOP_RESULTS)/6_final.gds
+
 $(TOP_REPORTS)/hazel_atc_placed.png: $(TOP_RESULTS)/3_3_place.odb $(TOP_FLOW_DIR)/image.tcl
 	@mkdir -p $(TOP_LOGS)
 	TOP_INPUT_DB=$< TOP_IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -gui \
@@ -86,7 +148,13 @@ $(TOP_REPORTS)/hazel_atc_floorplan.png: $(TOP_RESULTS)/2_2_pdn.odb $(TOP_FLOW_DI
 	  $(TOP_FLOW_DIR)/image.tcl > $(TOP_LOGS)/image_floorplan.log 2>&1 || { tail -n 20 $(TOP_LOGS)/image_floorplan.log; exit 1; }
 	@test -s $@ || { grep GUI- $(TOP_LOGS)/image_floorplan.log; exit 1; }
 
-top-image: $(TOP_REPORTS)/hazel_atc_placed.png $(TOP_REPORTS)/hazel_atc_floorplan.png
+$(TOP_REPORTS)/hazel_atc_final.png: $(TOP_RESULTS)/6_final.odb $(TOP_FLOW_DIR)/image.tcl
+	@mkdir -p $(TOP_LOGS)
+	TOP_INPUT_DB=$< TOP_IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -gui \
+	  $(TOP_FLOW_DIR)/image.tcl > $(TOP_LOGS)/image_final.log 2>&1 || { tail -n 20 $(TOP_LOGS)/image_final.log; exit 1; }
+	@test -s $@ || { grep GUI- $(TOP_LOGS)/image_final.log; exit 1; }
+
+top-image: $(TOP_REPORTS)/hazel_atc_placed.png $(TOP_REPORTS)/hazel_atc_floorplan.png $(TOP_REPORTS)/hazel_atc_final.png
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan rules

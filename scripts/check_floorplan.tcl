@@ -76,6 +76,7 @@ if {$level eq "atc_slice"} {
   set top_supply_layers {M8 M9}
   set slice_orient      {NW R0 SW MX NE MY SE R180}
   set centre_pins       {clk rst_n}
+  set chain_count       20
   set centre_tolerance  5.0
   set pin_sides {
     south {dma0_* dma1_* cpl_* clk rst_n}
@@ -668,10 +669,11 @@ if {$failures == $failures_before} {
 }
 
 # Chains, after placement: traced back from each scan_out through SI and QN.
-# The top's chains are not stitched yet, so they are not checked there.
-if {$level eq "hazel_atc"} {
-  puts "skip  scan chains of the top: not stitched yet"
-} elseif {$stage eq "placed"} {
+# At the top, chains 0 to 15 pass through the slices: scan_out[4 n + k]
+# must come from u_slice<n>/scan_out[k] and scan_in[4 n + k] reach
+# u_slice<n>/scan_in[k], through buffers at most. The slices' own chains
+# are checked at their level.
+if {$stage eq "placed"} {
   set on_chain [dict create]
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set length 0
@@ -687,6 +689,22 @@ if {$level eq "hazel_atc"} {
     }
     while {[lindex $source 0] eq "pin" && [is_transparent [[lindex $source 1] getInst]]} {
       set source [source_of [[[lindex $source 1] getInst] findITerm A]]
+    }
+    if {$level eq "hazel_atc" && $chain < 16} {
+      set slice  "u_slice[expr {$chain / 4}]"
+      set inner  [expr {$chain % 4}]
+      set driver [expr {[lindex $source 0] eq "pin" ? [lindex $source 1] : ""}]
+      set input  [$block findInst $slice]
+      set input  [expr {$input eq "NULL" ? "NULL" : [$input findITerm "scan_in\[$inner\]"]}]
+      if {$driver eq "" || [plain_name [$driver getInst]] ne $slice
+          || [[$driver getMTerm] getName] ne "scan_out\[$inner\]"} {
+        fail "scan_out\[$chain\] is not driven by $slice/scan_out\[$inner\]"
+      } elseif {$input eq "NULL" || [source_of $input] ne [list port "scan_in\[$chain\]"]} {
+        fail "$slice/scan_in\[$inner\] is not fed by scan_in\[$chain\]"
+      } else {
+        pass "scan chain $chain: through $slice chain $inner"
+      }
+      continue
     }
     while {[lindex $source 0] eq "pin"} {
       set flop [[lindex $source 1] getInst]

@@ -18,11 +18,11 @@ source $flow_dir/../lib/flow_utils.tcl
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
-# One corner a session. Placement repairs and reports setup at the slow
-# corner (SS, 0.63 V, 100 C), and each timing view is written in a session
-# of its own corner (SLICE_CORNER), since a view written with several
-# corners loaded takes the slow clock-to-output. The first flavour is
-# synthesis's first: flops, ties and taps.
+# Placement repairs and reports setup at the slow corner (SS, 0.63 V,
+# 100 C) alone, and each timing view is written in a session of its own
+# corner (SLICE_CORNER), since a view written with several corners loaded
+# takes the slow clock-to-output. The first flavour is synthesis's first:
+# flops, ties and taps.
 set corner        [expr {[info exists ::env(SLICE_CORNER)] ? $::env(SLICE_CORNER) : "SS"}]
 set vt_tags       [expr {[info exists ::env(SLICE_VT_TAGS)] ? $::env(SLICE_VT_TAGS) : "L R SL"}]
 set primary_vt    [lindex $vt_tags 0]
@@ -32,15 +32,25 @@ set data_macro    fakeram_256x64
 
 source $platform_dir/liberty_suppressions.tcl
 
-foreach vt $vt_tags {
-  foreach group {AO INVBUF OA SIMPLE} {
-    set stamp [expr {$group eq "INVBUF" ? "220122" : "211120"}]
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_${stamp}.lib.gz
-  }
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+# From the clock tree on, hold is repaired at the fast corner (FF, 0.77 V,
+# 0 C) in the same session as setup at the slow one: SLICE_CORNERS names both.
+# The SRAMs have one typical view, read at each corner.
+set corners [expr {[info exists ::env(SLICE_CORNERS)] ? $::env(SLICE_CORNERS) : $corner}]
+if {[llength $corners] > 1} {
+  define_corners {*}[string tolower $corners]
 }
-read_liberty $lib_dir/$tag_macro.lib
-read_liberty $lib_dir/$data_macro.lib
+foreach lib_corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner [string tolower $lib_corner]] : {}}]
+  foreach vt $vt_tags {
+    foreach group {AO INVBUF OA SIMPLE} {
+      set stamp [expr {$group eq "INVBUF" ? "220122" : "211120"}]
+      read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_${group}_${vt}VT_${lib_corner}_nldm_${stamp}.lib.gz
+    }
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${lib_corner}_nldm_220123.lib
+  }
+  read_liberty {*}$corner_option $lib_dir/$tag_macro.lib
+  read_liberty {*}$corner_option $lib_dir/$data_macro.lib
+}
 
 # ----------------------------------------------------------------------------
 # Design

@@ -21,5 +21,11 @@ buffer_ports -inputs -outputs
 # the stations near their ports and slices and leaves room for repair.
 global_placement -density 0.60 -timing_driven -routability_driven
 
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+source $flow_dir/scan_chains.tcl
+global_connect
+
 report_stage_timing 3_1_global_place 50
 save_stage 3_1_global_place

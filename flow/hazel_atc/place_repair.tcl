@@ -5,17 +5,19 @@
 source [file dirname [info script]]/setup.tcl
 
 # ----------------------------------------------------------------------------
-# Scan enable
+# Scan enable and scan mode
 # ----------------------------------------------------------------------------
-# The functional SDC holds scan_en at 0, and repair skips a constant net, so
-# scan_en, which reaches every scan flop, clock gate and slice, is freed for
-# electrical repair and gets its port buffer by hand (buffer_ports skipped
-# it while it was constant). Repair runs in a session of its own, since in
+# The functional SDC holds scan_en and scan_mode at 0, and repair skips a
+# constant net, so both are freed for electrical repair and get their port
+# buffers by hand (buffer_ports skipped them while they were constant).
+# scan_en reaches every scan flop, clock gate and slice. scan_mode selects
+# the reset bypass, and the nets behind it are constant in both modes, yet
+# are held to the slew limit. Repair runs in a session of its own, since in
 # the global placement's session repair_design left the port buffer driving
-# all 10,214 loads. scan_mode stays at 0: freeing it opens the reset bypass
-# into every reset and ready path.
-unset_case_analysis [get_ports scan_en]
-buffer_held_port scan_en BUFx2_ASAP7_75t_R
+# all 10,214 loads.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+buffer_held_port scan_en   BUFx2_ASAP7_75t_R
+buffer_held_port scan_mode BUFx2_ASAP7_75t_R
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -26,9 +28,10 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $report_dir/3_2_repair_design.electrical.rpt
 report_port_fanout {scan_en rst_n} $report_dir/3_2_repair_design.port_fanout.rpt
 
-# scan_en is held at 0 again for setup repair, since its paths belong to
-# the shift mode.
-set_case_analysis 0 [get_ports scan_en]
+# Both are held at 0 again for setup repair. scan_en's paths belong to the
+# shift mode, and a free scan_mode opens the reset bypass into every reset
+# and ready path.
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 report_stage_timing 3_2_repair_design 50
 save_stage 3_2_repair_design
@@ -47,7 +50,7 @@ check_placement -verbose
 report_stage_timing 3_3_place 100
 report_design_area
 
-# Electrical figures with scan_en free
-unset_case_analysis [get_ports scan_en]
+# Electrical figures with scan_en and scan_mode free
+unset_case_analysis [get_ports {scan_en scan_mode}]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/3_3_place.electrical.rpt
 save_stage 3_3_place

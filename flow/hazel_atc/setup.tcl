@@ -18,20 +18,31 @@ source $flow_dir/../lib/flow_utils.tcl
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
-# Slow corner only (SS, 0.63 V, 100 C): placement repairs and reports setup.
+# Placement repairs and reports setup at the slow corner (SS, 0.63 V,
+# 100 C) alone. From the clock tree on, hold is repaired at the fast corner
+# (FF, 0.77 V, 0 C) in the same session: TOP_CORNERS names both. Each
+# corner reads the slice's timing view of its own corner.
 set vt_tags      [expr {[info exists ::env(TOP_VT_TAGS)] ? $::env(TOP_VT_TAGS) : "L R SL"}]
+set primary_vt   [lindex $vt_tags 0]
 set site         asap7sc7p5t
+set corners      [expr {[info exists ::env(TOP_CORNERS)] ? $::env(TOP_CORNERS) : "SS"}]
 
 source $platform_dir/liberty_suppressions.tcl
 
-foreach vt $vt_tags {
-  foreach group {AO INVBUF OA SIMPLE} {
-    set stamp [expr {$group eq "INVBUF" ? "220122" : "211120"}]
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}VT_SS_nldm_${stamp}.lib.gz
-  }
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+if {[llength $corners] > 1} {
+  define_corners {*}[string tolower $corners]
 }
-read_liberty $::env(TOP_SLICE_LIB)
+foreach lib_corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner [string tolower $lib_corner]] : {}}]
+  foreach vt $vt_tags {
+    foreach group {AO INVBUF OA SIMPLE} {
+      set stamp [expr {$group eq "INVBUF" ? "220122" : "211120"}]
+      read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_${group}_${vt}VT_${lib_corner}_nldm_${stamp}.lib.gz
+    }
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${lib_corner}_nldm_220123.lib
+  }
+  read_liberty {*}$corner_option $::env(TOP_SLICE_VIEWS)/atc_slice_[string tolower $lib_corner].lib
+}
 
 # ----------------------------------------------------------------------------
 # Design

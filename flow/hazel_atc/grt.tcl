@@ -1,0 +1,51 @@
+# ============================================================================
+# grt.tcl : hazel_atc global routing and repair on routed parasitics
+# ============================================================================
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+# M2 loses most to pin access, so it keeps less of its capacity.
+set_global_routing_layer_adjustment M2    0.40
+set_global_routing_layer_adjustment M3-M7 0.25
+global_route \
+  -congestion_iterations    100 \
+  -congestion_report_file   $report_dir/5_grt.congestion.rpt \
+  -verbose
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+# scan_en and scan_mode are freed for electrical repair, as at placement
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+repair_timing -setup -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 10 -repair_tns 100
+set_case_analysis 0 [get_ports scan_en]
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_grt.congestion_repair.rpt
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports {scan_en scan_mode}]
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $report_dir/5_grt.electrical.rpt
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+report_worst_slack -min -digits 1 > $report_dir/5_grt.hold.rpt
+report_tns -min -digits 1 >> $report_dir/5_grt.hold.rpt
+report_clock_skew > $report_dir/5_grt.skew.rpt
+global_connect
+save_stage 5_grt
+# report_stage_timing estimates placement parasitics, so it comes last
+report_stage_timing 5_grt
