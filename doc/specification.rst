@@ -557,13 +557,44 @@ each data synchronizer. ``scan_mode`` bypasses the reset synchronizers and
 chains and the top four of its own, which gives the top 20 ``scan_in`` and 20
 ``scan_out`` ports.
 
-In the slice flow's placement run, 5,097 flip-flops were replaced by the scan
-flip-flop ``SDFHx1_ASAP7_75t`` and stitched into four chains of 1,275, 1,275,
-1,275 and 1,272 flip-flops, and the 115 clock gates take ``scan_en`` on their
-test enable. The scan flip-flop has an inverted output only, so the shifted
-data inverts at each flip-flop of a chain. The top's four chains hold about
-2,540 flip-flops each at the trial synthesis count of 10,156 flip-flops, an
-estimate until the top's scan insertion.
+The flow replaces every flip-flop by the scan flip-flop ``SDFHx1_ASAP7_75t``
+after synthesis and stitches the chains by location after global placement.
+The scan flip-flop has an inverted output only, so the shifted data inverts at
+each flip-flop of a chain. In the slice, the flip-flops are cut south to north
+into four bands of equal count, and each chain runs out along the lower half of
+its band and back along the upper half, so that it starts and ends at the
+spine-facing edge. The 115 clock gates take ``scan_en`` on their test enable.
+
+At the top, chains 0 to 15 pass through the slices: ``scan_in[4n+k]`` feeds
+chain ``k`` of ``u_slice<n>``, whose ``scan_out[k]`` drives
+``scan_out[4n+k]``. Chains 16 to 18 hold the top's own flip-flops on
+``core_clk``, cut south to north into three bands, and chain 19 holds the
+flip-flops on ``apb_clk``. No chain changes clock, so no chain needs a lockup
+latch. The chain lengths of the current netlists are given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Chains
+     - Flip-flops each
+     - Clock
+   * - Slice chains 0 to 3
+     - 1,292 to 1,295
+     - ``core_clk``
+   * - Top chains 16 to 18
+     - 3,343
+     - ``core_clk``
+   * - Top chain 19
+     - 60
+     - ``apb_clk``
+
+The top holds 10,089 flip-flops of its own against the plan's estimate of
+about 4,400, so its core chains are about three times as long as a slice
+chain and set the shift time of a pattern (3,343 shift cycles). Balancing
+chain 19 with core flip-flops would need a lockup latch and a scan path
+between the clocks, and is not done.
 
 9 Floorplan
 ===========
@@ -880,14 +911,26 @@ M6.
 9.8 Clock tree
 --------------
 
-The core clock enters at the south centre and runs up the spine to a root just
-south of the keep-out. The slice clock pins lie about 47 um from each slice's
-inner end, so that mirroring puts all four at the same distance from the root,
-about 84 um with the die of section 9.4 (an estimate). From the root the tree
-reaches the four slice clock pins over matched paths, and the spine's
-registers are balanced to the slices' insertion delay as their timing views
-report it. The APB clock enters on the north edge and clocks only
-``apb_regs``.
+The core clock enters at the south centre. The slices' clock pins lie about
+47 um from each slice's inner end, so that mirroring puts the two north pins
+and the two south pins at the same distance from a root on the die's centre
+line just south of the keep-out. A buffer beside the clock port drives a trunk
+up the spine to four launch buffers at that root, and each launch buffer
+drives a wire of its own to a buffer beside one slice clock pin. The slice pins
+are held out of the tree builder's run and joined to this trunk afterwards.
+
+The tree builder clocks the spine's registers, the clock gates and the APB
+registers. The slices' registers see the trunk plus the slice's own insertion
+delay, as its timing view reports it (the mean clock arrival of the slice's
+registers from its clk pin). Buffers are then added one at a time between the
+clock port and the spine's tree, until the mean arrival of the spine's
+registers at the slow corner is within half a stage of the slices'. The APB
+clock enters on the north edge and clocks only ``apb_regs``.
+
+Inside a slice, the eight SRAM clock pins (25 fF each) are also held out of the
+tree builder's run. Each gets a buffer of its own beside the pin, fed from the
+input of the nearest leaf buffer, so that the extra stage stands in for the
+leaf stage that it skips.
 
 10 Budgets
 ==========

@@ -37,8 +37,8 @@ endef
 
 SLICE_CHECK = $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-.PHONY: slice-floorplan slice-global-place slice-place slice-cts slice-grt slice-route slice-final slice-gds \
-        slice-views slice-place-views slice-image check-floorplan \
+.PHONY: slice-floorplan slice-global-place slice-place slice-cts slice-grt slice-route slice-eco slice-final slice-gds \
+        slice-views slice-place-views slice-tree-views slice-image check-floorplan \
         check-floorplan-selftest ci-slice slice-clean
 
 # ----------------------------------------------------------------------------
@@ -91,12 +91,20 @@ $(SLICE_RESULTS)/9_route.odb: $(SLICE_RESULTS)/8_grt.odb $(SLICE_FLOW_DIR)/route
 SLICE_FINAL = $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.def $(SLICE_RESULTS)/6_final.v \
               $(SLICE_RESULTS)/6_final.spef $(SLICE_RESULTS)/6_final.sdc
 
-$(SLICE_FINAL) &: $(SLICE_RESULTS)/9_route.odb $(SLICE_FLOW_DIR)/final.tcl
-	$(call slice_stage,$(SLICE_FLOW_DIR)/final.tcl,$<,10_final)
+# Timing repair by ECO on the routed database, from its extracted parasitics
+$(SLICE_RESULTS)/9_route.spef: $(SLICE_RESULTS)/9_route.odb $(SLICE_FLOW_DIR)/extract.tcl
+	$(call slice_stage,$(SLICE_FLOW_DIR)/extract.tcl,$<,10_extract,SLICE_SPEF_OUT=$@)
+
+$(SLICE_RESULTS)/12_eco.odb: $(SLICE_RESULTS)/9_route.odb $(SLICE_RESULTS)/9_route.spef $(SLICE_FLOW_DIR)/eco.tcl
+	$(call slice_stage,$(SLICE_FLOW_DIR)/eco.tcl,$<,12_eco,$(SLICE_TWO_CORNERS) SLICE_ECO_SPEF=$(SLICE_RESULTS)/9_route.spef)
+
+$(SLICE_FINAL) &: $(SLICE_RESULTS)/12_eco.odb $(SLICE_FLOW_DIR)/final.tcl
+	$(call slice_stage,$(SLICE_FLOW_DIR)/final.tcl,$<,13_final)
 
 slice-cts:   $(SLICE_RESULTS)/7_cts.odb
 slice-grt:   $(SLICE_RESULTS)/8_grt.odb
 slice-route: $(SLICE_RESULTS)/9_route.odb
+slice-eco:   $(SLICE_RESULTS)/12_eco.odb
 slice-final: $(SLICE_FINAL)
 
 # ----------------------------------------------------------------------------
@@ -115,9 +123,9 @@ $(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.def $(SLICE_BUILD)/klayou
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=atc_slice \
 	  -rd in_def=$(SLICE_RESULTS)/6_final.def -rd in_files="$(SLICE_GDS_CELLS)" \
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(SLICE_BUILD)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(SLICE_LOGS)/11_gds.log 2>&1 \
-	  || { tail -n 20 $(SLICE_LOGS)/11_gds.log; rm -f $@; exit 1; }
-	@! grep "^\[ERROR" $(SLICE_LOGS)/11_gds.log
+	  -r $(FLOW_HOME)/util/def2stream.py > $(SLICE_LOGS)/14_gds.log 2>&1 \
+	  || { tail -n 20 $(SLICE_LOGS)/14_gds.log; rm -f $@; exit 1; }
+	@! grep "^\[ERROR" $(SLICE_LOGS)/14_gds.log
 
 slice-gds: $(SLICE_RESULTS)/6_final.gds
 
@@ -129,9 +137,9 @@ SLICE_VIEWS = $(SLICE_RESULTS)/atc_slice.lef $(SLICE_RESULTS)/atc_slice_ss.lib $
               $(SLICE_RESULTS)/atc_slice_tt.lib $(SLICE_RESULTS)/atc_slice_ff.lib $(SLICE_RESULTS)/atc_slice_ff.insertion
 
 $(SLICE_VIEWS) &: $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef $(SLICE_FLOW_DIR)/views.tcl
-	$(call slice_stage,$(SLICE_FLOW_DIR)/views.tcl,$<,11_views_ss,SLICE_CORNER=SS)
-	$(call slice_stage,$(SLICE_FLOW_DIR)/views.tcl,$<,11_views_tt,SLICE_CORNER=TT)
-	$(call slice_stage,$(SLICE_FLOW_DIR)/views.tcl,$<,11_views_ff,SLICE_CORNER=FF)
+	$(call slice_stage,$(SLICE_FLOW_DIR)/views.tcl,$<,15_views_ss,SLICE_CORNER=SS)
+	$(call slice_stage,$(SLICE_FLOW_DIR)/views.tcl,$<,15_views_tt,SLICE_CORNER=TT)
+	$(call slice_stage,$(SLICE_FLOW_DIR)/views.tcl,$<,15_views_ff,SLICE_CORNER=FF)
 
 # The placed slice's views, for the top's floorplan and placement
 SLICE_PLACE_VIEW_DIR = $(SLICE_BUILD)/place_views
@@ -140,8 +148,18 @@ SLICE_PLACE_VIEWS    = $(SLICE_PLACE_VIEW_DIR)/atc_slice.lef $(SLICE_PLACE_VIEW_
 $(SLICE_PLACE_VIEWS) &: $(SLICE_RESULTS)/6_place.odb $(SLICE_FLOW_DIR)/views.tcl
 	$(call slice_stage,$(SLICE_FLOW_DIR)/views.tcl,$<,7_place_views,SLICE_CORNER=SS SLICE_VIEW_SOURCE=place SLICE_VIEW_DIR=$(SLICE_PLACE_VIEW_DIR))
 
+# The globally routed slice's views, for the top's clock tree and routing
+SLICE_TREE_VIEW_DIR = $(SLICE_BUILD)/tree_views
+SLICE_TREE_VIEWS    = $(SLICE_TREE_VIEW_DIR)/atc_slice_ss.lib $(SLICE_TREE_VIEW_DIR)/atc_slice_ss.insertion \
+                      $(SLICE_TREE_VIEW_DIR)/atc_slice_ff.lib $(SLICE_TREE_VIEW_DIR)/atc_slice_ff.insertion
+
+$(SLICE_TREE_VIEWS) &: $(SLICE_RESULTS)/8_grt.odb $(SLICE_FLOW_DIR)/views.tcl
+	$(call slice_stage,$(SLICE_FLOW_DIR)/views.tcl,$<,8_tree_views_ss,SLICE_CORNER=SS SLICE_VIEW_SOURCE=grt SLICE_VIEW_DIR=$(SLICE_TREE_VIEW_DIR))
+	$(call slice_stage,$(SLICE_FLOW_DIR)/views.tcl,$<,8_tree_views_ff,SLICE_CORNER=FF SLICE_VIEW_SOURCE=grt SLICE_VIEW_DIR=$(SLICE_TREE_VIEW_DIR))
+
 slice-views: $(SLICE_VIEWS)
 slice-place-views: $(SLICE_PLACE_VIEWS)
+slice-tree-views: $(SLICE_TREE_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Layout picture

@@ -12,9 +12,11 @@ TOP_LOGS        := $(TOP_BUILD)/logs
 # abstract and slow-corner timing view
 TOP_FLOW_NETLIST ?= $(BUILD)/syn/hazel_atc/hazel_atc.v
 TOP_FLOW_SDC     ?= constraints/hazel_atc.func.sdc
-# The placed slice's views serve the floorplan and placement, the routed
-# slice's views the clock tree on.
+# The placed slice's views serve the floorplan and placement, the globally
+# routed slice's views the clock tree and routing, and the routed slice's
+# views the GDS and sign-off.
 TOP_PLACE_VIEWS  ?= $(BUILD)/flow/atc_slice/place_views
+TOP_TREE_VIEWS   ?= $(BUILD)/flow/atc_slice/tree_views
 TOP_SLICE_VIEWS  ?= $(BUILD)/flow/atc_slice/results
 TOP_SLICE_LEF    ?= $(TOP_PLACE_VIEWS)/atc_slice.lef
 TOP_SLICE_LIB    ?= $(TOP_PLACE_VIEWS)/atc_slice_ss.lib
@@ -83,28 +85,23 @@ top-place: $(TOP_RESULTS)/3_3_place.odb
 # ----------------------------------------------------------------------------
 # From the clock tree on, setup is repaired at the slow corner and hold at
 # the fast one, in one session, with the slice's view of each corner.
-# The placed top holds the placed slice's abstract, which must equal the
-# routed slice's.
-TOP_TWO_CORNERS = TOP_CORNERS="SS FF" TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS)
-TOP_SLICE_FINAL = $(TOP_SLICE_VIEWS)/atc_slice.lef $(TOP_SLICE_VIEWS)/atc_slice_ss.insertion \
-                  $(TOP_SLICE_VIEWS)/atc_slice_ff.lib
+TOP_TWO_CORNERS = TOP_CORNERS="SS FF" TOP_SLICE_VIEWS=$(TOP_TREE_VIEWS)
+TOP_SLICE_TREE  = $(TOP_TREE_VIEWS)/atc_slice_ss.insertion $(TOP_TREE_VIEWS)/atc_slice_ff.lib
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_3_place.odb $(TOP_FLOW_DIR)/cts.tcl $(TOP_SLICE_FINAL)
-	@cmp $(TOP_SLICE_LEF) $(TOP_SLICE_VIEWS)/atc_slice.lef \
-	  || { echo "the routed slice's abstract differs from the placed slice's"; exit 1; }
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_3_place.odb $(TOP_FLOW_DIR)/cts.tcl $(TOP_SLICE_TREE)
 	$(call top_stage,$(TOP_FLOW_DIR)/cts.tcl,$<,4_cts,$(TOP_TWO_CORNERS))
 
 $(TOP_RESULTS)/5_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW_DIR)/grt.tcl
 	$(call top_stage,$(TOP_FLOW_DIR)/grt.tcl,$<,5_grt,$(TOP_TWO_CORNERS))
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_grt.odb $(TOP_FLOW_DIR)/route.tcl
-	$(call top_stage,$(TOP_FLOW_DIR)/route.tcl,$<,5_route,TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS))
+	$(call top_stage,$(TOP_FLOW_DIR)/route.tcl,$<,5_route,TOP_SLICE_VIEWS=$(TOP_TREE_VIEWS))
 
 TOP_FINAL = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v \
             $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.sdc
 
 $(TOP_FINAL) &: $(TOP_RESULTS)/5_route.odb $(TOP_FLOW_DIR)/final.tcl
-	$(call top_stage,$(TOP_FLOW_DIR)/final.tcl,$<,6_final,TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS))
+	$(call top_stage,$(TOP_FLOW_DIR)/final.tcl,$<,6_final,TOP_SLICE_VIEWS=$(TOP_TREE_VIEWS))
 
 top-cts:   $(TOP_RESULTS)/4_cts.odb
 top-grt:   $(TOP_RESULTS)/5_grt.odb
@@ -126,7 +123,12 @@ $(TOP_BUILD)/klayout.lyt: $(TOP_RESULTS)/6_final.def
 	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $@ \
 	  --lef-files $(TOP_LEFS) --reference-dir $(TOP_RESULTS)
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/klayout.lyt $(TOP_SLICE_VIEWS)/6_final.gds
+# The placed top holds the placed slice's abstract, which must equal the
+# routed slice's.
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/klayout.lyt $(TOP_SLICE_VIEWS)/6_final.gds \
+                            $(TOP_SLICE_VIEWS)/atc_slice.lef
+	@cmp $(TOP_SLICE_LEF) $(TOP_SLICE_VIEWS)/atc_slice.lef \
+	  || { echo "the routed slice's abstract differs from the placed slice's"; exit 1; }
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=hazel_atc \
 	  -rd in_def=$(TOP_RESULTS)/6_final.def -rd in_files="$(TOP_GDS_CELLS)" \
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map="" \

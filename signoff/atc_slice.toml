@@ -5,10 +5,14 @@
 include = "signoff/atc_slice.limits.toml"
 design  = "designs/atc_slice.json"
 
+# The slice's results folder; another may be named with -D results=FOLDER
+[vars]
+results = "build/flow/atc_slice/results"
+
 [files]
 synth = "build/syn/atc_slice/atc_slice.v"
-odb   = "build/flow/atc_slice/results/6_final.odb"
-gds   = "build/flow/atc_slice/results/6_final.gds"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -114,3 +118,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; the RTL leaves scan_in unread and ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Coverage exclusions
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "miss_tracker"
+text   = ["default: begin"]
+reason = "a tracker entry's state takes five of the eight codes of its three bits; reset and every arm of the case load one of the five, so no input sequence reaches the default arm, which only returns an unused code to IDLE"

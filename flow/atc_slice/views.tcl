@@ -5,7 +5,7 @@
 # timing view, so the constraints are read without it.
 set sdc_timing_view 1
 set view_source [expr {[info exists ::env(SLICE_VIEW_SOURCE)] ? $::env(SLICE_VIEW_SOURCE) : "final"}]
-if {$view_source eq "final"} {
+if {$view_source ne "place"} {
   set ::clock_tree_built 1
 }
 source [file join [file dirname [info script]] setup.tcl]
@@ -14,24 +14,55 @@ file mkdir $view_dir
 
 # Each corner's view is written in a session with that corner alone. The
 # placed slice gives the views that the top is floorplanned and placed with,
-# with an ideal clock. The routed slice gives the hand-off views, from its
-# extracted parasitics with the clock propagated, and the abstract.
-if {$view_source eq "final"} {
-  read_spef $result_dir/6_final.spef
-  set_propagated_clock [all_clocks]
-} else {
-  estimate_parasitics -placement
+# with an ideal clock. The globally routed slice gives the views that the
+# top's tree is balanced to and its routing repaired with, so that the top
+# need not wait for the slice's detailed routing. The routed slice gives the
+# hand-off views, from its extracted parasitics, and the abstract.
+switch -- $view_source {
+  final {
+    read_spef $result_dir/6_final.spef
+    set_propagated_clock [all_clocks]
+  }
+  grt {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -global_routing
+  }
+  default {
+    estimate_parasitics -placement
+  }
 }
 set view_name atc_slice_[string tolower $corner]
-if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/atc_slice.lef
-}
-write_timing_model -library_name $view_name -cell_name atc_slice $view_dir/$view_name.lib
 
 # The registers' mean clock arrival from the clk pin, which the top's tree
 # allows for when it clocks the slice
-if {$view_source eq "final"} {
+if {$view_source ne "place"} {
   set insertion [open $view_dir/$view_name.insertion w]
   puts $insertion [format "%.1f" [mean_clock_arrival core_clk]]
   close $insertion
 }
+
+# The abstract's obstructions follow the outermost wire of each layer, so
+# the placed and the routed slice would give the top different blocks. Each
+# obstruction is widened to the whole outline, which covers every shape
+# either way, so that the top placed with the first abstract is routed and
+# signed off with the same one.
+if {$corner eq "SS" && $view_source ne "grt"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/atc_slice.lef
+  set channel [open $view_dir/atc_slice.lef]
+  set text    [read $channel]
+  close $channel
+  if {![regexp {SIZE ([0-9.]+) BY ([0-9.]+) ;} $text -> width height]} {
+    error "no SIZE in $view_dir/atc_slice.lef"
+  }
+  set obs_start [string first "\n  OBS\n" $text]
+  if {$obs_start < 0} {
+    error "no OBS section in $view_dir/atc_slice.lef"
+  }
+  set head [string range $text 0 $obs_start]
+  set obs  [string range $text [expr {$obs_start + 1}] end]
+  regsub -all {RECT +[0-9.]+ +[0-9.]+ +[0-9.]+ +[0-9.]+ ;} $obs "RECT 0 0 $width $height ;" obs
+  set channel [open $view_dir/atc_slice.lef w]
+  puts -nonewline $channel "$head$obs"
+  close $channel
+}
+write_timing_model -library_name $view_name -cell_name atc_slice $view_dir/$view_name.lib

@@ -10,9 +10,8 @@ set dbu   [$block getDbUnitsPerMicron]
 # Slice clock pins
 # ----------------------------------------------------------------------------
 # Each slice carries its own tree behind its clk pin. The pins leave the
-# clock net while the top's trees are built, and then join at the point
-# whose arrival, plus the slice's own insertion delay, meets the top's
-# registers.
+# clock net while the top's trees are built, and then join a trunk of their
+# own.
 set slice_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "atc_slice"} {
@@ -44,21 +43,19 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Slices on the tree
+# Slice trunk
 # ----------------------------------------------------------------------------
-# Candidates are the nets that the tree's buffers drive from the clk port,
-# short of any clock gate. Each slice gets a buffer of its own beside its
-# pin, fed from the candidate whose arrival at the slow corner comes
-# closest to the target, less the buffer's own delay.
-proc driver_pin_of {net} {
-  foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal]} {
-      return $pin
-    }
-  }
-  return ""
+# The four slice clock pins hang on a trunk of their own. A buffer beside
+# the clock port at the south centre drives the trunk up the spine to four
+# launch buffers just south of the keep-out, on the die's centre line, and
+# each of those drives one wire of its own to a buffer beside its slice pin.
+# From there the four wires match by the floorplan's symmetry. Launched from
+# the port, the north slices were clocked 55 ps after the south ones.
+proc db_pin_name {iterm} {
+  return "[string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
 }
 proc rise_arrival_ps {pin_name corner} {
+  sta::worst_slack_cmd max
   set pin     [get_pins $pin_name]
   set vertex  [lindex [$pin vertices] 0]
   set arrival [::clock_arrival::at_vertex $vertex rise 1]
@@ -67,73 +64,89 @@ proc rise_arrival_ps {pin_name corner} {
   }
   return [expr {[dict get $arrival core_clk $corner] * 1e12}]
 }
-proc db_pin_name {iterm} {
-  return "[string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+proc add_buffer {master name x y input_net} {
+  set block  [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net    [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  return $buffer
 }
 
-set slice_insertion [string trim [read [open $::env(TOP_SLICE_VIEWS)/atc_slice_ss.insertion]]]
-set top_arrival     [mean_clock_arrival core_clk ss]
-set target          [expr {$top_arrival - $slice_insertion}]
-set stage_delay     25.0
-puts [format "top registers %.1f ps, slice insertion %.1f ps, target at the slice pins %.1f ps" \
-        $top_arrival $slice_insertion $target]
-
-set candidates {}
-set pending    [list [[$block findBTerm clk] getNet]]
-while {[llength $pending] > 0} {
-  set net     [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  set driver  [driver_pin_of $net]
-  set arrival 0.0
-  if {$driver ne ""} {
-    set arrival [rise_arrival_ps [db_pin_name $driver] ss]
-  }
-  lappend candidates [list $net $arrival]
-  foreach load [$net getITerms] {
-    if {[$load isInputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]} {
-      set output [[$load getInst] findITerm Y]
-      if {[$output getNet] ne "NULL"} {
-        lappend pending [$output getNet]
-      }
-    }
-  }
-}
-
-set slice_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$primary_vt]
+set port_net  [[$block findBTerm clk] getNet]
+set port_box  [[$block findBTerm clk] getBBox]
+set port_x    [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y    [expr {[$port_box yMax] + 3 * $dbu}]
+set trunk     [add_buffer BUFx16f_ASAP7_75t_$primary_vt clkbuf_slice_trunk $port_x $port_y $port_net]
+set trunk_net [[$trunk findITerm Y] getNet]
+set die     [$block getDieArea]
+set root_y  [expr {([$die yMin] + [$die yMax]) / 2 - 4 * $dbu}]
 set index 0
 foreach pin $slice_clock_pins {
+  set launch  [add_buffer BUFx16f_ASAP7_75t_$primary_vt clkbuf_slice_launch_$index \
+                 [expr {$port_x + (2 * $index - 3) * $dbu}] $root_y $trunk_net]
   set pin_box [$pin getBBox]
-  set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best ""
-  set best_cost 0
-  foreach candidate $candidates {
-    lassign $candidate net arrival
-    set driver [driver_pin_of $net]
-    set distance 0.0
-    if {$driver ne ""} {
-      set box [[$driver getInst] getBBox]
-      set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $px) + abs(([$box yMin] + [$box yMax]) / 2 - $py)) / double($dbu)}]
-    }
-    # 0.2 ps a um stands for the wire to the new buffer
-    set cost [expr {abs($arrival + $stage_delay + 0.2 * $distance - $target)}]
-    if {$best eq "" || $cost < $best_cost} {
-      set best      $net
-      set best_cost $cost
-    }
-  }
-  set buffer [odb::dbInst_create $block $slice_buffer clkbuf_slice_$index]
-  set net    [odb::dbNet_create $block clknet_slice_$index]
-  $net setSigType CLOCK
-  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  puts "[db_pin_name $pin] on clkbuf_slice_$index from [$best getName]"
+  set buffer  [add_buffer BUFx16f_ASAP7_75t_$primary_vt clkbuf_slice_$index [$pin_box xMin] [$pin_box yMin] \
+                 [[$launch findITerm Y] getNet]]
+  $pin connect [[$buffer findITerm Y] getNet]
   incr index
 }
+detailed_placement
+estimate_parasitics -placement
 
+# ----------------------------------------------------------------------------
+# Top tree delayed to the slices
+# ----------------------------------------------------------------------------
+# The slices' registers see the trunk plus the slice's own insertion delay.
+# Where that is later than the top's registers at the slow corner, buffers
+# go in ahead of the top's tree, beside the port, one at a time until the
+# two means are within half a stage.
+proc mean_slice_arrival {corner} {
+  set insertion [string trim [read [open $::env(TOP_SLICE_VIEWS)/atc_slice_$corner.insertion]]]
+  set total 0.0
+  foreach pin $::slice_clock_pins {
+    set total [expr {$total + [rise_arrival_ps [db_pin_name $pin] $corner]}]
+  }
+  return [expr {$total / [llength $::slice_clock_pins] + $insertion}]
+}
+set delay_stages 0
+set last_gap     [expr {[mean_slice_arrival ss] - [mean_clock_arrival core_clk ss]}]
+puts [format "slices %.1f ps later than the top's registers at ss" $last_gap]
+while {$delay_stages < 12} {
+  set stage [add_buffer BUFx4f_ASAP7_75t_$primary_vt clkbuf_top_delay_$delay_stages \
+               $port_x [expr {$port_y + (2 + $delay_stages) * $dbu}] $port_net]
+  set stage_net [[$stage findITerm Y] getNet]
+  foreach load [$port_net getITerms] {
+    set inst [$load getInst]
+    if {$inst ne $stage && $inst ne $trunk && [$load isInputSignal]} {
+      $load disconnect
+      $load connect $stage_net
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set gap [expr {[mean_slice_arrival ss] - [mean_clock_arrival core_clk ss]}]
+  puts [format "delay stage %d: slices %.1f ps later than the top's registers at ss" $delay_stages $gap]
+  incr delay_stages
+  if {abs($gap) >= abs($last_gap)} {
+    # The stage made it worse: it is taken out again
+    incr delay_stages -1
+    foreach load [$stage_net getITerms] {
+      if {[$load getInst] ne $stage} {
+        $load disconnect
+        $load connect $port_net
+      }
+    }
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $stage_net
+    break
+  }
+  set last_gap $gap
+}
+puts "top tree delayed by $delay_stages stages"
 detailed_placement
 estimate_parasitics -placement
 
