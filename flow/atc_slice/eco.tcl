@@ -20,11 +20,12 @@ report_worst_slack -min -digits 1
 # ----------------------------------------------------------------------------
 # Fill comes out so that new cells find room, and every other cell stays put.
 remove_fillers
-set fixed {}
+# Resized cells are freed again after repair, since they may now overlap.
+set fixed [dict create]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend fixed $inst
+    dict set fixed [$inst getName] [[$inst getMaster] getName]
   }
 }
 
@@ -48,9 +49,18 @@ repair_timing -setup -repair_tns 100 -skip_pin_swap
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -repair_tns 100
 set_case_analysis 0 [get_ports scan_en]
+dict for {name master} $fixed {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
-foreach inst $fixed {
-  $inst setPlacementStatus PLACED
+dict for {name master} $fixed {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
 }
 check_placement -verbose
 
@@ -73,8 +83,11 @@ global_route -end_incremental -congestion_report_file $report_dir/12_eco.congest
 # ----------------------------------------------------------------------------
 # Fill and routing
 # ----------------------------------------------------------------------------
+# Fillers only, since decaps put back after routing can break spacing to
+# the routed wires. With decaps refilled, the reroute of slice run C's ECO
+# had not converged after 80 minutes.
 set fill_cells {}
-foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+foreach name {FILLER FILLERxp5} {
   foreach vt $vt_tags {
     lappend fill_cells ${name}_ASAP7_75t_$vt
   }
