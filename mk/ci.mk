@@ -5,9 +5,9 @@
 CI_DIR     := $(BUILD)/ci
 SIGNOFF    ?= signoff
 
-.PHONY: ci ci-bench ci-early ci-own ci-mutants-slice ci-mutants-top
+.PHONY: ci ci-bench ci-coverage ci-early ci-own ci-mutants-slice ci-mutants-top
 
-ci: ci-bench ci-slice ci-early ci-own ci-mutants-slice ci-mutants-top
+ci: ci-bench ci-coverage ci-slice ci-early ci-own ci-mutants-slice ci-mutants-top
 
 # ----------------------------------------------------------------------------
 # Lock, design and bench at both levels
@@ -16,6 +16,14 @@ ci: ci-bench ci-slice ci-early ci-own ci-mutants-slice ci-mutants-top
 ci-bench:
 	$(SIGNOFF) run signoff/atc_slice.toml --only lock,design,bench --out $(CI_DIR)/slice_bench
 	$(SIGNOFF) run signoff/hazel_atc.toml --only lock,design,bench --out $(CI_DIR)/top_bench
+
+# ----------------------------------------------------------------------------
+# Line and branch coverage at both levels, from RTL freeze on
+# ----------------------------------------------------------------------------
+
+ci-coverage:
+	$(SIGNOFF) run signoff/atc_slice.toml --only coverage -j 2 --out $(CI_DIR)/slice_coverage
+	$(SIGNOFF) run signoff/hazel_atc.toml --only coverage -j 2 --out $(CI_DIR)/top_coverage
 
 # ----------------------------------------------------------------------------
 # Mutants at both levels

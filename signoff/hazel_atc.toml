@@ -90,3 +90,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; the RTL leaves scan_in unread and ties scan_out low"
+
+# ----------------------------------------------------------------------------
+# Coverage exclusions
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "miss_tracker"
+text   = ["default: begin"]
+reason = "a tracker entry's state takes five of the eight codes of its three bits; reset and every arm of the case load one of the five, so no input sequence reaches the default arm, which only returns an unused code to IDLE"

@@ -672,6 +672,56 @@
     expect_hit(1, iface, vpn, 1'b0, "slice 0 hit");
     apb_expect(REG_ERR_COUNT, 32'h00ff_ffff, 32'h0, "no error counted in another slice");
     case_done("ecc_slice_select", "ERR_INJECT corrupts only its own slice");
+
+    ecc_count_saturation(iface);
+  endtask
+
+  // Corrected count up to its limit of 255, then cleared one byte lane at a time
+  task automatic ecc_count_saturation(logic [5:0] iface);
+    logic [27:0] vpn;
+    logic [31:0] data;
+    bit          error;
+    bit          completed;
+    int          walks;
+    int          serials [$];
+    int          wrong;
+    int          total;
+
+    vpn = plain_page(iface, 2, 120, 90);
+    apb_write(REG_ERR_INJECT, {26'h0, 2'd2, 4'b0001});
+    expect_miss(0, iface, vpn, 1'b0, "install with a single-bit error");
+    apb_write(REG_ERR_INJECT, 32'h0);
+    apb_write(REG_ERR_COUNT, 32'h0);
+    walks = scoreboard.page_walks(iface, vpn, 1'b0);
+
+    // 200 hits count exactly, 120 more stop at 255
+    total = 0;
+    for (int round = 0; round < 2; round++) begin
+      serials.delete();
+      for (int k = 0; k < (round == 0 ? 200 : 120); k++)
+        serials.push_back(send(k % 2, iface, vpn, 1'b0, 1'b0));
+      total += serials.size();
+      wait_idle();
+      wrong = 0;
+      foreach (serials[k])
+        if (!scoreboard.results.exists(serials[k]) || scoreboard.results[serials[k]].status != STATUS_OK)
+          wrong++;
+      check(wrong == 0, $sformatf("%0d of %0d hits on a word with a single-bit error not answered OK", wrong,
+                                  serials.size()));
+      apb_expect(REG_ERR_COUNT, 32'h00ff_ffff, (round == 0) ? 32'h0000_00c8 : 32'h0000_00ff,
+                 $sformatf("corrected count after %0d corrected hits", total));
+    end
+    check(scoreboard.page_walks(iface, vpn, 1'b0) == walks, "page with a corrected error walked again");
+
+    // Byte lane 1 alone leaves the corrected count, lane 0 clears it
+    apb_access(1'b1, REG_ERR_COUNT, 32'h0, 4'b0010, data, error, completed);
+    check(completed && !error, "ERR_COUNT write with byte lane 1 did not end OKAY");
+    apb_expect(REG_ERR_COUNT, 32'h00ff_ffff, 32'h0000_00ff, "ERR_COUNT after a clear of byte lane 1");
+    apb_access(1'b1, REG_ERR_COUNT, 32'h0, 4'b0001, data, error, completed);
+    check(completed && !error, "ERR_COUNT write with byte lane 0 did not end OKAY");
+    apb_expect(REG_ERR_COUNT, 32'h00ff_ffff, 32'h0, "ERR_COUNT after a clear of byte lane 0");
+    case_done("ecc_count_saturation", $sformatf("%0d corrected hits in slice 2: ERR_COUNT reads 200 after 200 and 255 after %0d; a clear of byte lane 1 keeps it, of lane 0 clears it",
+                                                total, total));
   endtask
 
   // ==========================================================================
@@ -819,6 +869,20 @@
     check_iface_registers(iface, "after the counter case");
     case_done("completion_dead_epoch", "a completion naming no live epoch sets ERR_FLAGS[1], cleared by writing 1");
 
+    // Completion of the current epoch with its counter at zero
+    cpl_bogus_expected = 1;
+    cpl_queue.push_back('{cycle + 1, iface, model.epoch[iface]});
+    wait_completions();
+    tick(10);
+    check(cpl_bogus_expected == 0, "completion with the counter at zero not taken");
+    apb_expect(REG_ERR_FLAGS, 32'h7, 32'h2, "ERR_FLAGS after a completion with the counter at zero");
+    check_iface_registers(iface, "after a completion with the counter at zero");
+    apb_write(REG_ERR_FLAGS, 32'h2);
+    apb_expect(REG_ERR_FLAGS, 32'h7, 32'h0, "ERR_FLAGS after write-1-to-clear");
+    case_done("completion_counter_zero", "a completion of the current epoch with its counter at zero sets ERR_FLAGS[1] and leaves the count at zero");
+
+    fill_idle_entry(iface);
+
     // Random ready on both response ports with transitions under traffic
     rsp_mode[0]    = 1;
     rsp_mode[1]    = 1;
@@ -838,6 +902,86 @@
     rsp_mode[0] = 0;
     rsp_mode[1] = 0;
     case_done("held_random_ready", "four ERROR transitions under traffic with response ready low at random");
+
+    counter_limit();
+  endtask
+
+  // A fill for entry 0 of each slice with no walk out, then a miss in that slice
+  task automatic fill_idle_entry(logic [5:0] iface);
+    fill_t item;
+
+    wait_idle();
+    wait_fills_drained();
+    for (int s = 0; s < NUM_SLICES; s++) begin
+      item.due          = cycle + 1;
+      item.id           = {s[1:0], 5'd0};
+      item.result.ppn   = 36'h9_8765_4321;
+      item.result.perm  = 2'b11;
+      item.result.fault = 1'b0;
+      fill_queue.push_back(item);
+      wait_fills_drained();
+      apb_expect(REG_ERR_FLAGS, 32'h7, 32'h4, $sformatf("ERR_FLAGS after a fill for an idle entry of slice %0d", s));
+      apb_write(REG_ERR_FLAGS, 32'h4);
+      apb_expect(REG_ERR_FLAGS, 32'h7, 32'h0, "ERR_FLAGS after write-1-to-clear");
+      expect_miss(s % 2, iface, plain_page(iface, s, 222, 50), 1'b0,
+                  $sformatf("first miss of slice %0d after a fill for an idle entry", s));
+    end
+    case_done("fill_idle_entry", "a fill for an idle tracker entry of each slice sets ERR_FLAGS[2] and is dropped; the next miss there walks and gets the walker's translation");
+  endtask
+
+  // One interface's current-epoch counter taken to 4,095 and one routing past it
+  task automatic counter_limit();
+    logic [5:0]  iface;
+    int          count;
+    int          extra;
+    longint      start;
+
+    iface = 6'd46;
+    clear_working_set();
+    for (int k = 0; k < 16; k++)
+      add_working_page(iface, plain_page(iface, k % 4, k * 13 + 7, 32), 1'b0);
+    warm_working_set();
+    wait_completions();
+    apb_write(REG_ERR_FLAGS, 32'h7);
+    apb_write(REG_IFACE_SELECT, {26'h0, iface});
+
+    // Hits two a cycle with every completion held, to just below the limit
+    cpl_hold[iface] = 1'b1;
+    traffic_kind[0] = 1;
+    traffic_kind[1] = 1;
+    start = cycle;
+    while (model.inflight[iface][model.epoch[iface]] < 4000 && cycle < start + 6000)
+      tick();
+    stop_traffic();
+    wait_idle();
+    count = model.inflight[iface][model.epoch[iface]];
+    check(count >= 4000 && count < 4095, $sformatf("%0d translations in flight before the limit case", count));
+    apb_expect(REG_IFACE_INFLIGHT, 32'h0fff_0fff, 32'(count), "in-flight count below the limit");
+    apb_expect(REG_ERR_FLAGS, 32'h7, 32'h0, "ERR_FLAGS below the limit");
+
+    // Exactly to 4,095: no flag
+    extra = 4095 - count;
+    for (int k = 0; k < extra; k++)
+      void'(send(k % 2, iface, working_vpn[k % 4][0], 1'b0, 1'b0));
+    wait_idle();
+    check(model.inflight[iface][model.epoch[iface]] == 4095, "bench did not bring the count to 4,095");
+    apb_expect(REG_IFACE_INFLIGHT, 32'h0fff_0fff, 32'h0000_0fff, "in-flight count at the limit");
+    apb_expect(REG_ERR_FLAGS, 32'h7, 32'h0, "ERR_FLAGS with the count at the limit");
+
+    // One routing past it: the count stays at 4,095 and the flag is set
+    expect_status(1, iface, working_vpn[1][0], 1'b0, 1'b0, STATUS_OK, "routing past the counter limit");
+    tick(4);
+    apb_expect(REG_IFACE_INFLIGHT, 32'h0fff_0fff, 32'h0000_0fff, "in-flight count after a routing past the limit");
+    apb_expect(REG_ERR_FLAGS, 32'h7, 32'h1, "ERR_FLAGS after a routing past the limit");
+
+    // The neighbours end every DMA before the reset releases, so the held completions are dropped
+    cpl_hold[iface] = 1'b0;
+    pulse_core_reset(0.0, 0.57);
+    wait_core_ready();
+    apb_expect(REG_ERR_FLAGS, 32'h7, 32'h0, "ERR_FLAGS after rst_n");
+    check_iface_registers(iface, "after rst_n with the counter at its limit");
+    case_done("counter_limit", $sformatf("%0d hits of one interface with completions held: IFACE_INFLIGHT reads 4095 with ERR_FLAGS[0] clear, one more routing keeps 4095 and sets ERR_FLAGS[0]; rst_n clears both",
+                                         count + extra + 1));
   endtask
 
   // ==========================================================================
@@ -1124,6 +1268,47 @@
     case_done("reset_core_min_length", "five rst_n pulses of the minimum length under full traffic, asserted at five points of a cycle with requests valid: ready falls at once, every request before the reset is dropped and every one after it answered");
 
     core_reset_full_sets();
+    reset_scan_bypass();
+  endtask
+
+  // Ready after rst_n through the synchronizer, then with scan_mode bypassing it
+  task automatic reset_scan_bypass();
+    int         functional_edges;
+    int         bypass_edges;
+    logic [5:0] iface;
+
+    iface = 6'd47;
+    stop_traffic();
+    wait_idle();
+    wait_completions();
+
+    // Ready rises at the third or fourth edge after release, so the monitor first samples it high one edge later
+    pulse_core_reset(0.0, 0.38);
+    wait_core_ready();
+    functional_edges = int'(first_ready_edge[0] - release_cycle);
+    check(functional_edges == 4 || functional_edges == 5,
+          $sformatf("dma0_req_ready first sampled high %0d edges after rst_n rose; it must rise at the third or fourth",
+                    functional_edges));
+
+    // scan_mode raised inside the reset and dropped once the synchronizer has caught up
+    assert_core_reset(0.45);
+    #(0.5 * core_reset_length());
+    scan_mode = 1'b1;
+    #(0.5 * core_reset_length());
+    rst_n = 1'b1;
+    wait_core_ready();
+    bypass_edges = int'(first_ready_edge[0] - release_cycle);
+    tick(4);
+    scan_mode = 1'b0;
+    check(bypass_edges == 2 || bypass_edges == 3,
+          $sformatf("with scan_mode high dma0_req_ready first sampled high %0d edges after rst_n rose; the bypassed synchronizer lets it rise at the first or second",
+                    bypass_edges));
+    tick(4);
+    expect_miss(0, iface, plain_page(iface, 1, 12, 40), 1'b0, "first look-up after a reset in scan mode");
+    apb_expect(REG_ID, 32'hffff_ffff, ID_VALUE, "ID after a reset in scan mode");
+    check_counters("after a reset in scan mode");
+    case_done("reset_scan_bypass", $sformatf("ready first sampled %0d edges after rst_n rose through the synchronizer and %0d with scan_mode bypassing it; translation and APB after",
+                                             functional_edges, bypass_edges));
   endtask
 
   // ==========================================================================

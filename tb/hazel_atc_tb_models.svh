@@ -568,13 +568,13 @@
   task automatic plru_victim_cases();
     logic [5:0]  iface;
     logic [5:0]  ifaces [$];
-    logic [27:0] pages  [8][$];
+    logic [27:0] pages  [16][$];
 
     iface = 6'd51;
     for (int set = 0; set < NUM_SETS; set++)
       for (int s = 0; s < NUM_SLICES; s++) begin
         ifaces.push_back(iface);
-        for (int r = 0; r < 8; r++)
+        for (int r = 0; r < 14; r++)
           pages[r].push_back(page_in_set(iface, s, set, 500 + r));
       end
     walk_latency = 4;
@@ -605,9 +605,32 @@
     expect_hits_all(ifaces, pages[3], "line used before two installs");
     expect_hits_all(ifaces, pages[6], "line installed before the last install");
     expect_hits_all(ifaces, pages[7], "last installed line");
+
+    // Line 8 installed, a use of 7, then line 9 must spare 8 and 7
+    expect_walks_all(ifaces, pages[8], "ninth line of a full set");
+    expect_hits_all(ifaces, pages[7], "hit in a full set");
+    expect_walks_all(ifaces, pages[9], "tenth line of a full set");
+    expect_hits_all(ifaces, pages[8], "install before the last use and install");
+    expect_hits_all(ifaces, pages[7], "use before the last install");
+    expect_hits_all(ifaces, pages[9], "last installed line");
+
+    // Line 10 installed, a use of 9, then line 11 must spare 10 and 9
+    expect_walks_all(ifaces, pages[10], "eleventh line of a full set");
+    expect_hits_all(ifaces, pages[9], "hit in a full set");
+    expect_walks_all(ifaces, pages[11], "twelfth line of a full set");
+    expect_hits_all(ifaces, pages[10], "install before the last use and install");
+    expect_hits_all(ifaces, pages[9], "use before the last install");
+
+    // A use of 8, then lines 12 and 13 back to back; line 13 must spare 8 and 12
+    expect_hits_all(ifaces, pages[8], "hit in a full set");
+    expect_walks_all(ifaces, pages[12], "thirteenth line of a full set");
+    expect_walks_all(ifaces, pages[13], "fourteenth line of a full set");
+    expect_hits_all(ifaces, pages[8], "use before the last two installs");
+    expect_hits_all(ifaces, pages[12], "install before the last install");
+    expect_hits_all(ifaces, pages[13], "last installed line");
     walk_latency = 20;
     empty_cache();
-    case_done("plru_victim", "1024 sets: four installs, uses 1 2 3 0, then installs after uses and back to back; no install evicts either of the two most recently used lines");
+    case_done("plru_victim", "1024 sets: four installs, uses 1 2 3 0, then installs after uses, back to back and between uses; no install evicts either of the two most recently used lines");
   endtask
 
   // Fills one a cycle into all four slices, then every page hits
