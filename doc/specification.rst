@@ -1152,13 +1152,13 @@ that replaces it.
      - Section 5.2
      - Estimate, rests on the typical-only SRAM Liberty
    * - Slice chain lengths
-     - 1,275, 1,275, 1,275 and 1,272
-     - The slice flow's placement run
+     - 1,295, 1,295, 1,295 and 1,292
+     - Slice run C, traced by the scan shift simulation
      - Measured
    * - Top chain lengths
-     - about 2,540
-     - Trial synthesis flip-flop count
-     - Estimate until the top's scan insertion
+     - 3,343, 3,343, 3,343 and 60
+     - Top run E, traced by the floorplan check
+     - Measured
    * - Top cells in the spine
      - about 47% of the rows
      - Section 9.5
@@ -1168,10 +1168,23 @@ that replaces it.
      - Section 9.3
      - Estimate until the top is placed
    * - Hit latency and throughput
-     - 10 cycles, 2.0 lookups per cycle
+     - 9 cycles, 2.0 lookups per cycle
      - Latency and workload runs of the testbench
-     - Measured on the RTL
-   * - Slack, skew and IR drop at each level
+     - Measured on the RTL and the netlists
+   * - Slack, skew and IR drop of the slice
+     - -26.1 ps setup, +6.3 ps hold, 1.04% drop
+     - Sign-off run of slice run C before its ECO
+     - Measured
+   * - Slack, skew and IR drop of the top, flat timing
      - Not yet measured
      -
-     - The sign-off run of each level and the flat timing run
+     - The top's sign-off run and the flat timing run
+
+12 RTL freeze
+=============
+
+The RTL is frozen at commit 124d0eb. The first full pass (slice run C to a
+routed database and its sign-off run, top run E to global routing) called for
+no RTL change, and the testbench reaches 100% of the lines and branches at
+both levels with one listed exclusion. A later RTL change needs a reason from
+a report, a review or a failing test, and is listed here with it.

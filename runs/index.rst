@@ -6,10 +6,10 @@ Runs
 ===============
 
 Every flow run that decided something is listed below, with its record.
-WNS and TNS are setup at the SS corner with ideal clocks and placement
-parasitics. Hold is timed only once the clock tree is built, and no run has
-reached global routing yet. The slice's cell area leaves out taps and its
-eight SRAM macros (4,309 um2), and its utilization counts cells and macros
+WNS and TNS are setup at the SS corner, with ideal clocks and placement
+parasitics up to placement and with the parasitics of the stage reached
+after it. Hold is the worse of the SS and FF corners. The slice's cell area
+leaves out taps and its eight SRAM macros (4,309 um2), and its utilization counts cells and macros
 over the slice core. The top's area and utilization are the tool's
 ``report_design_area`` figures, which count the four slices as blocks.
 
@@ -22,11 +22,18 @@ top_place A    2026-12-25  see [1]    hazel_atc  placed          +18.6     0.0  
 top_place B    2026-12-25  c4bc75c    hazel_atc  placed          -132.8    -545.0     not yet timed   not routed   not routed   72,973 um2    85%
 top_place C    2026-12-25  102a7d2    hazel_atc  placed          -138.1    -95,469.7  not yet timed   not routed   not routed   not recorded  not recorded
 top_place D    2026-12-25  1e892aa    hazel_atc  placed          +17.3     0.0        not yet timed   not routed   not routed   73,005 um2    85%
+slice_route C  2026-12-25  79ad46d    atc_slice  routed, run     -26.1     -86.9      +6.3 (FF)       none         0            4,763 um2     56.71% [2]
+top_route E    2026-12-25  8e9194b    hazel_atc  global route    +6.5      0.0        +9.9            none         not routed   not recorded  not recorded
 =============  ==========  =========  =========  ==============  ========  =========  ==============  ===========  ===========  ============  ===========
 
 [1] Run A of the slice used a netlist synthesized at 01:23 from the working
 tree of that time, whose commit was not recorded. Run A of the top used a
 netlist synthesized at 00:17, before the top's RTL was first committed.
+
+[2] Slice run C's figures are those of its sign-off run on the routed
+database before the ECO: cell area without fill, decaps and taps, and
+utilization of cells, taps and macros over the core, as the sign-off
+reports them.
 
 2 Records
 =========
@@ -40,6 +47,12 @@ that followed.
   slice's timing views
 - ``top_place.rst``: top placement on those views, the reset constraints,
   the top's scan swap and the ``scan_en`` repair
+- ``slice_route.rst``: slice run C, clock tree, routing, its sign-off run,
+  the ECO stage and the static drop
+- ``top_route.rst``: top run E, scan chains, the slew repair behind
+  ``scan_mode`` and the clock trunk to the slices
 
-The pictures ``atc_slice_place.png`` and ``hazel_atc_place.png`` are
-generated files, written by ``make slice-image`` and ``make top-image``.
+The pictures ``atc_slice_place.png``, ``atc_slice_final.png`` and
+``hazel_atc_place.png`` are generated files, written by ``make slice-image``
+and ``make top-image`` (``atc_slice_final.png`` from the routed slice of run
+C before its ECO).

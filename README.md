@@ -6,34 +6,44 @@ picks one of four 4-way, 256-set cache slices (`atc_slice`), each hardened once 
 around a spine of top-level logic (`hazel_atc`) that holds request routing, response merge, the TDISP state and
 epoch table for 64 interfaces, the in-flight DMA counters, the page-table walker port and the APB registers.
 
-![Placed top level](runs/hazel_atc_place.png)
+![Slice after routing](runs/atc_slice_final.png)
 
-The design is **not signed off**. It has reached the trial netlist: full-size RTL, a self-checking testbench,
-protocol models, synthesis and placement of both levels on a designed floorplan. Clock trees, routing, GDS and a
-whole `signoff` run are the next stage.
+The design is **not signed off**. Both levels have been taken through the whole flow in a first pass: the slice to
+a routed database, GDS and a whole `signoff` run, which fails only static IR drop, setup slack and the run record;
+the top through placement, clock trees and global routing, with detailed routing under way. The RTL is frozen at
+commit 124d0eb (section 12 of the specification); later RTL changes need a reason from a report, a review or a
+failing test.
 
 ## Targets and results
 
-Each figure below names the run and the commit that gave it. Runs are listed in `runs/index.rst`. Placement
-timing uses ideal clocks and the typical-only SRAM views, so those figures are estimates.
+Each figure below names the run that gave it. Runs are listed in `runs/index.rst`. Slice run C is the slice's
+first pass (`runs/slice_route.rst`), its sign-off figures from `signoff run signoff/atc_slice.toml` on its routed
+database before the ECO; top run E is the top's (`runs/top_route.rst`). Timing that rests on the SRAMs uses their
+typical-only views with a 10% derate.
 
-| Target | Specification | Measured | Run (commit) |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Lookups per cycle, spread addresses | 2.0 | 2.000 | testbench `+test=workload` (dded4c2) |
-| Hit latency without contention | at most 11 cycles | 9 cycles | testbench `+test=latency` (dded4c2) |
-| Invalidation done under full traffic | at most 600 cycles | 522 cycles | testbench `+test=invalidation` (dded4c2) |
-| Done after the old epoch's last completion | at most 10 cycles | 5 cycles | testbench `+test=invalidation` (dded4c2) |
-| Slice cells (estimate 22,000) | ceiling 44,000 in the limits | 30,647 (MISS_ENTRIES 8) | `runs/synthesis.rst` (c4bc75c) |
-| Top cells of its own (estimate 17,000) | ceiling 34,000 in the limits | 38,551; 35,686 without buffers and ties | `runs/synthesis.rst` (c4bc75c) |
-| SLVT share per level | at most 35% | 7.7% slice, 7.7% top at synthesis; 7.8% top placed | `runs/synthesis.rst` (c4bc75c), `runs/top_place.rst` run D (1e892aa) |
-| Starting slice utilization | 54% | 54.00% at the floorplan, 53.70% placed | `runs/slice_place.rst` run B (c4bc75c) |
-| Channel between slices | at most 12 um | 8.616 um | `runs/top_place.rst` run D (1e892aa) |
-| Die aspect | about 1.6:1 | 373.356 x 233.280 um, 1.600 | `runs/top_place.rst` run D (1e892aa) |
-| Placed setup slack at SS, slice | at least -50 ps at this stage | +57.6 ps, TNS 0 | `runs/slice_place.rst` run B (c4bc75c) |
-| Placed setup slack at SS, top | at least -50 ps at this stage | +17.3 ps, TNS 0; 11 slew violations left | `runs/top_place.rst` run D (1e892aa) |
-| Static IR drop | at most 2% per rail | not measured yet | |
-| Flat timing across both levels | closes in both modes and corners | not run yet | |
-| SIGNOFF PASS at slice and top | one clean run | not run yet | |
+| Lookups per cycle, spread addresses | 2.0 | 2.000 | slice sign-off run C, bench `+test=workload` |
+| Hit latency without contention | at most 11 cycles | 9 cycles | slice sign-off run C, bench `+test=latency` |
+| Invalidation done under full traffic | at most 600 cycles | 522 cycles | slice sign-off run C, bench `+test=invalidation` |
+| Done after the old epoch's last completion | at most 10 cycles | 5 cycles | slice sign-off run C, bench `+test=invalidation` |
+| Line and branch coverage | at least 90% at each level | 100% and 100% at both levels, one listed exclusion | `signoff run --only coverage` at both levels on the frozen RTL |
+| Slice cells (estimate 22,000) | ceiling 44,000 in the limits | 30,518 synthesized; 32,925 placed after repair, tree and hold | slice run C |
+| Top cells of its own (estimate 17,000) | ceiling 34,000 in the limits | 38,600 synthesized; 55,720 after tree, 9,553 hold buffers and global routing | top run E |
+| SLVT share per level | at most 35% | 2.31% slice (routed), 7.44% top (global route) | `make target-slvt`, slice run C, top run E |
+| Starting slice utilization | 54% | 54.00% | `make target-utilization`, slice run C |
+| Channels between slices and to the die edge | at most 12 um | 8.616 um widest | `make target-channels`, top run E |
+| Setup slack at SS, slice | at least 0 | -26.1 ps on six clock-gate enables; +2.8 ps after ECO repair, before its routing ended | slice sign-off run C |
+| Hold slack, slice | at least 0 | +6.3 ps at FF | slice sign-off run C |
+| Setup and hold slack, top | at least 0 | +6.5 ps and +9.9 ps at global route (estimated parasitics) | top run E |
+| Static IR drop, slice's share | at most 1.0% per rail | 1.04% VSS, 1.03% VDD | slice sign-off run C |
+| Static IR drop, both levels | at most 2% per rail | top not measured yet | |
+| Slice clock pins against each other | at most 10 ps | 4.6 ps at SS (placement parasitics) | top run E, tree stage |
+| Slice registers against the spine's | at most 30 ps | within 4.4 ps at SS, 23 to 27 ps late at FF (placement parasitics) | top run E, tree stage |
+| Clock slew, port skew, clock skew (slice) | sign-off's limits | 36.5 ps, 24.2 ps, 53.4 ps; `clocks` passed | slice sign-off run C |
+| Scan shift through every chain | every chain flushes | slice: 4 chains of 1,292 to 1,295 flip-flops pass on the routed netlist; top not run yet | `make scan-shift-slice`, slice run C |
+| Flat timing across both levels | closes in both modes and corners | not run yet: the top has no final netlist | |
+| SIGNOFF PASS at slice and top | one clean run | slice FAIL (ir, slack, record); top not run | slice sign-off run C |
 
 ## Test command
 
@@ -41,29 +51,38 @@ timing uses ideal clocks and the typical-only SRAM views, so those figures are e
 make ci
 ```
 
-It runs, four jobs side by side: `signoff run --only lock,design,bench` and `signoff run --only mutants` at both
-levels; synthesis and the slice's flow through global placement with the floorplan and scan check (and the check
-failing once on a moved pin); `signoff run --early` on the slice's placed database and the top's synthesized
+It runs, four jobs side by side: `signoff run --only lock,design,bench`, `--only coverage` and `--only mutants` at
+both levels; synthesis and the slice's flow through global placement with the floorplan and scan check (and the
+check failing once on a moved pin); `signoff run --early` on the slice's placed database and the top's synthesized
 netlist; the Icarus four-state check of the control outputs after reset; and the check that no path runs from the
-TDISP port to the response ports (with its failure on a bad netlist). `.ci/run` calls it. A rehearsal on a clean clone of commit
-2c6e6de took 18 min 47 s on this machine.
+TDISP port to the response ports (with its failure on a bad netlist). `.ci/run` calls it. The time of the latest
+rehearsal on a clean clone is given in `runs/index.rst`.
+
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff` on each (the slice first, since
+the top's `levels` check reads its run) and then the project's own checks. It takes several hours and runs outside
+CI; its failures stand in `signoff/pending`.
 
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
-Verilator, Icarus Verilog, Yosys with `read_slang`, OpenROAD, KLayout's Python module (`$PYTHON_EXE`), the ASAP7 kit
-and its platform in `$FLOW_HOME`, and Rumur (Debian package `rumur`) for `make model`, which runs outside CI.
+Verilator, Icarus Verilog, Yosys with `read_slang`, OpenROAD, KLayout and its Python module (`$PYTHON_EXE`), the
+ASAP7 kit and its platform in `$FLOW_HOME`, and Rumur (Debian package `rumur`) for `make model`, which runs outside
+CI.
 
 ## Main targets
 
 | Target | What it does |
 |---|---|
 | `make synth-slice`, `make synth-top` | own Yosys synthesis of each level |
-| `make slice-place`, `make slice-views` | slice scan swap, floorplan, grid, placement, abstract and timing view |
-| `make top-place` | top floorplan, keep-out, grid and placement on the slice's views |
-| `make check-floorplan`, `make check-floorplan-selftest` | floorplan and scan rules on the placed slice, and the check failing once |
+| `make slice-place`, `make slice-cts`, `make slice-grt`, `make slice-route` | slice scan swap, floorplan, grid, placement, clock tree, global and detailed routing |
+| `make slice-eco`, `make slice-final`, `make slice-gds`, `make slice-views` | slice timing ECO on the routed database, final outputs and SPEF, GDS, abstract and Liberty at SS, TT and FF |
+| `make top-place`, `make top-cts`, `make top-grt`, `make top-final`, `make top-gds` | the same for the top, on the slice's views |
+| `make check-floorplan`, `make check-floorplan-top` (and `-selftest`) | floorplan, pin and scan-chain rules, and each check failing once |
+| `make scan-shift-slice`, `make scan-shift-top`, `make scan-shift-selftest` | scan shift simulation through every chain of the netlist, and its failure on a broken chain |
+| `make targets`, `make flat-timing`, `make targets-selftest` | own checks of the targets that `signoff` doesn't measure, flat timing across both levels, and each check failing once |
+| `make signoff` | everything above from a clean checkout, with `signoff` at both levels |
 | `make model` | the two Murphi models of the invalidation protocol |
-| `scripts/xcheck.sh` | Icarus four-state run: no control output unknown after reset |
+| `make xcheck` | Icarus four-state run: no control output unknown after reset |
 
 ## Layout of the repository
 
@@ -73,22 +92,32 @@ and its platform in `$FLOW_HOME`, and Rumur (Debian package `rumur`) for `make m
 | `tb/` | reference model, scoreboard and testbench |
 | `model/` | Murphi models |
 | `syn/`, `constraints/`, `flow/` | synthesis script, SDCs by level and mode, flow scripts by block |
+| `scripts/` | own checks: floorplan and scan rules, scan shift, targets, flat timing, four-state and TDISP path |
 | `signoff/` | sign-off configurations, the specification's limits, open items |
 | `doc/` | specification, interface specification, integration notes, design review, protocol models |
 | `runs/` | run table, run records and layout pictures |
 
 ## Open items and known weaknesses
 
-Every check that CI runs passes, so `signoff/pending` has no rows yet. A whole `signoff` run has not been made,
-and the items below are open.
+The design is not signed off. `signoff/pending` lists the slice's failing checks with their figures. The items
+below are open as well.
 
-- No clock tree, hold repair, routing, GDS, extracted parasitics, flat timing, IR drop or whole `signoff` run yet.
-- The top's own logic is 35,686 cells without buffers, against the 17,000 estimate and 5% over the limits'
-  ceiling of 34,000 (within the size check's bound of 51,000). The in-flight counters are about 15,500 of them.
-- Eleven pins of the placed top break the 320 ps slew limit (worst 568.1 ps), not yet diagnosed.
-- Top placement run D was made in a clean copy at six threads, the other runs at four.
-- The top's scan chains are not stitched, and the scan shift simulation does not exist yet.
-- Mutants pass their bars at both levels (slice 26 of 30 and 16 of 20, top 28 of 30 and 17 of 20); the
-  survivors and why the ports do not reach them are listed in `runs/mutants.rst`.
+- The top has no detailed routing, GDS or whole `signoff` run yet, so the top's IR drop, the IR sum over both
+  levels, flat timing, the top's scan shift and the skew at the routed top are not measured.
+- The slice's ECO stage repaired setup to +2.8 ps and hold to +10.0 ps, but its rerouting had not converged when
+  this pass ended (572 violations after three passes). Refilling the slice with decaps after routing is the
+  likely cause and is not yet confirmed.
+- The slice's static drop is 1.04% against its 1.0% share, from one spot where two SRAM clock buffers stand on a
+  row segment that the grid feeds from one end.
+- The top's own logic is 38,600 cells at synthesis against the 17,000 estimate (the limits' ceiling is 34,000, the
+  size check's bound 51,000), and 9,553 hold buffers join it after the tree. The in-flight counters are about
+  15,500 of the synthesized cells.
+- The top's 10,089 flip-flops give chains of 3,343 against the plan's 1,100 or so; the shift time of a pattern
+  follows them. Chain 19 holds only the 60 flip-flops on `apb_clk`, since balancing it would need a lockup
+  latch and a scan path between the clocks.
+- The slice's detailed routing took 1 h 43 min on eight threads of a loaded machine, well over the usual
+  figure for its size, and the reason is not known; fill placed before routing is one candidate.
+- Mutants pass their bars at both levels; the survivors and why the ports do not reach them are listed in
+  `runs/mutants.rst`.
 - The layout pictures are generated by `make slice-image` and `make top-image`; the top's is drawn at 0.3 um a
   pixel, so standard cells do not show in it.
