@@ -92,6 +92,16 @@ The first attempt stopped in legalization, since a buffer resized from
 BUFx6f to BUFx12f was still locked and overlapped its neighbour. Resized
 cells are now freed before legalization.
 
+The second attempt, with decaps and fillers put back before routing, left
+the router with 852 violations after its first pass and 571 after its
+second, and it was stopped after 80 minutes with 572 at half of the third.
+A third attempt put back fillers only, since decaps added after routing can
+break spacing to the routed wires, and it showed the same count (265 at 30%
+of the first pass) before it was stopped at the end of this pass. The cause
+of those violations is not known yet: the router's report was not written
+by either stopped run. The ECO database therefore does not exist, and the
+figures of this record are those of the routed database before it.
+
 4 Static IR drop
 ================
 

@@ -11,7 +11,7 @@ stitched, clock trees, global and detailed routing. The floorplan and
 placement read the placed slice's views of slice run C, and the clock tree
 and routing the views of the globally routed slice of the same run. It was
 made from the flow of commit 8e9194b with these commands, on six threads up
-to global routing and twelve for detailed routing.
+to global routing and twelve for detailed routing, which did not finish.
 
 .. code-block:: none
 
@@ -30,6 +30,12 @@ Stage              Parasitics   WNS (ps)    Hold (ps)   Cells added             
 4_cts              placement    +9.1        +10.0       trees, 74 buffers, 9,213 for hold   1,620 s
 5_grt              global       +6.5        +9.9        20 buffers, 340 for hold            641 s
 =================  ===========  ==========  ==========  ==================================  =======
+
+Detailed routing on twelve threads left 18,817 violations after its first
+pass and 3,266 after its second, and stood at 3,063 at 40% of its third
+when it was stopped, after 1 h 40 min, at the end of this pass. It held
+22.6 GB of memory. The top has therefore no routed database, GDS or
+sign-off run yet.
 
 Global routing used 26.4% of the routing resources with no overflow. Two pins
 broke the 320 ps slew limit after it, by 22.4 ps and 19.6 ps

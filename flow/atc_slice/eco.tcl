@@ -84,8 +84,7 @@ global_route -end_incremental -congestion_report_file $report_dir/12_eco.congest
 # Fill and routing
 # ----------------------------------------------------------------------------
 # Fillers only, since decaps put back after routing can break spacing to
-# the routed wires. With decaps refilled, the reroute of slice run C's ECO
-# had not converged after 80 minutes.
+# the routed wires.
 set fill_cells {}
 foreach name {FILLER FILLERxp5} {
   foreach vt $vt_tags {

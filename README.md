@@ -10,7 +10,8 @@ epoch table for 64 interfaces, the in-flight DMA counters, the page-table walker
 
 The design is **not signed off**. Both levels have been taken through the whole flow in a first pass: the slice to
 a routed database, GDS and a whole `signoff` run, which fails only static IR drop, setup slack and the run record;
-the top through placement, clock trees and global routing, with detailed routing under way. The RTL is frozen at
+the top through placement, clock trees and global routing; its detailed routing (3,266 violations after two
+passes) was stopped unfinished at the end of the pass. The RTL is frozen at
 commit 124d0eb (section 12 of the specification); later RTL changes need a reason from a report, a review or a
 failing test.
 
@@ -33,7 +34,7 @@ typical-only views with a 10% derate.
 | SLVT share per level | at most 35% | 2.31% slice (routed), 7.44% top (global route) | `make target-slvt`, slice run C, top run E |
 | Starting slice utilization | 54% | 54.00% | `make target-utilization`, slice run C |
 | Channels between slices and to the die edge | at most 12 um | 8.616 um widest | `make target-channels`, top run E |
-| Setup slack at SS, slice | at least 0 | -26.1 ps on six clock-gate enables; +2.8 ps after ECO repair, before its routing ended | slice sign-off run C |
+| Setup slack at SS, slice | at least 0 | -26.1 ps on six clock-gate enables; +2.8 ps after the ECO's repair, whose reroute did not converge | slice sign-off run C |
 | Hold slack, slice | at least 0 | +6.3 ps at FF | slice sign-off run C |
 | Setup and hold slack, top | at least 0 | +6.5 ps and +9.9 ps at global route (estimated parasitics) | top run E |
 | Static IR drop, slice's share | at most 1.0% per rail | 1.04% VSS, 1.03% VDD | slice sign-off run C |
@@ -104,9 +105,9 @@ below are open as well.
 
 - The top has no detailed routing, GDS or whole `signoff` run yet, so the top's IR drop, the IR sum over both
   levels, flat timing, the top's scan shift and the skew at the routed top are not measured.
-- The slice's ECO stage repaired setup to +2.8 ps and hold to +10.0 ps, but its rerouting had not converged when
-  this pass ended (572 violations after three passes). Refilling the slice with decaps after routing is the
-  likely cause and is not yet confirmed.
+- The slice's ECO stage repaired setup to +2.8 ps and hold to +10.0 ps before rerouting, but the reroute of its
+  150 nets did not converge (852, then 571 violations; the same start with fillers only) and was stopped, so no
+  ECO database exists. The cause is not known yet.
 - The slice's static drop is 1.04% against its 1.0% share, from one spot where two SRAM clock buffers stand on a
   row segment that the grid feeds from one end.
 - The top's own logic is 38,600 cells at synthesis against the 17,000 estimate (the limits' ceiling is 34,000, the
