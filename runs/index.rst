@@ -56,3 +56,13 @@ The pictures ``atc_slice_place.png``, ``atc_slice_final.png`` and
 ``hazel_atc_place.png`` are generated files, written by ``make slice-image``
 and ``make top-image`` (``atc_slice_final.png`` from the routed slice of run
 C before its ECO).
+
+3 Continuous integration
+========================
+
+A rehearsal of ``.ci/run`` on a clean clone of commit cd92acf, with an empty
+``HOME`` and no other work on the machine, passed in 31 min 53 s, over the
+aim of 20 minutes. The top's mutant run took 31 min 46 s of it and the
+slice's 18 min 6 s, since the bench now runs 11% more cycles and the two
+coverage runs share the machine with them. Shortening the top's mutant run
+is open.
