@@ -9,12 +9,13 @@ Run C took the slice (``atc_slice``) from synthesis through placement, clock
 tree, global and detailed routing, extraction, an ECO on the routed database,
 GDS and its hand-off views. It was made from commit 79ad46d (flow) with the
 netlist synthesized from the RTL of commit 124d0eb, with these commands, on
-eight threads up to the first extraction and four threads from the ECO on.
+eight threads up to the first extraction and three threads from the ECO on,
+whose stage is that of the commit that records it here.
 
 .. code-block:: none
 
-   make slice-gds slice-views NUM_CORES=8
-   make slice-gds slice-views NUM_CORES=4
+   make slice-route NUM_CORES=8
+   make slice-eco slice-final slice-gds slice-views NUM_CORES=3
 
 The table below gives each stage's setup slack at the SS corner and hold
 slack, with the parasitics of its stage. Hold was repaired at the SS and FF
@@ -29,7 +30,8 @@ Stage              Parasitics   WNS (ps)    Hold (ps)   Cells added             
 8_grt              global       +20.1       +4.3        117 hold buffers            212 s
 9_route            none         not timed   not timed   fill, before routing        6,443 s
 first extraction   extracted    -26.1       +18.8 (SS)  none                        128 s
-12_eco             extracted    see 3       see 3       see 3                       see 3
+12_eco             extracted    +5.0        +6.3 (FF)   none, 59 cells to SLVT      102 s
+final extraction   extracted    +5.0        +18.2 (SS)  none                        133 s
 =================  ===========  ==========  ==========  ==========================  =======
 
 Global routing used 26.6% of the routing resources with no overflow. The
@@ -74,11 +76,11 @@ against the limit of 1.0%.
 3 ECO
 =====
 
-The ECO stage (``flow/atc_slice/eco.tcl``) reads the routed database with
-its extracted parasitics at SS and FF, locks every placed cell, repairs
-setup and then hold, frees only the resized and new cells for legalization,
-takes the wires off every net whose pins changed and routes those nets again.
-Before routing, its repair reported this.
+The first ECO stage read the routed database with its extracted parasitics
+at SS and FF, locked every placed cell, repaired setup and then hold, freed
+only the resized and new cells for legalization, took the wires off every
+net whose pins changed and routed those nets again. Before routing, its
+repair reported this.
 
 .. code-block:: none
 
@@ -88,28 +90,52 @@ Before routing, its repair reported this.
        final |  0 | 39 |  0 | +0.1% | 10.007 | 0.000 |       hold
    nets routed again: 150
 
-The first attempt stopped in legalization, since a buffer resized from
-BUFx6f to BUFx12f was still locked and overlapped its neighbour. Resized
-cells are now freed before legalization.
-
-The second attempt, with decaps and fillers put back before routing, left
-the router with 852 violations after its first pass and 571 after its
+Its router did not converge. With decaps and fillers put back before
+routing, it left 852 violations after its first pass and 571 after its
 second, and it was stopped after 80 minutes with 572 at half of the third.
-A third attempt put back fillers only, since decaps added after routing can
-break spacing to the routed wires, and it showed the same count (265 at 30%
-of the first pass) before it was stopped at the end of this pass. The cause
-of those violations is not known yet: the router's report was not written
-by either stopped run. The ECO database therefore does not exist, and the
-figures of this record are those of the routed database before it.
+With fillers alone put back it showed the same count (265 at 30% of the
+first pass) and was stopped at the end of that pass. The router's report was
+not written by either stopped run, so the cause of those violations is not
+known.
+
+The ECO stage now changes no cell's place and no wire
+(``flow/atc_slice/eco.tcl``). It reads the same database and parasitics and
+moves each cell on a path that misses setup at SS by less than 3 ps of
+margin to the SLVT flavour of the same cell, whose outline and pins are
+those of the other flavours, so that the extracted parasitics still hold.
+Flops and latches keep their flavour; a clock gate changes only where its
+enable is the failing endpoint. The stage fails if setup at SS is still
+missed or hold at FF falls. One round moved 59 cells (26 OA21x2, 10 ICGx1,
+7 OAI21x1 and 16 others; ``reports/12_eco.swaps.rpt``) in 102 s on three
+threads.
+
+.. code-block:: none
+
+   before: setup at ss -31.8 ps, hold at ff 6.3 ps
+   round 1: 59 cells to SLVT, setup at ss 5.0 ps
+   after: setup at ss 5.0 ps, hold at ff 6.3 ps, 59 cells to SLVT
+
+The final stage then wrote the database, DEF and netlist, extracted the
+parasitics again and reported +5.0 ps of setup at SS. GDS and the hand-off
+views were built from it, with the slice's insertion delay at 237.1 ps (SS),
+180.1 ps (TT) and 148.3 ps (FF) against 237.4, 180.3 and 148.4 ps before the
+ECO, since the clock gates that changed flavour pass the clock a little
+sooner.
 
 4 Static IR drop
 ================
 
-The drop map of the sign-off run, in 15 um squares, is near 1 to 1.7 mV
-across the slice (0.2%) and 3.4 mV beside the macro rows, with a single spot
-of 7.2 mV at (67.6, 106.1) um. There the two SRAM clock buffers of ways 2 and
-3 (``clkbuf_sram_3`` and ``clkbuf_sram_7``) stand on the short row segment
-east of the north macro row, at the core's north edge, whose rails the grid
-reaches from one end only. The fix, for the next run, is to keep cells off
-that segment or to feed it from the M5 straps, and the figure stands open
-until then.
+The drop map of the sign-off run before the ECO, in 15 um squares, is near
+1 to 1.7 mV across the slice (0.2%) and 3.4 mV beside the macro rows, with a
+single spot of 7.2 mV at (67.6, 106.1) um. Three SRAM clock buffers stand
+there, one above the other, at the west end of the top rows of the logic
+area, beside the north macro row at the core's north edge, whose rails the
+grid reaches from one end only: ``clkbuf_sram_3`` (data way 3),
+``clkbuf_sram_6`` (tag way 2) and ``clkbuf_sram_7`` (tag way 3), each a
+BUFx12f. Their SRAMs' clock pins lie 20 to 45 um to the west, in the 6 um
+channels between the macros, which the macros' halo keeps free of cells, so
+legalization moved all three buffers to the nearest free sites. The fix, for
+the next run, is to place each SRAM clock buffer on a free site at its
+channel's mouth before legalization, or to feed those rows from the M5
+straps, and the figure stands open until then. The ECO of section 3 moves no
+cell and leaves this spot as it was.

@@ -348,3 +348,104 @@ proc report_stage_timing {stage {path_count 30}} {
     -fields {slew cap input_pins fanout} -digits 1
   utl::redirectFileEnd
 }
+
+# ----------------------------------------------------------------------------
+# Metal-free ECO
+# ----------------------------------------------------------------------------
+# Worst slack in ps, setup at the slow corner or hold at the fast one
+proc eco_worst_slack {kind} {
+  set corner [expr {$kind eq "max" ? "ss" : "ff"}]
+  set ends [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1]
+  if {[llength $ends] == 0} {
+    error "no $kind path at $corner"
+  }
+  return [expr {[get_property [lindex $ends 0] slack] * 1.0}]
+}
+
+# The SLVT master of a cell that may change flavour, or "". Flops and
+# latches keep the flavour that the tree was balanced with. A clock gate
+# changes only where its enable is the failing endpoint, and the caller's
+# hold check judges its registers' earlier clock.
+proc eco_slvt_master {inst is_end} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base vt]} {
+    return ""
+  }
+  if {[regexp {^(DFF|SDF|DHL|DLL|ASYNC)} $master]} {
+    return ""
+  }
+  if {[regexp {^ICG} $master] && !$is_end} {
+    return ""
+  }
+  set new [odb::dbDatabase_findMaster [ord::get_db] ${base}SL]
+  if {$new eq "NULL"} {
+    return ""
+  }
+  return $new
+}
+
+# Moves each cell on a path with less than setup_target ps of setup slack
+# at SS to its SLVT flavour, in rounds, and writes the list of swaps. The
+# flavours share outline and pins, so no cell or wire moves. Stops with an
+# error if hold at FF falls below 5 ps and below its value before the swaps,
+# and if setup is still missed unless setup_miss is "warn". A hold miss
+# from before only warns.
+proc eco_swap_to_slvt {setup_target report_file {setup_miss error}} {
+  set setup_before [eco_worst_slack max]
+  set hold_before  [eco_worst_slack min]
+  puts [format "before: setup at ss %.1f ps, hold at ff %.1f ps" $setup_before $hold_before]
+
+  set swapped [dict create]
+  for {set round 1} {$round <= 8} {incr round} {
+    set ends [find_timing_paths -path_delay max -corner ss -group_path_count 500 \
+                -endpoint_path_count 4 -slack_max $setup_target]
+    if {[llength $ends] == 0} break
+    set changed 0
+    foreach end $ends {
+      set end_pin [get_full_name [get_property $end endpoint]]
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        set is_end [expr {[get_full_name $pin] eq $end_pin}]
+        if {[get_property $pin is_port]} continue
+        # Escaped names differ between the two databases
+        set sta_inst [get_cells -of_objects $pin]
+        set inst [sta::sta_to_db_inst $sta_inst]
+        if {$inst eq "NULL" || [dict exists $swapped [$inst getName]]} continue
+        set new [eco_slvt_master $inst $is_end]
+        if {$new eq ""} continue
+        dict set swapped [$inst getName] "[[$inst getMaster] getName] -> [$new getName]"
+        # One match a corner; either names the master
+        replace_cell $sta_inst [lindex [get_lib_cells */[$new getName]] 0]
+        incr changed
+      }
+    }
+    puts [format "round %d: %d cells to SLVT, setup at ss %.1f ps" $round $changed [eco_worst_slack max]]
+    if {$changed == 0} break
+  }
+
+  set setup_after [eco_worst_slack max]
+  set hold_after  [eco_worst_slack min]
+  puts [format "after: setup at ss %.1f ps, hold at ff %.1f ps, %d cells to SLVT" \
+          $setup_after $hold_after [dict size $swapped]]
+  set channel [open $report_file w]
+  puts $channel [format "# %d cells moved to SLVT; setup at ss %.1f -> %.1f ps, hold at ff %.1f -> %.1f ps" \
+                   [dict size $swapped] $setup_before $setup_after $hold_before $hold_after]
+  dict for {name change} $swapped {
+    puts $channel "$name $change"
+  }
+  close $channel
+
+  if {$setup_after < 0} {
+    set message [format "setup at ss still missed by %.1f ps after the SLVT swaps" [expr {-$setup_after}]]
+    if {$setup_miss eq "error"} {
+      error $message
+    }
+    puts "warning: $message"
+  }
+  if {$hold_after < $hold_before - 0.05 && $hold_after < 5.0} {
+    error [format "hold at ff fell from %.1f to %.1f ps" $hold_before $hold_after]
+  }
+  if {$hold_after < 0} {
+    puts [format "warning: hold at ff missed by %.1f ps, as before the swaps" [expr {-$hold_after}]]
+  }
+}
