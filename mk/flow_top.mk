@@ -14,7 +14,7 @@ TOP_FLOW_NETLIST ?= $(BUILD)/syn/hazel_atc/hazel_atc.v
 TOP_FLOW_SDC     ?= constraints/hazel_atc.func.sdc
 # The placed slice's views serve the floorplan and placement, the globally
 # routed slice's views the clock tree and routing, and the routed slice's
-# views the GDS and sign-off.
+# views the ECO, the final timing, the GDS and sign-off.
 TOP_PLACE_VIEWS  ?= $(BUILD)/flow/atc_slice/place_views
 TOP_TREE_VIEWS   ?= $(BUILD)/flow/atc_slice/tree_views
 TOP_SLICE_VIEWS  ?= $(BUILD)/flow/atc_slice/results
@@ -46,7 +46,7 @@ endef
 
 TOP_CHECK = $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-.PHONY: top-floorplan top-global-place top-place top-cts top-grt top-route top-final top-gds top-image top-clean check-floorplan-top check-floorplan-top-selftest
+.PHONY: top-floorplan top-global-place top-place top-cts top-grt top-route top-eco top-final top-gds top-image top-clean check-floorplan-top check-floorplan-top-selftest
 
 # ----------------------------------------------------------------------------
 # Scan swap, floorplan and power grid
@@ -97,15 +97,25 @@ $(TOP_RESULTS)/5_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW_DIR)/grt.tcl
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_grt.odb $(TOP_FLOW_DIR)/route.tcl
 	$(call top_stage,$(TOP_FLOW_DIR)/route.tcl,$<,5_route,TOP_SLICE_VIEWS=$(TOP_TREE_VIEWS))
 
+# The ECO and the final stage time the slices by their routed views.
+TOP_ECO_VIEWS = $(TOP_SLICE_VIEWS)/atc_slice_ss.lib $(TOP_SLICE_VIEWS)/atc_slice_ff.lib
+
+$(TOP_RESULTS)/5_route.spef: $(TOP_RESULTS)/5_route.odb $(TOP_FLOW_DIR)/extract.tcl
+	$(call top_stage,$(TOP_FLOW_DIR)/extract.tcl,$<,5_extract,TOP_SLICE_VIEWS=$(TOP_TREE_VIEWS) TOP_SPEF_OUT=$@)
+
+$(TOP_RESULTS)/5_eco.odb: $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.spef $(TOP_FLOW_DIR)/eco.tcl $(TOP_ECO_VIEWS)
+	$(call top_stage,$(TOP_FLOW_DIR)/eco.tcl,$<,5_eco,TOP_CORNERS="SS FF" TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS) TOP_ECO_SPEF=$(TOP_RESULTS)/5_route.spef)
+
 TOP_FINAL = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v \
             $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.sdc
 
-$(TOP_FINAL) &: $(TOP_RESULTS)/5_route.odb $(TOP_FLOW_DIR)/final.tcl
-	$(call top_stage,$(TOP_FLOW_DIR)/final.tcl,$<,6_final,TOP_SLICE_VIEWS=$(TOP_TREE_VIEWS))
+$(TOP_FINAL) &: $(TOP_RESULTS)/5_eco.odb $(TOP_FLOW_DIR)/final.tcl
+	$(call top_stage,$(TOP_FLOW_DIR)/final.tcl,$<,6_final,TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS))
 
 top-cts:   $(TOP_RESULTS)/4_cts.odb
 top-grt:   $(TOP_RESULTS)/5_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
+top-eco:   $(TOP_RESULTS)/5_eco.odb
 top-final: $(TOP_FINAL)
 
 # ----------------------------------------------------------------------------

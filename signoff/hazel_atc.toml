@@ -33,7 +33,7 @@ sdc  = ["constraints/hazel_atc.shift.sdc"]
 [[macro]]
 name = "atc_slice"
 lef  = "$slice_views/atc_slice.lef"
-gds  = "$slice_views/atc_slice.gds"
+gds  = "$slice_views/6_final.gds"
 lib  = { slow = "$slice_views/atc_slice_ss.lib", typical = "$slice_views/atc_slice_tt.lib", fast = "$slice_views/atc_slice_ff.lib" }
 
 [[macro]]

@@ -1,0 +1,23 @@
+# ============================================================================
+# eco.tcl : hazel_atc timing repair on the routed database, metal-free
+# ============================================================================
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+set_propagated_clock [all_clocks]
+
+foreach lib_corner [string tolower $corners] {
+  read_spef -corner $lib_corner $::env(TOP_ECO_SPEF)
+}
+
+# ----------------------------------------------------------------------------
+# Flavour swaps on failing paths
+# ----------------------------------------------------------------------------
+# The slices are timed by their routed views, which the top's tree did not
+# yet have. No cell or wire moves, as in the slice's ECO. A setup miss that
+# the swaps leave only warns, so that the final stage and sign-off measure
+# it.
+eco_swap_to_slvt 3.0 $report_dir/5_eco.swaps.rpt warn
+
+report_checks -path_delay max -corner ss -group_path_count 3 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -corner ff -group_path_count 3 -fields {slew cap fanout} -digits 1
+save_stage 5_eco
