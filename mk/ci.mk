@@ -7,7 +7,9 @@ SIGNOFF    ?= signoff
 
 .PHONY: ci ci-bench ci-coverage ci-early ci-own ci-mutants-slice ci-mutants-top
 
-ci: ci-bench ci-coverage ci-slice ci-early ci-own ci-mutants-slice ci-mutants-top
+# The mutant runs come first, since they take longest and make starts the
+# prerequisites in this order: the top's takes eight threads, the slice's four.
+ci: ci-mutants-top ci-mutants-slice ci-bench ci-coverage ci-slice ci-early ci-own
 
 # ----------------------------------------------------------------------------
 # Lock, design and bench at both levels
@@ -33,7 +35,7 @@ ci-mutants-slice:
 	$(SIGNOFF) run signoff/atc_slice.toml --only mutants -j 4 --out $(CI_DIR)/slice_mutants
 
 ci-mutants-top:
-	$(SIGNOFF) run signoff/hazel_atc.toml --only mutants -j 4 --out $(CI_DIR)/top_mutants
+	$(SIGNOFF) run signoff/hazel_atc.toml --only mutants -j 8 --out $(CI_DIR)/top_mutants
 
 # ----------------------------------------------------------------------------
 # Constraints held to the limits before routing
