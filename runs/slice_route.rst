@@ -132,10 +132,13 @@ there, one above the other, at the west end of the top rows of the logic
 area, beside the north macro row at the core's north edge, whose rails the
 grid reaches from one end only: ``clkbuf_sram_3`` (data way 3),
 ``clkbuf_sram_6`` (tag way 2) and ``clkbuf_sram_7`` (tag way 3), each a
-BUFx12f. Their SRAMs' clock pins lie 20 to 45 um to the west, in the 6 um
-channels between the macros, which the macros' halo keeps free of cells, so
-legalization moved all three buffers to the nearest free sites. The fix, for
-the next run, is to place each SRAM clock buffer on a free site at its
-channel's mouth before legalization, or to feed those rows from the M5
-straps, and the figure stands open until then. The ECO of section 3 moves no
-cell and leaves this spot as it was.
+BUFx12f. The tree stage puts each SRAM clock buffer on its SRAM's clock
+pin, and legalization then moves it to the nearest free site. The clock pin
+of both SRAM views lies 41.4 to 41.7 um up the macro's 42 um west edge, so
+in the north row, placed R0 and MY like the south row, the pins stand at the
+core's north edge, 42 um from the logic band between the rows, and the
+nearest free sites for those three buffers were the west end of the top
+rows of the logic area, 20 to 45 um east of their pins. The fix, for the
+next run, is to place the north row MX and R180, so that its clock pins
+face the logic band as the south row's do, and the figure stands open until
+then. The ECO of section 3 moves no cell and leaves this spot as it was.
