@@ -17,6 +17,8 @@ write_def $result_dir/6_final.def
 write_verilog $result_dir/6_final.v
 write_verilog -include_pwr_gnd $result_dir/6_final_pg.v
 file copy -force $::env(TOP_SDC) $result_dir/6_final.sdc
+# A copy keeps its source's date, which make would take as out of date
+file mtime $result_dir/6_final.sdc [clock seconds]
 
 # ----------------------------------------------------------------------------
 # Extraction

@@ -359,7 +359,15 @@ proc eco_worst_slack {kind} {
   if {[llength $ends] == 0} {
     error "no $kind path at $corner"
   }
-  return [expr {[get_property [lindex $ends 0] slack] * 1.0}]
+  # One path a group
+  set worst ""
+  foreach end $ends {
+    set slack [expr {[get_property $end slack] * 1.0}]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
 }
 
 # The SLVT master of a cell that may change flavour, or "". Flops and
@@ -447,5 +455,82 @@ proc eco_swap_to_slvt {setup_target report_file {setup_miss error}} {
   }
   if {$hold_after < 0} {
     puts [format "warning: hold at ff missed by %.1f ps, as before the swaps" [expr {-$hold_after}]]
+  }
+}
+
+# The RVT master of a cell, or "" where it is RVT already or has none
+proc eco_rvt_master {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> base vt]} {
+    return ""
+  }
+  set new [odb::dbDatabase_findMaster [ord::get_db] ${base}R]
+  if {$new eq "NULL"} {
+    return ""
+  }
+  return $new
+}
+
+# Slows each path with less than hold_target ps of hold slack at FF by moving
+# its cells to the RVT flavour: the gates and buffers between the two
+# registers and the launching flop. A cell changes only where its output
+# keeps setup_floor ps of setup slack, so that functional paths through it
+# stay clear. Appends the swaps to report_file
+# and stops with an error if setup falls below zero.
+proc eco_swap_for_hold {hold_target setup_floor report_file} {
+  set hold_before [eco_worst_slack min]
+  set swapped [dict create]
+  for {set round 1} {$round <= 6} {incr round} {
+    set ends [find_timing_paths -path_delay min -corner ff -group_path_count 1000 \
+                -endpoint_path_count 1 -slack_max $hold_target]
+    if {[llength $ends] == 0} break
+    # Pins first, since a timing query after a swap ends the paths' lifetime
+    set path_candidates {}
+    foreach end $ends {
+      set gates {}
+      set launch ""
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+        if {$launch eq ""} {
+          set launch $pin
+        } else {
+          lappend gates $pin
+        }
+      }
+      lappend path_candidates [concat $gates [list $launch]]
+    }
+    set changed 0
+    foreach candidates $path_candidates {
+      foreach pin $candidates {
+        if {$pin eq ""} continue
+        set sta_inst [get_cells -of_objects $pin]
+        set inst     [sta::sta_to_db_inst $sta_inst]
+        if {[dict exists $swapped [$inst getName]]} continue
+        set new [eco_rvt_master $inst]
+        if {$new eq ""} continue
+        if {[get_property $pin slack_max] < $setup_floor} continue
+        dict set swapped [$inst getName] "[[$inst getMaster] getName] -> [$new getName]"
+        replace_cell $sta_inst [lindex [get_lib_cells */[$new getName]] 0]
+        incr changed
+      }
+    }
+    puts [format "hold round %d: %d cells to RVT, hold at ff %.1f ps" $round $changed [eco_worst_slack min]]
+    if {$changed == 0} break
+  }
+
+  set setup_after [eco_worst_slack max]
+  set hold_after  [eco_worst_slack min]
+  puts [format "after hold swaps: setup at ss %.1f ps, hold at ff %.1f ps, %d cells to RVT" \
+          $setup_after $hold_after [dict size $swapped]]
+  set channel [open $report_file a]
+  puts $channel [format "# %d cells moved to RVT for hold; hold at ff %.1f -> %.1f ps, setup at ss %.1f ps" \
+                   [dict size $swapped] $hold_before $hold_after $setup_after]
+  dict for {name change} $swapped {
+    puts $channel "$name $change"
+  }
+  close $channel
+  if {$setup_after < 0} {
+    error [format "setup at ss missed by %.1f ps after the hold swaps" [expr {-$setup_after}]]
   }
 }
