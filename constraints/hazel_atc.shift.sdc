@@ -6,10 +6,14 @@
 # Clocks
 # ----------------------------------------------------------------------------
 
-# The tester drives both clock ports in phase from its shift clock, so the two
-# domains are timed together in this mode.
+# The tester drives both clock ports from its shift clock. Each chain stays
+# in one clock, chain 19 holding the APB domain's flip-flops, so no shift
+# path runs between the two. The paths that do cross end on synchronizer
+# and reset synchronizer stages off the chains, whose values shift does not
+# use, so the two clocks are not timed together in this mode.
 create_clock -name core_clk -period 10000 [get_ports clk]
 create_clock -name apb_clk  -period 10000 [get_ports pclk]
+set_clock_groups -asynchronous -group core_clk -group apb_clk
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
@@ -17,9 +21,9 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Scan shift bypasses the reset synchronizers and holds the clock gates open
-# through their test enable
+# Scan mode bypasses the reset synchronizers
 set_case_analysis 1 [get_ports scan_mode]
+# Scan enable selects the chains and holds the clock gates open
 set_case_analysis 1 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
@@ -31,6 +35,7 @@ set_case_analysis 1 [get_ports scan_en]
 # pins no arc. Case analysis holds them at zero, so that the registers which
 # capture them are not left unconstrained.
 set_case_analysis 0 [get_pins {u_slice*/rsp_status[3] u_slice*/rsp_status[4] u_slice*/rsp_status[5]}]
+# Entry bits above the eight tracker entries
 set_case_analysis 0 [get_pins {u_slice*/miss_entry[3] u_slice*/miss_entry[4]}]
 
 # ----------------------------------------------------------------------------
@@ -53,6 +58,14 @@ set_input_delay  {*}$apb -min 0    $apb_inputs
 set_output_delay {*}$apb -max 4500 $apb_outputs
 set_output_delay {*}$apb -min 0    $apb_outputs
 
+# Chain 19's ports
+set apb_scan_input  [get_ports {scan_in[19]}]
+set apb_scan_output [get_ports {scan_out[19]}]
+set_input_delay  {*}$apb -max 4000 $apb_scan_input
+set_input_delay  {*}$apb -min 0    $apb_scan_input
+set_output_delay {*}$apb -max 4000 $apb_scan_output
+set_output_delay {*}$apb -min 0    $apb_scan_output
+
 # ----------------------------------------------------------------------------
 # Core clock ports
 # ----------------------------------------------------------------------------
@@ -61,8 +74,12 @@ set_output_delay {*}$apb -min 0    $apb_outputs
 # shift clock and the synchronizers are bypassed
 set core [at_mean_arrival core_clk]
 
-set core_inputs  [get_ports -filter "direction == input"  {rst_n dma* cpl_* walk_* tdisp_* scan_*}]
-set core_outputs [get_ports -filter "direction == output" {dma* cpl_* walk_* tdisp_* scan_*}]
+set core_inputs  [get_ports -filter "direction == input"  {rst_n dma* cpl_* walk_* tdisp_* scan_en scan_mode}]
+set core_outputs [get_ports -filter "direction == output" {dma* cpl_* walk_* tdisp_*}]
+for {set chain 0} {$chain < 19} {incr chain} {
+  lappend core_inputs  [get_ports "scan_in\[$chain\]"]
+  lappend core_outputs [get_ports "scan_out\[$chain\]"]
+}
 set_input_delay  {*}$core -max 4000 $core_inputs
 set_input_delay  {*}$core -min 0    $core_inputs
 set_output_delay {*}$core -max 4000 $core_outputs

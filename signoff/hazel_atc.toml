@@ -59,6 +59,13 @@ modes  = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers, and the tester holds both resets steady with the shift clock"
 
 [[crossing]]
+scheme = "other"
+from   = ["prdata[29]"]
+to     = ["scan_out"]
+modes  = ["func"]
+reason = "scan chain 19 ends on prdata[29], an apb_clk register; scan_out[19] carries it to the tester in scan shift only, and nothing samples the port in the functional mode"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_apb_regs.request_toggle", "u_apb_regs.acknowledge_toggle"]
 reason = "the APB bridge's request and acknowledge toggles, each into a two-stage synchronizer"

@@ -23,6 +23,10 @@ eco_swap_to_slvt 3.0 $report_dir/5_eco.swaps.rpt warn
 # 20 ps; the shift paths have nine cycles of setup to spare.
 eco_swap_for_hold 2.0 20.0 $report_dir/5_eco.swaps.rpt
 
+# Slew over the limit
+eco_swap_for_slew $report_dir/5_eco.swaps.rpt
+report_check_types -max_slew -violators
+
 report_checks -path_delay max -corner ss -group_path_count 3 -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -corner ff -group_path_count 3 -fields {slew cap fanout} -digits 1
 save_stage 5_eco

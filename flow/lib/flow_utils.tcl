@@ -534,3 +534,33 @@ proc eco_swap_for_hold {hold_target setup_floor report_file} {
     error [format "setup at ss missed by %.1f ps after the hold swaps" [expr {-$setup_after}]]
   }
 }
+
+# Moves the driver of each pin over its slew limit to the SLVT flavour, whose
+# stronger drive sharpens the edge on the same wire
+proc eco_swap_for_slew {report_file} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set swapped [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set sta_inst [get_cells -of_objects $driver]
+      set inst     [sta::sta_to_db_inst $sta_inst]
+      if {[dict exists $swapped [$inst getName]]} continue
+      set new [eco_slvt_master $inst 0]
+      if {$new eq ""} continue
+      dict set swapped [$inst getName] "[[$inst getMaster] getName] -> [$new getName]"
+      replace_cell $sta_inst [lindex [get_lib_cells */[$new getName]] 0]
+    }
+  }
+  puts "slew: [dict size $swapped] drivers to SLVT"
+  set channel [open $report_file a]
+  puts $channel "# [dict size $swapped] drivers moved to SLVT for slew"
+  dict for {name change} $swapped {
+    puts $channel "$name $change"
+  }
+  close $channel
+}
