@@ -25,6 +25,10 @@ set_clock_uncertainty -hold  8  [all_clocks]
 set_case_analysis 1 [get_ports scan_mode]
 # Scan enable selects the chains and holds the clock gates open
 set_case_analysis 1 [get_ports scan_en]
+# The tester holds the core reset high through shift
+set_case_analysis 1 [get_ports rst_n]
+# The tester holds the APB reset high through shift
+set_case_analysis 1 [get_ports presetn]
 
 # ----------------------------------------------------------------------------
 # Slice outputs tied low
@@ -70,8 +74,7 @@ set_output_delay {*}$apb -min 0    $apb_scan_output
 # Core clock ports
 # ----------------------------------------------------------------------------
 
-# The resets are ordinary inputs here, since the tester drives them with the
-# shift clock and the synchronizers are bypassed
+# The resets keep their input delays, though case analysis holds them high
 set core [at_mean_arrival core_clk]
 
 set core_inputs  [get_ports -filter "direction == input"  {rst_n dma* cpl_* walk_* tdisp_* scan_en scan_mode}]

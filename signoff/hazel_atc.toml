@@ -54,12 +54,6 @@ reason = "each reset asserts asynchronously and is released through a reset sync
 
 [[crossing]]
 scheme = "other"
-from   = ["rst_n", "presetn"]
-modes  = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers, and the tester holds both resets steady with the shift clock"
-
-[[crossing]]
-scheme = "other"
 from   = ["prdata[29]"]
 to     = ["scan_out"]
 modes  = ["func"]

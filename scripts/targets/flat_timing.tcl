@@ -30,6 +30,11 @@ proc watched {args} {
   set log [sta::redirect_string_end]
   puts -nonewline $log
   foreach line [split $log "\n"] {
+    # The final netlists keep taps, fill and decaps, which have no pins and
+    # no Liberty. Their black boxes are passed over; any other is a fault.
+    if {[regexp {^Warning 198: .* module (TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+ not found} $line]} {
+      continue
+    }
     if {[regexp {^(Warning|Error)} $line]} {
       puts $::raw "warning [regsub -all {\s+} [string trim $line] _]"
     }
