@@ -8,12 +8,9 @@
 
 # The tester drives both clock ports from its shift clock. Each chain stays
 # in one clock, chain 19 holding the APB domain's flip-flops, so no shift
-# path runs between the two. The paths that do cross end on synchronizer
-# and reset synchronizer stages off the chains, whose values shift does not
-# use, so the two clocks are not timed together in this mode.
+# path runs between the two.
 create_clock -name core_clk -period 10000 [get_ports clk]
 create_clock -name apb_clk  -period 10000 [get_ports pclk]
-set_clock_groups -asynchronous -group core_clk -group apb_clk
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
@@ -87,3 +84,19 @@ set_input_delay  {*}$core -max 4000 $core_inputs
 set_input_delay  {*}$core -min 0    $core_inputs
 set_output_delay {*}$core -max 4000 $core_outputs
 set_output_delay {*}$core -min 0    $core_outputs
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+# The paths between the clocks end on synchronizer stages and held data
+# registers off the chains, whose values shift does not use. They keep the
+# functional mode's bound of one core cycle, with no hold check, as the
+# two clock trees are not balanced against each other.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+# The same bound from the APB side
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk]  -to [get_clocks core_clk]
+# No hold check into the APB domain
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
+# No hold check into the core domain
+set_false_path -hold -from [get_clocks apb_clk]  -to [get_clocks core_clk]

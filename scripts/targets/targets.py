@@ -400,7 +400,8 @@ def rail_drops(path):
     check = report.get("checks", {}).get("ir")
     if check is None:
         raise CheckError(f"{path}: the run has no ir check")
-    if check.get("status") not in ("pass", "fail"):
+    # An open check measured and failed, with its figure listed as pending
+    if check.get("status") not in ("pass", "fail", "open"):
         raise CheckError(f"{path}: the ir check ended with status {check.get('status')}")
     drops = {}
     for item in check.get("items", []):
