@@ -1157,7 +1157,7 @@ that replaces it.
      - Measured
    * - Top chain lengths
      - 3,343, 3,343, 3,343 and 60
-     - Top run E, traced by the floorplan check
+     - Top run E, traced by the floorplan check and the scan shift simulation
      - Measured
    * - Top cells in the spine
      - about 47% of the rows
@@ -1172,19 +1172,23 @@ that replaces it.
      - Latency and workload runs of the testbench
      - Measured on the RTL and the netlists
    * - Slack, skew and IR drop of the slice
-     - -26.1 ps setup, +6.3 ps hold, 1.04% drop
-     - Sign-off run of slice run C before its ECO
+     - +5.0 ps setup, +6.3 ps hold, 53.4 ps skew, 1.04% drop
+     - Sign-off run of slice run C after its ECO
      - Measured
-   * - Slack, skew and IR drop of the top, flat timing
-     - Not yet measured
-     -
-     - The top's sign-off run and the flat timing run
+   * - Slack and IR drop of the top
+     - +3.7 ps setup, +1.2 ps hold in the functional mode, 3.69% drop
+     - Sign-off run of top run E after its ECO
+     - Measured, the slices timed by their Liberty views
+   * - Flat timing across both levels
+     - +3.7 ps setup, -44.7 ps hold at SS
+     - ``make flat-timing`` on the final netlists of runs C and E
+     - Measured without the parasitics of the nets that cross a slice pin
 
 12 RTL freeze
 =============
 
-The RTL is frozen at commit 124d0eb. The first full pass (slice run C to a
-routed database and its sign-off run, top run E to global routing) called for
-no RTL change, and the testbench reaches 100% of the lines and branches at
+The RTL is frozen at commit 124d0eb. The first full pass (slice run C and
+top run E, each to a routed database, GDS and a sign-off run) called for no
+RTL change, and the testbench reaches 100% of the lines and branches at
 both levels with one listed exclusion. A later RTL change needs a reason from
 a report, a review or a failing test, and is listed here with it.

@@ -22,18 +22,24 @@ top_place A    2026-12-25  see [1]    hazel_atc  placed          +18.6     0.0  
 top_place B    2026-12-25  c4bc75c    hazel_atc  placed          -132.8    -545.0     not yet timed   not routed   not routed   72,973 um2    85%
 top_place C    2026-12-25  102a7d2    hazel_atc  placed          -138.1    -95,469.7  not yet timed   not routed   not routed   not recorded  not recorded
 top_place D    2026-12-25  1e892aa    hazel_atc  placed          +17.3     0.0        not yet timed   not routed   not routed   73,005 um2    85%
-slice_route C  2026-12-25  79ad46d    atc_slice  routed, run     -26.1     -86.9      +6.3 (FF)       none         0            4,763 um2     56.71% [2]
-top_route E    2026-12-25  8e9194b    hazel_atc  global route    +6.5      0.0        +9.9            none         not routed   not recorded  not recorded
+slice_route C  2026-12-25  see [2]    atc_slice  ECO, run        +5.0      0.0        +6.3 (FF)       none         0            4,763 um2     56.71% [3]
+top_route E    2026-12-25  see [2]    hazel_atc  ECO, run        +3.7      0.0        +1.2 (FF)       none         0            see [3]       86% [3]
 =============  ==========  =========  =========  ==============  ========  =========  ==============  ===========  ===========  ============  ===========
 
 [1] Run A of the slice used a netlist synthesized at 01:23 from the working
 tree of that time, whose commit was not recorded. Run A of the top used a
 netlist synthesized at 00:17, before the top's RTL was first committed.
 
-[2] Slice run C's figures are those of its sign-off run on the routed
-database before the ECO: cell area without fill, decaps and taps, and
-utilization of cells, taps and macros over the core, as the sign-off
-reports them.
+[2] Slice run C was made from commit 79ad46d up to routing, top run E from
+commit 8e9194b up to global routing, and both from the commits that record
+them from their ECO stages on (``slice_route.rst`` and ``top_route.rst``).
+
+[3] The figures of runs C and E are those of their sign-off runs on the
+final databases after the ECO: setup at SS and hold in the functional mode,
+router violations, and for the slice cell area without fill, decaps and
+taps and utilization of cells, taps and macros over the core, as the
+sign-off reports them. The top's utilization is the final stage's
+``report_design_area`` figure, which counts the four slices as blocks.
 
 2 Records
 =========
@@ -50,12 +56,13 @@ that followed.
 - ``slice_route.rst``: slice run C, clock tree, routing, its sign-off run,
   the ECO stage and the static drop
 - ``top_route.rst``: top run E, scan chains, the slew repair behind
-  ``scan_mode`` and the clock trunk to the slices
+  ``scan_mode``, the clock trunk to the slices, the ECO, the sign-off run
+  and the own checks
 
-The pictures ``atc_slice_place.png``, ``atc_slice_final.png`` and
-``hazel_atc_place.png`` are generated files, written by ``make slice-image``
-and ``make top-image`` (``atc_slice_final.png`` from the routed slice of run
-C before its ECO).
+The pictures ``atc_slice_place.png``, ``atc_slice_final.png``,
+``hazel_atc_place.png`` and ``hazel_atc_final.png`` are generated files,
+written by ``make slice-image`` and ``make top-image`` from the placed and
+the final databases of runs C and E.
 
 3 Continuous integration
 ========================

@@ -8,19 +8,23 @@ epoch table for 64 interfaces, the in-flight DMA counters, the page-table walker
 
 ![Slice after routing](runs/atc_slice_final.png)
 
-The design is **not signed off**. Both levels have been taken through the whole flow in a first pass: the slice to
-a routed database, GDS and a whole `signoff` run, which fails only static IR drop, setup slack and the run record;
-the top through placement, clock trees and global routing; its detailed routing (3,266 violations after two
-passes) was stopped unfinished at the end of the pass. The RTL is frozen at
-commit 124d0eb (section 12 of the specification); later RTL changes need a reason from a report, a review or a
-failing test.
+The design is **not signed off**. Both levels have been taken through the whole flow in a first pass, to routed
+databases, GDS and whole `signoff` runs. The slice's run is OPEN: static IR drop (1.04% against 1.0%) and the run
+record stand open, and its other 26 checks pass. The top's run fails its static IR drop (3.69%), one unbuffered
+scan input that also misses hold by 17 ps in shift, and its record, and passes its other 25 checks; its levels
+check stays open until the slice's run passes.
+The RTL is frozen at commit 124d0eb (section 12 of the specification); later RTL changes need a reason from a
+report, a review or a failing test.
+
+![Top after routing](runs/hazel_atc_final.png)
 
 ## Targets and results
 
 Each figure below names the run that gave it. Runs are listed in `runs/index.rst`. Slice run C is the slice's
-first pass (`runs/slice_route.rst`), its sign-off figures from `signoff run signoff/atc_slice.toml` on its routed
-database before the ECO; top run E is the top's (`runs/top_route.rst`). Timing that rests on the SRAMs uses their
-typical-only views with a 10% derate.
+first pass (`runs/slice_route.rst`) and top run E the top's (`runs/top_route.rst`); their sign-off figures come
+from `signoff run` on each level's final database after its ECO, and the own checks' from `make targets`,
+`make flat-timing` and `make scan-shift-slice scan-shift-top` on the same databases. Timing that rests on the SRAMs
+uses their typical-only views with a 10% derate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -28,23 +32,28 @@ typical-only views with a 10% derate.
 | Hit latency without contention | at most 11 cycles | 9 cycles | slice sign-off run C, bench `+test=latency` |
 | Invalidation done under full traffic | at most 600 cycles | 522 cycles | slice sign-off run C, bench `+test=invalidation` |
 | Done after the old epoch's last completion | at most 10 cycles | 5 cycles | slice sign-off run C, bench `+test=invalidation` |
-| Line and branch coverage | at least 90% at each level | 100% and 100% at both levels, one listed exclusion | `signoff run --only coverage` at both levels on the frozen RTL |
+| Line and branch coverage | at least 90% at each level | 100% and 100% at both levels, one listed exclusion | sign-off runs C and E, `coverage` |
 | Slice cells (estimate 22,000) | ceiling 44,000 in the limits | 30,518 synthesized; 32,925 placed after repair, tree and hold | slice run C |
-| Top cells of its own (estimate 17,000) | ceiling 34,000 in the limits | 38,600 synthesized; 55,720 after tree, 9,553 hold buffers and global routing | top run E |
-| SLVT share per level | at most 35% | 2.31% slice (routed), 7.44% top (global route) | `make target-slvt`, slice run C, top run E |
+| Top cells of its own (estimate 17,000) | ceiling 34,000 in the limits | 38,600 synthesized; 55,720 placed in the final database, with the tree and 9,553 hold buffers | top sign-off run E |
+| SLVT share per level | at most 35% | 2.49% slice, 8.63% top, after the ECOs | `make target-slvt`, runs C and E |
 | Starting slice utilization | 54% | 54.00% | `make target-utilization`, slice run C |
 | Channels between slices and to the die edge | at most 12 um | 8.616 um widest | `make target-channels`, top run E |
-| Setup slack at SS, slice | at least 0 | -26.1 ps on six clock-gate enables; +2.8 ps after the ECO's repair, whose reroute did not converge | slice sign-off run C |
+| Setup slack at SS, slice | at least 0 | +5.0 ps | slice sign-off run C |
 | Hold slack, slice | at least 0 | +6.3 ps at FF | slice sign-off run C |
-| Setup and hold slack, top | at least 0 | +6.5 ps and +9.9 ps at global route (estimated parasitics) | top run E |
+| Setup slack at SS, top (slices by their Liberty) | at least 0 | +3.7 ps | top sign-off run E |
+| Hold slack, top (slices by their Liberty) | at least 0 | +1.2 ps at FF in the functional mode; -17.2 ps at SS in shift, at the unbuffered `scan_in[19]` | top sign-off run E |
+| Flat timing across both levels | closes in both modes and corners | setup +3.7 ps at SS; hold -44.7 ps at SS and -37.0 ps at FF, across the slice boundary, where the flat session lacks the boundary nets' parasitics | `make flat-timing`, runs C and E |
 | Static IR drop, slice's share | at most 1.0% per rail | 1.04% VSS, 1.03% VDD | slice sign-off run C |
-| Static IR drop, both levels | at most 2% per rail | top not measured yet | |
-| Slice clock pins against each other | at most 10 ps | 4.6 ps at SS (placement parasitics) | top run E, tree stage |
-| Slice registers against the spine's | at most 30 ps | within 4.4 ps at SS, 23 to 27 ps late at FF (placement parasitics) | top run E, tree stage |
-| Clock slew, port skew, clock skew (slice) | sign-off's limits | 36.5 ps, 24.2 ps, 53.4 ps; `clocks` passed | slice sign-off run C |
-| Scan shift through every chain | every chain flushes | slice: 4 chains of 1,292 to 1,295 flip-flops pass on the routed netlist; top not run yet | `make scan-shift-slice`, slice run C |
-| Flat timing across both levels | closes in both modes and corners | not run yet: the top has no final netlist | |
-| SIGNOFF PASS at slice and top | one clean run | slice FAIL (ir, slack, record); top not run | slice sign-off run C |
+| Static IR drop, top's share | at most 1.0% per rail | 3.69% VSS, 3.48% VDD | top sign-off run E |
+| Static IR drop, both levels | at most 2% per rail | 4.73% VSS, 4.51% VDD | `make target-ir`, runs C and E |
+| Slice clock pins against each other | at most 10 ps | 16.1 ps at SS, 13.8 ps at FF | `make target-clock-skew`, top run E |
+| Slice registers against the spine's | at most 30 ps | 34.5 ps at SS, 31.0 ps at FF | `make target-clock-skew`, runs C and E |
+| Clock slew at every pin of the clock network | 60 ps at TT, the sign-off's clock slew limit, as the constraints set none | 128.0 ps at TT at the top's `clkbuf_leaf_27_clk/A`; 77.6 ps at a slice SRAM clock pin | `make target-clock-slew`, runs C and E |
+| Clock slew, port skew, clock skew (slice) | sign-off's limits | 36.5 ps, 23.9 ps, 53.4 ps; `clocks` passed | slice sign-off run C |
+| Clock slew, port skew, clock skew (top) | sign-off's limits | 33.1 ps, 30.8 ps, 66.5 ps; `clocks` passed | top sign-off run E |
+| Power on the workload | reported | 56.7 mW a slice; 239.1 mW for the top with its four slices | sign-off runs C and E |
+| Scan shift through every chain | every chain flushes | slice 4 chains of 1,292 to 1,295 flip-flops; top 20 chains, 30,797 flip-flops with the slices', all pass | `make scan-shift-slice scan-shift-top`, runs C and E |
+| SIGNOFF PASS at slice and top | one clean run | slice OPEN (ir, record); top FAIL (ir, electrical, slack, record; levels open) | sign-off runs C and E |
 
 ## Test command
 
@@ -77,7 +86,7 @@ CI.
 | `make synth-slice`, `make synth-top` | own Yosys synthesis of each level |
 | `make slice-place`, `make slice-cts`, `make slice-grt`, `make slice-route` | slice scan swap, floorplan, grid, placement, clock tree, global and detailed routing |
 | `make slice-eco`, `make slice-final`, `make slice-gds`, `make slice-views` | slice timing ECO on the routed database, final outputs and SPEF, GDS, abstract and Liberty at SS, TT and FF |
-| `make top-place`, `make top-cts`, `make top-grt`, `make top-final`, `make top-gds` | the same for the top, on the slice's views |
+| `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-final`, `make top-gds` | the same for the top, on the slice's views |
 | `make check-floorplan`, `make check-floorplan-top` (and `-selftest`) | floorplan, pin and scan-chain rules, and each check failing once |
 | `make scan-shift-slice`, `make scan-shift-top`, `make scan-shift-selftest` | scan shift simulation through every chain of the netlist, and its failure on a broken chain |
 | `make targets`, `make flat-timing`, `make targets-selftest` | own checks of the targets that `signoff` doesn't measure, flat timing across both levels, and each check failing once |
@@ -100,26 +109,35 @@ CI.
 
 ## Open items and known weaknesses
 
-The design is not signed off. `signoff/pending` lists the slice's failing checks with their figures. The items
-below are open as well.
+The design is not signed off. `signoff/pending` lists the failing checks of both levels and of the own checks
+with their figures. The items below are open as well.
 
-- The top has no detailed routing, GDS or whole `signoff` run yet, so the top's IR drop, the IR sum over both
-  levels, flat timing, the top's scan shift and the skew at the routed top are not measured.
-- The slice's ECO stage repaired setup to +2.8 ps and hold to +10.0 ps before rerouting, but the reroute of its
-  150 nets did not converge (852, then 571 violations; the same start with fillers only) and was stopped, so no
-  ECO database exists. The cause is not known yet.
-- The slice's static drop is 1.04% against its 1.0% share, from one spot where two SRAM clock buffers stand on a
-  row segment that the grid feeds from one end.
+- The slice's static drop is 1.04% against its 1.0% share, from one spot where three SRAM clock buffers stand
+  together at the core's north edge: the north macro row is placed like the south row, so its clock pins face
+  that edge. The next run places the north row MX and R180.
+- The top's static drop is 3.69% against its 1.0% share, and 4.73% summed over both levels against 2%. It lies
+  where each slice copy's power enters the top's grid, which reaches the slices' M7 pins only from M8 straps at a
+  21.6 um pitch. The top's grid over the slices is the next run's work.
+- Chain 19's `scan_in[19]` has no port buffer, since that chain was stitched after the port buffers went in. It
+  fails `electrical` and misses hold in shift by 17.2 ps; the next run buffers the scan ports after stitching.
+- Flat timing reads each level's SPEF, but the nets that cross a slice pin lose their parasitics in that session
+  (1,543 drivers unannotated, 889 more in part), so its boundary figures (hold -44.7 ps at SS) are not trusted
+  either way. The method needs a joined parasitic network for those nets.
+- The slice clock pins lie 16.1 ps apart at SS against 10 ps, and the slices' registers 34.5 ps from the spine's
+  against 30 ps, by the own skew check; flat timing puts the slices 27 to 43 ps early instead. The own clock slew
+  check holds every pin of the clock network to the 60 ps clock slew limit at TT: the top's `clkbuf_leaf_27_clk/A`
+  has 128 ps and the slice's data way 2 SRAM clock pin 77.6 ps.
+- Both ECO stages change only cell flavours (SLVT for setup and slew, RVT for hold), since a rerouting ECO on the
+  slice did not converge in the router; a repair that needs new cells waits for the next run.
 - The top's own logic is 38,600 cells at synthesis against the 17,000 estimate (the limits' ceiling is 34,000, the
   size check's bound 51,000), and 9,553 hold buffers join it after the tree. The in-flight counters are about
   15,500 of the synthesized cells.
 - The top's 10,089 flip-flops give chains of 3,343 against the plan's 1,100 or so; the shift time of a pattern
   follows them. Chain 19 holds only the 60 flip-flops on `apb_clk`, since balancing it would need a lockup
   latch and a scan path between the clocks.
-- The slice's detailed routing took 1 h 43 min on eight threads of a loaded machine, well over the usual
-  figure for its size, and the reason is not known; fill placed before routing is one candidate.
-- CI passes but takes about 32 minutes against its aim of 20 (`runs/index.rst`, section 3); the top's mutant
-  run is most of it.
+- Detailed routing took 1 h 43 min for the slice on eight threads and 1 h 42 min for the top on twelve threads
+  in 23 GB of memory.
+- CI passes but took about 32 minutes at its last rehearsal against its aim of 20 (`runs/index.rst`, section 3).
 - Mutants pass their bars at both levels; the survivors and why the ports do not reach them are listed in
   `runs/mutants.rst`.
 - The layout pictures are generated by `make slice-image` and `make top-image`; the top's is drawn at 0.3 um a
