@@ -527,8 +527,12 @@ The clocks below are fixed by name in the SDC and in the limits.
 
 Clock uncertainty is 30 ps for setup and 8 ps for hold in both modes. Each
 path between the two clocks passes through a synchronizer and is bounded at
-1.0 ns. Clock gates use the ASAP7 integrated clock gate ``ICGx1_ASAP7_75t_R``
-behind the wrapper ``clock_gate``.
+1.0 ns, with no hold check, in both modes. In scan shift the tester drives
+both clock ports from its shift clock and holds both resets high; each
+chain stays in one clock, so no shift path runs between the two, and chain
+19's scan ports are timed on ``apb_clk``. Clock gates use the ASAP7
+integrated clock gate ``ICGx1_ASAP7_75t_R`` behind the wrapper
+``clock_gate``.
 
 8.2 Resets
 ----------

@@ -70,7 +70,8 @@ rehearsal on a clean clone is given in `runs/index.rst`.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff` on each (the slice first, since
 the top's `levels` check reads its run) and then the project's own checks. It takes several hours and runs outside
-CI; its failures stand in `signoff/pending`.
+CI; its failures stand in `signoff/pending`. The figures above come from its stages and checks run one by one, as
+the run records give them; `make signoff` has not yet been run whole from a clean checkout.
 
 ## Tools
 
