@@ -201,8 +201,13 @@ copy's 56.75 mW (from its own run) enters the top's grid, at (76.24, 58.88)
 um for ``u_slice1`` and the same spot of the other copies. The top's grid
 reaches a slice's M7 pin stripes only through the M8 straps at a 21.6 um
 pitch that cross them, so each stripe carries up to 4.9 mA on M7. The
-drop elsewhere on the top is under 4 mV. Denser M8 straps over the slices,
-in the next run, are the fix to try first.
+drop elsewhere on the top is under 4 mV. The sign-off's current map shows
+each copy's current entering its M7 supply stripes at the copy's middle
+row, so that the stripes carry it from the nearest M8 straps alone; a
+current spread along the stripes, as the slice draws it, would give less.
+Denser M8 straps over the slices, in the next run, are the fix to try
+first, and an own estimate with the current spread over the stripes is
+open.
 
 ``scan_in[19]`` meets the first flip-flop of chain 19 with no port buffer.
 The chains were stitched after global placement, after the port buffers
