@@ -122,6 +122,20 @@ views were built from it, with the slice's insertion delay at 237.1 ps (SS),
 ECO, since the clock gates that changed flavour pass the clock a little
 sooner.
 
+The whole sign-off run on the final database (``signoff run
+signoff/atc_slice.toml -j 3``) ended as below. Its setup slack is +5.0 ps at
+SS and its hold slack +6.3 ps at FF.
+
+.. code-block:: none
+
+   PASS  slack        36 of 36 items passed, 614 s
+   OPEN  ir           0 of 2 items passed, 1673 s
+           fail drop/VSS: 1.0419 % (at most 1), 7.29 mV at clkbuf_sram_7 (67.554, 105.84)
+   PASS  mutants      2 of 2 items passed, 3349 s
+   OPEN  record       0 of 1 items passed, 0 s
+   SIGNOFF OPEN atc_slice (not signed off): 26 passed; open: ir, record;
+           not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
 4 Static IR drop
 ================
 
