@@ -14,8 +14,8 @@ views of the globally routed slice of the same run, and the ECO and final
 stage the routed slice's views. It was made from the flow of commit 8e9194b
 up to global routing, on six threads, and from the flow of the commit that
 records it here from detailed routing on, on twelve threads, with these
-commands. A first detailed routing, in an earlier session, was stopped
-after 1 h 40 min in its third pass at the end of that session.
+commands. A first detailed routing of the same database was stopped after
+1 h 40 min in its third pass, and the second, below, ran to the end.
 
 .. code-block:: none
 
