@@ -67,9 +67,10 @@ the final databases of runs C and E.
 3 Continuous integration
 ========================
 
-A rehearsal of ``.ci/run`` on a clean clone of commit cd92acf, with an empty
-``HOME`` and no other work on the machine, passed in 31 min 53 s, over the
-aim of 20 minutes. The top's mutant run took 31 min 46 s of it and the
-slice's 18 min 6 s, since the bench now runs 11% more cycles and the two
-coverage runs share the machine with them. Shortening the top's mutant run
-is open.
+A rehearsal of ``.ci/run`` on a clean clone of commit 9b2104c, with an empty
+``HOME`` and no other work on the machine, passed in 17 min 18 s, within the
+aim of 20 minutes. The mutant runs now start first, the top's on eight
+threads: the top's took 17 min 13 s and the slice's 14 min 21 s. The
+rehearsal before, on commit cd92acf with both mutant runs on four threads
+and started after the other jobs, took 31 min 53 s. The commits after
+9b2104c change only records and documents.
