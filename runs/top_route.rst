@@ -189,8 +189,15 @@ ps (the sign-off's own measures), 239.1 mW on the workload with each slice
 copy at the 56.75 mW of its own run, 55,720 placed cells of the top's own,
 86.3% utilization with the slices counted as blocks, 0 router violations,
 and mutant scores of 93.3% over all mutants and 85.0% over control mutants.
-The pending rows for its failures were written after the run had started,
-so it reports them as failed rather than open.
+The pending rows for its failures were written after that run had started,
+so it reported them as failed. A second whole run of the same database and
+configuration (``-j 14``), with those rows in place, gave the same figures
+and ended as below.
+
+.. code-block:: none
+
+   SIGNOFF OPEN hazel_atc (not signed off): 25 passed; open: ir, slack, electrical,
+           levels, record; not applicable: frozen, antenna, rebuilt, faults
 
 6 Open items of the sign-off run
 ================================

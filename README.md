@@ -10,9 +10,9 @@ epoch table for 64 interfaces, the in-flight DMA counters, the page-table walker
 
 The design is **not signed off**. Both levels have been taken through the whole flow in a first pass, to routed
 databases, GDS and whole `signoff` runs. The slice's run is OPEN: static IR drop (1.04% against 1.0%) and the run
-record stand open, and its other 26 checks pass. The top's run fails its static IR drop (3.69%), one unbuffered
-scan input that also misses hold by 17 ps in shift, and its record, and passes its other 25 checks; its levels
-check stays open until the slice's run passes.
+record stand open, and its other 26 checks pass. The top's run is OPEN too: its static IR drop (3.69%), one
+unbuffered scan input that also misses hold by 17 ps in shift, and its record stand open, its levels check waits
+for a slice run that passes, and its other 25 checks pass.
 The RTL is frozen at commit 124d0eb (section 12 of the specification); later RTL changes need a reason from a
 report, a review or a failing test.
 
@@ -53,7 +53,7 @@ uses their typical-only views with a 10% derate.
 | Clock slew, port skew, clock skew (top) | sign-off's limits | 33.1 ps, 30.8 ps, 66.5 ps; `clocks` passed | top sign-off run E |
 | Power on the workload | reported | 56.7 mW a slice; 239.1 mW for the top with its four slices | sign-off runs C and E |
 | Scan shift through every chain | every chain flushes | slice 4 chains of 1,292 to 1,295 flip-flops; top 20 chains, 30,797 flip-flops with the slices', all pass | `make scan-shift-slice scan-shift-top`, runs C and E |
-| SIGNOFF PASS at slice and top | one clean run | slice OPEN (ir, record); top FAIL (ir, electrical, slack, record; levels open) | sign-off runs C and E |
+| SIGNOFF PASS at slice and top | one clean run | slice OPEN (ir, record); top OPEN (ir, electrical, slack, levels, record) | sign-off runs C and E |
 
 ## Test command
 
