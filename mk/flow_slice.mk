@@ -15,7 +15,10 @@ SLICE_VT_TAGS      ?= L R SL
 
 OPENROAD         ?= openroad
 PYTHON_EXE       ?= python3
-SLICE_OPENROAD    = $(OPENROAD) -no_init -exit -threads $(NUM_CORES)
+# Routing and placement give the same result only at the same thread count,
+# so a run pins it (make signoff does)
+SLICE_THREADS    ?= $(NUM_CORES)
+SLICE_OPENROAD    = $(OPENROAD) -no_init -exit -threads $(SLICE_THREADS)
 
 export FLOW_HOME
 SLICE_ENV = SLICE_RESULT_DIR=$(SLICE_RESULTS) SLICE_REPORT_DIR=$(SLICE_REPORTS) \

@@ -23,7 +23,8 @@ TOP_SLICE_LIB    ?= $(TOP_PLACE_VIEWS)/atc_slice_ss.lib
 TOP_VT_TAGS      ?= L R SL
 
 OPENROAD        ?= openroad
-TOP_OPENROAD     = $(OPENROAD) -no_init -exit -threads $(NUM_CORES)
+TOP_THREADS     ?= $(NUM_CORES)
+TOP_OPENROAD     = $(OPENROAD) -no_init -exit -threads $(TOP_THREADS)
 
 export FLOW_HOME
 TOP_ENV = TOP_RESULT_DIR=$(TOP_RESULTS) TOP_REPORT_DIR=$(TOP_REPORTS) \
