@@ -75,7 +75,7 @@ TARGETS_SPEF_atc_slice  = $(SLICE_SPEF)
 TARGETS_SPEF_hazel_atc  = $(TOP_SPEF)
 
 .PHONY: targets target-slvt target-utilization target-channels target-clock-skew target-clock-slew \
-        target-ir target-bench flat-timing targets-measure-clock targets-measure-flat targets-selftest \
+        target-ir target-bench flat-timing flat-spef targets-measure-clock targets-measure-flat targets-selftest \
         targets-placed-views targets-placed flat-timing-placed targets-selftest-placed
 
 # ----------------------------------------------------------------------------
@@ -187,16 +187,32 @@ target-bench:
 # ----------------------------------------------------------------------------
 # Flat timing
 # ----------------------------------------------------------------------------
+# One SPEF of the whole design, joined from the top's and the slice's: each
+# copy's nets under its instance, and each net across a slice pin as one
+# network from its driver to its loads. ASAP7 has one extraction, so the
+# joined SPEF serves every corner.
+FLAT_SPEF         = $(TARGETS_DIR)/hazel_atc.joined.spef
+FLAT_SLICE_COPIES ?= u_slice0 u_slice1 u_slice2 u_slice3
+
+$(FLAT_SPEF): $(subst %,ss,$(TOP_SPEF)) $(subst %,ss,$(SLICE_SPEF)) $(TARGETS_SCRIPTS)/join_spef.py
+	$(call target_measure,$(PYTHON_EXE) $(TARGETS_SCRIPTS)/join_spef.py --top $(subst %,ss,$(TOP_SPEF)) \
+	  --slice $(subst %,ss,$(SLICE_SPEF)) --slice-design atc_slice --instances $(FLAT_SLICE_COPIES) --out $@,\
+	  $@,$(TARGETS_LOGS)/join_spef.log)
+
+# The join alone, with its verdict line
+flat-spef: $(FLAT_SPEF)
+	@tail -n 1 $(TARGETS_LOGS)/join_spef.log
+	@test "$$(cut -d ' ' -f 1 $(FLAT_SPEF).exit)" = 0
+
 # One sta session a mode and corner, each a few minutes at 1 thread
 FLAT_MODES   := func shift
 FLAT_CORNERS := ss ff
 FLAT_CLOCKS  ?= propagated
 
 define flat_session
-targets-flat-$(1)-$(2):
+targets-flat-$(1)-$(2): $$(FLAT_SPEF)
 	$$(call target_measure,FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SLICE_NETLIST=$$(SLICE_FINAL_NETLIST) \
-	  FLAT_TOP_NETLIST=$$(TOP_FINAL_NETLIST) FLAT_SLICE_SPEF=$$(subst %,$(2),$$(SLICE_SPEF)) \
-	  FLAT_TOP_SPEF=$$(subst %,$(2),$$(TOP_SPEF)) FLAT_SDC=constraints/hazel_atc.$(1).sdc \
+	  FLAT_TOP_NETLIST=$$(TOP_FINAL_NETLIST) FLAT_SPEF=$$(FLAT_SPEF) FLAT_SDC=constraints/hazel_atc.$(1).sdc \
 	  FLAT_SETUP_UNCERTAINTY_PS=$$(SETUP_UNCERTAINTY_PS) FLAT_HOLD_UNCERTAINTY_PS=$$(HOLD_UNCERTAINTY_PS) \
 	  FLAT_CLOCKS=$$(FLAT_CLOCKS) \
 	  FLAT_RAW=$$(TARGETS_RAW)/flat.$(1).$(2).raw FLAT_REPORT_BASE=$$(TARGETS_DIR)/flat_$(1)_$(2) \
@@ -279,6 +295,9 @@ define target_case
 	echo "selftest: $(1) should give $(3), gave status $$status: $$verdict"; exit 1
 endef
 
+# The join's cases use a small hand-written pair of two slice copies
+TARGETS_JOIN_CASE = TOP_SPEF=tests/cases/join_top.spef FLAT_SLICE_COPIES="u_slice0 u_slice1"
+
 targets-selftest:
 	@rm -rf $(TARGETS_SELFTEST)
 	@mkdir -p $(TARGETS_BAD)
@@ -302,4 +321,10 @@ targets-selftest:
 	$(call target_case,flat_within,flat-timing TARGETS_MEASURE=no TARGETS_RAW=$(TARGETS_BAD)/flat_within TOP_SIGNOFF_REPORT=$(TARGETS_BAD)/timing_top.json,pass)
 	$(call target_case,flat_budget,flat-timing TARGETS_MEASURE=no TARGETS_RAW=$(TARGETS_BAD)/flat_budget TOP_SIGNOFF_REPORT=$(TARGETS_BAD)/timing_top.json,figure)
 	$(call target_case,flat_crashed,flat-timing TARGETS_MEASURE=no TARGETS_RAW=$(TARGETS_BAD)/flat_crashed TOP_SIGNOFF_REPORT=$(TARGETS_BAD)/timing_top.json,error)
+	@cp -r $(TARGETS_BAD)/flat_within $(TARGETS_BAD)/flat_partial
+	@sed -i -e 's/^annotation_partial .*/annotation_partial 1/' -e 's|^end$$|partial u_slice0/lkp_valid_driver/Y 1\nend|' \
+	  $(TARGETS_BAD)/flat_partial/flat.func.ss.raw
+	$(call target_case,flat_partial_parasitics,flat-timing TARGETS_MEASURE=no TARGETS_RAW=$(TARGETS_BAD)/flat_partial TOP_SIGNOFF_REPORT=$(TARGETS_BAD)/timing_top.json,error)
+	$(call target_case,join_sound,flat-spef $(TARGETS_JOIN_CASE) SLICE_SPEF=tests/cases/join_slice.spef,pass)
+	$(call target_case,join_open_port,flat-spef $(TARGETS_JOIN_CASE) SLICE_SPEF=tests/cases/join_slice_open_port.spef,error)
 	@echo "selftest: every check fails on its bad input"

@@ -37,7 +37,7 @@ def write_raw(folder, name, lines, status="0"):
 # The even set keeps every sink of the measurement but clocks the slice's
 # registers at 400 ps, the top's at 500 ps and each slice pin at 100 ps,
 # with every clock-pin slew at 40 ps, so that it passes. Each bad set
-# changes one line of it.
+# changes one thing in it.
 
 def clock_inputs(raw, out):
     even = {}
@@ -61,13 +61,19 @@ def clock_inputs(raw, out):
     for name, lines in even.items():
         write_raw(os.path.join(out, "clock_even"), name, lines)
 
-    # A slice register 200 ps late at the slow corner
+    # Every slice register 200 ps late at the slow corner, since the check
+    # holds each copy's mean offset
     for name, lines in even.items():
         if name == "clock.atc_slice.ss.raw":
-            index = next(i for i, line in enumerate(lines) if line.split(" ")[2:3] == ["register"])
-            words = lines[index].split(" ")
-            words[3:5] = ["600.00", "600.00"]
-            lines = lines[:index] + [" ".join(words)] + lines[index + 1:]
+            late = []
+            for line in lines:
+                words = line.split(" ")
+                if words[2:3] == ["register"]:
+                    words[3:5] = ["600.00", "600.00"]
+                late.append(" ".join(words))
+            if late == lines:
+                fail(f"no slice register in {name}")
+            lines = late
         write_raw(os.path.join(out, "clock_late"), name, lines)
 
     # The top's measurement at the fast corner cut short

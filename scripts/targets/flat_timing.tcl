@@ -2,8 +2,8 @@
 # flat_timing.tcl : hazel_atc timed flat with its four slice copies
 # ============================================================================
 # One mode at one corner a session, in sta: both levels' netlists linked,
-# each copy's parasitics read under its instance, the top's SDC, propagated
-# clocks. Times are written in ps.
+# the SPEF that joins the top's and each copy's parasitics, the top's SDC,
+# propagated clocks. Times are written in ps.
 
 source [file join [file dirname [info script]] kit_libraries.tcl]
 
@@ -47,25 +47,20 @@ proc watched {args} {
 # ----------------------------------------------------------------------------
 # Netlists and parasitics
 # ----------------------------------------------------------------------------
+# The joined SPEF holds every net whole, a net across a slice pin from its
+# driver to its last load, so it is read once, for the whole design. The
+# SDC's mean clock arrivals are measured on these parasitics.
 read_kit_libraries $corner
 watched read_verilog [require_file $::env(FLAT_SLICE_NETLIST) "slice netlist"]
 watched read_verilog [require_file $::env(FLAT_TOP_NETLIST) "top netlist"]
 watched link_design hazel_atc
-
-set top_spef   [require_file $::env(FLAT_TOP_SPEF) "top SPEF"]
-set slice_spef [require_file $::env(FLAT_SLICE_SPEF) "slice SPEF"]
-watched read_spef $top_spef
-foreach copy $copies {
-  watched read_spef -path $copy $slice_spef
-}
+watched read_spef [require_file $::env(FLAT_SPEF) "joined SPEF"]
 
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
-# The top's SDC as after the tree. Its loads on the top's ports count only
-# once the top's SPEF is read again.
-# Ahead of the clock tree (FLAT_CLOCKS ideal) the clocks stay ideal, as the
-# SDC leaves them before the tree.
+# The top's SDC as after the tree. Ahead of the clock tree (FLAT_CLOCKS
+# ideal) the clocks stay ideal, as the SDC leaves them before the tree.
 set clocks [expr {[info exists ::env(FLAT_CLOCKS)] ? $::env(FLAT_CLOCKS) : "propagated"}]
 set ::clock_tree_built [expr {$clocks eq "propagated"}]
 watched read_sdc [require_file $::env(FLAT_SDC) "constraints"]
@@ -73,20 +68,50 @@ if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
 
-# An ICG whose SE is held at 1 passes no clock edge in OpenSTA, which would
-# leave every gated register untimed in scan shift. There the case analysis
-# moves from the scan_en port to the scan flops' SE pins, so that each scan
-# mux still selects SI and the gates pass the clock.
+# Scan enable in shift
+# OpenSTA disables an ICG's unconditional CLK to GCLK arc once its SE pin is
+# constant, so a gate held open by scan_en passes no rising clock edge and
+# every register behind it goes unclocked. The case analysis therefore moves
+# from the scan_en port to each load that the port reaches through buffers,
+# with the value the port's constant gives it, except the gates' SE pins,
+# which stay free. Scan_en is static through shift, so no path from it is
+# timed, as under the SDC's constant: the gates' SE checks are not crossings.
 if {[sta::pin_sim_logic_value [sta::find_pin scan_en]] eq "1"} {
-  unset_case_analysis [get_ports scan_en]
-  set scan_enables {}
-  foreach cell [get_cells -hierarchical -filter "ref_name =~ SDFH*"] {
-    lappend scan_enables [get_pins [get_full_name $cell]/SE]
+  set held    [dict create]
+  set gates   {}
+  set drivers [list [list [sta::find_pin scan_en] 1]]
+  while {[llength $drivers]} {
+    lassign [lindex $drivers end] driver value
+    set drivers  [lrange $drivers 0 end-1]
+    set iterator [$driver connected_pin_iterator]
+    while {[$iterator has_next]} {
+      set pin [$iterator next]
+      if {$pin eq $driver || ![$pin is_leaf] || [get_property $pin direction] ne "input"} {
+        continue
+      }
+      set cell         [get_cells -of_objects $pin]
+      set library_cell [get_lib_cells -of_objects $cell]
+      if {[get_property $library_cell is_buffer] || [get_property $library_cell is_inverter]} {
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        lappend drivers [list $output [expr {[get_property $library_cell is_inverter] ? !$value : $value}]]
+      } elseif {[string match ICG* [get_property $cell ref_name]] && [get_property $pin lib_pin_name] eq "SE"} {
+        lappend gates $pin
+      } else {
+        dict lappend held $value $pin
+      }
+    }
+    $iterator finish
   }
-  set_case_analysis 1 $scan_enables
-  puts $raw "scan_enables_held [llength $scan_enables]"
+  unset_case_analysis [get_ports scan_en]
+  set count 0
+  dict for {value pins} $held {
+    set_case_analysis $value $pins
+    incr count [llength $pins]
+  }
+  set_false_path -from [get_ports scan_en]
+  puts $raw "scan_enables_held $count"
+  puts $raw "scan_gates_free [llength $gates]"
 }
-watched read_spef $top_spef
 
 # The slices' SRAMs have a typical view only. The slice's own SDC gives them
 # twice the variation, and the top's SDC, which knows no SRAM, does not.
@@ -109,6 +134,78 @@ puts $raw "worst_setup_ps [ps [sta::worst_slack_cmd max]]"
 puts $raw "worst_hold_ps [ps [sta::worst_slack_cmd min]]"
 puts $raw "tns_setup_ps [ps [sta::total_negative_slack_cmd max]]"
 puts $raw "tns_hold_ps [ps [sta::total_negative_slack_cmd min]]"
+
+# ----------------------------------------------------------------------------
+# Parasitic annotation
+# ----------------------------------------------------------------------------
+# Every driver with a load must find its whole net in the SPEF. A driver with
+# no load (a dummy load of the tree, an unused tie cell or input port) has no
+# wire to extract, so it is counted by cell pin and not judged.
+proc has_load {pin} {
+  if {[catch {$pin connected_pin_iterator} iterator]} {
+    return 1
+  }
+  set found 0
+  while {[$iterator has_next]} {
+    set other [$iterator next]
+    if {$other eq $pin} {
+      continue
+    }
+    if {[$other is_load]} {
+      set found 1
+      break
+    }
+  }
+  $iterator finish
+  return $found
+}
+
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set report_base $::env(FLAT_REPORT_BASE)
+set stream [open $report_base.annotation.rpt w]
+puts -nonewline $stream $annotation
+close $stream
+
+set section  ""
+set partial  [dict create]
+set dangling [dict create]
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
+    puts $line
+    puts $raw "annotation_unannotated $count"
+    set section unannotated
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
+    puts $line
+    puts $raw "annotation_partial $count"
+    set section partial
+  } elseif {$section eq "partial" && [regexp {^  (\S+)$} $line -> load]} {
+    dict incr partial $driver
+  } elseif {[regexp {^ (\S+)$} $line -> driver]} {
+    if {$section eq "partial"} {
+      dict set partial $driver 0
+      continue
+    }
+    set pin [sta::find_pin $driver]
+    if {$pin ni {"" NULL} && ![has_load $pin]} {
+      set kind [expr {[$pin is_top_level_port] ? "port"
+                      : "[get_property [get_cells -of_objects $pin] ref_name]/[get_property $pin lib_pin_name]"}]
+      dict incr dangling $kind
+    } else {
+      puts $raw "unannotated $driver"
+    }
+  } elseif {[string trim $line] ne ""} {
+    error "unread line of the parasitic annotation report: $line"
+  }
+}
+puts $raw "annotation_dangling [tcl::mathop::+ 0 {*}[dict values $dangling]]"
+dict for {kind count} $dangling {
+  puts $raw "dangling $kind $count"
+}
+dict for {driver loads} $partial {
+  puts $raw "partial $driver $loads"
+}
 
 # Mean clock arrival at each copy's registers and at the top's own, as the
 # budgets count it: the midpoint of early and late, SRAMs left out. Ideal
@@ -216,7 +313,6 @@ foreach copy $copies {
 # ----------------------------------------------------------------------------
 # Path reports
 # ----------------------------------------------------------------------------
-set report_base $::env(FLAT_REPORT_BASE)
 report_checks -path_delay max -group_path_count 20 -format end > $report_base.setup_ends.rpt
 report_checks -path_delay min -group_path_count 20 -format end > $report_base.hold_ends.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap input_pins} -digits 1 > $report_base.setup_paths.rpt

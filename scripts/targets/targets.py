@@ -543,6 +543,7 @@ def flat_session(path):
     warnings = [" ".join(fields) for key, fields in lines if key == "warning"]
     if warnings:
         raise CheckError(f"{path}: {len(warnings)} warnings in the session, first {warnings[0]}")
+    header["annotation"] = flat_annotation(lines, path)
     crossings = []
     others = []
     for key, fields in lines:
@@ -556,6 +557,32 @@ def flat_session(path):
     if not crossings:
         raise CheckError(f"{path}: no boundary crossing")
     return header, means, crossings, others
+
+
+def flat_annotation(lines, path):
+    """Drivers with a load and no parasitics, drivers with loads left out of their net, and loadless drivers."""
+    counts = {key: single(lines, f"annotation_{key}", path, int) for key in ("unannotated", "partial", "dangling")}
+    unannotated = []
+    partial = []
+    dangling = {}
+    for key, fields in lines:
+        if key == "unannotated":
+            if len(fields) != 1:
+                raise CheckError(f"{path}: unannotated line with {len(fields)} fields")
+            unannotated.append(fields[0])
+        elif key == "partial":
+            if len(fields) != 2:
+                raise CheckError(f"{path}: partial line with {len(fields)} fields")
+            partial.append(f"{fields[0]} ({int(number(fields[1], path))} loads)")
+        elif key == "dangling":
+            if len(fields) != 2:
+                raise CheckError(f"{path}: dangling line with {len(fields)} fields")
+            dangling[fields[0]] = int(number(fields[1], path))
+    if counts["unannotated"] != len(unannotated) + counts["dangling"] or \
+       counts["dangling"] != sum(dangling.values()) or counts["partial"] != len(partial):
+        raise CheckError(f"{path}: the annotation counts {counts} do not match the {len(unannotated)} unannotated, "
+                         f"{sum(dangling.values())} loadless and {len(partial)} partial drivers listed")
+    return {"unannotated": unannotated, "partial": partial, "dangling": dangling, "counts": counts}
 
 
 CORNER_NAMES = {"ss": ("ss", "slow"), "tt": ("tt", "typical"), "ff": ("ff", "fast")}
@@ -591,6 +618,9 @@ def check_flat(args, check):
     untimed = []
     others = []
     errors = []
+    annotation_rows = []
+    missing = []
+    dangling = {}
     for mode in args.modes:
         budgets = slice_budgets(args.slice_toml, mode)
         for corner in args.corners:
@@ -599,6 +629,19 @@ def check_flat(args, check):
             if header["clocks"] != "propagated":
                 errors.append(f"{mode}/{corner} was timed with ideal clocks, an estimate ahead of the tree")
             others.extend(f"{mode}/{corner} {kind} {text}" for kind, text in session_others)
+            annotation = header["annotation"]
+            incomplete = annotation["unannotated"] + annotation["partial"]
+            if incomplete:
+                errors.append(f"{mode}/{corner} parasitics incomplete: {len(annotation['unannotated'])} drivers with "
+                              f"a load unannotated and {len(annotation['partial'])} partly annotated, first "
+                              f"{incomplete[0]}")
+                missing.extend(f"{mode}/{corner} {text}" for text in incomplete)
+            annotation_rows.append([mode, corner, annotation["counts"]["unannotated"],
+                                    annotation["counts"]["partial"], annotation["counts"]["dangling"],
+                                    len(annotation["unannotated"]), len(annotation["partial"]),
+                                    "complete" if not incomplete else "incomplete"])
+            for kind, count in annotation["dangling"].items():
+                dangling[kind] = max(dangling.get(kind, 0), count)
             cycle = header["period_ps"] - header["setup_uncertainty_ps"]
             signoff = signoff_slack(args.signoff_report, mode, corner, errors)
             for side in ("setup", "hold"):
@@ -676,6 +719,22 @@ def check_flat(args, check):
     check.note("The sign-off's top figure times the slices by their Liberty view and leaves out their inside.")
     check.note()
     check.table(["mode", "corner", "check", "flat_wns", "flat_tns", "signoff_top_wns", "verdict"], session_rows)
+    check.note("Parasitic annotation of each session from the one SPEF that joins both levels, by the tool's")
+    check.note("count. Every driver with a load must be annotated over its whole net; a driver with no load has")
+    check.note("no wire and is not judged.")
+    check.note()
+    check.table(["mode", "corner", "unannotated", "partial", "no_load", "unannotated_with_load", "partial_judged",
+                 "verdict"], annotation_rows)
+    if missing:
+        check.note(f"{len(missing)} drivers with incomplete parasitics:")
+        check.lines.extend(f"  {text}" for text in missing[:200])
+        if len(missing) > 200:
+            check.note(f"  and {len(missing) - 200} more, in the raw files")
+        check.note()
+    if dangling:
+        check.note("Drivers with no load, by cell pin (most in one session):")
+        check.note()
+        check.table(["cell_pin", "drivers"], [[kind, count] for kind, count in sorted(dangling.items())])
     check.note(f"Paths: the worst of each session in {args.raw_dir}/../flat_MODE_CORNER.*_paths.rpt, and across the")
     check.note("boundary in flat_MODE_CORNER.boundary_setup.rpt and boundary_hold.rpt.")
     check.note()
