@@ -1184,9 +1184,9 @@ that replaces it.
      - Sign-off run of top run E after its ECO
      - Measured, the slices timed by their Liberty views
    * - Flat timing across both levels
-     - +3.7 ps setup, -44.7 ps hold at SS
-     - ``make flat-timing`` on the final netlists of runs C and E
-     - Measured without the parasitics of the nets that cross a slice pin
+     - +3.7 ps setup, -18.4 ps hold at SS
+     - ``make flat-timing`` on the final netlists of runs C and E, repeated by runs D and F
+     - Measured on one SPEF that joins both levels, without coupling between them
 
 12 RTL freeze
 =============

@@ -24,6 +24,8 @@ top_place C    2026-12-25  102a7d2    hazel_atc  placed          -138.1    -95,4
 top_place D    2026-12-25  1e892aa    hazel_atc  placed          +17.3     0.0        not yet timed   not routed   not routed   73,005 um2    85%
 slice_route C  2026-12-25  see [2]    atc_slice  ECO, run        +5.0      0.0        +6.3 (FF)       none         0            4,763 um2     56.71% [3]
 top_route E    2026-12-25  see [2]    hazel_atc  ECO, run        +3.7      0.0        +1.2 (FF)       none         0            see [3]       86% [3]
+slice_route D  2026-12-25  1426635    atc_slice  whole run [4]   +5.0      0.0        +6.3 (FF)       none         0            4,763 um2     56.71% [3]
+top_route F    2026-12-25  1426635    hazel_atc  whole run [4]   +3.7      0.0        +1.2 (FF)       none         0            see [3]       86% [3]
 =============  ==========  =========  =========  ==============  ========  =========  ==============  ===========  ===========  ============  ===========
 
 [1] Run A of the slice used a netlist synthesized at 01:23 from the working
@@ -40,6 +42,10 @@ router violations, and for the slice cell area without fill, decaps and
 taps and utilization of cells, taps and macros over the core, as the
 sign-off reports them. The top's utilization is the final stage's
 ``report_design_area`` figure, which counts the four slices as blocks.
+
+[4] Runs D and F are the whole run of ``make signoff`` on a clean clone of
+commit 1426635. Their databases, reports and views repeat those of runs C
+and E byte for byte (``release_run.rst``).
 
 2 Records
 =========
@@ -58,6 +64,9 @@ that followed.
 - ``top_route.rst``: top run E, scan chains, the slew repair behind
   ``scan_mode``, the clock trunk to the slices, the ECO, the sign-off run
   and the own checks
+- ``release_run.rst``: the whole run of ``make signoff`` (slice run D and
+  top run F), its stage times, sign-off runs and own checks, and flat
+  timing on the parasitics joined across the slice boundary
 
 The pictures ``atc_slice_place.png``, ``atc_slice_final.png``,
 ``hazel_atc_place.png`` and ``hazel_atc_final.png`` are generated files,

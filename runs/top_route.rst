@@ -283,7 +283,10 @@ too (12 ps of slew at ``u_slice0/clkbuf_0_clk/A`` against 90.7 ps alone).
 The boundary hold misses of the flat run (-44.7 ps at SS from
 ``u_slice0/miss_entry[2]`` to ``u_walk_arb.g_slice[0].u_queue.entries[79]``)
 are therefore not trusted either way, and a joined parasitic network for
-those nets is the next step of the method.
+those nets is the next step of the method. That method replaced this one
+from commit 188f3a3 on; its figures on the same databases are given in
+``release_run.rst``, section 5 (hold -18.4 ps at SS and -17.2 ps at FF,
+setup +3.7 ps at SS, with the shift setup figure above gone).
 
 The clock skew check puts the slices' registers 34.5 ps after the spine's
 at SS (pin arrival plus the slice's own insertion delay of 281.8 ps, with

@@ -13,8 +13,9 @@ databases, GDS and whole `signoff` runs. The slice's run is OPEN: static IR drop
 record stand open, and its other 26 checks pass. The top's run is OPEN too: its static IR drop (3.69%), one
 unbuffered scan input that also misses hold by 17 ps in shift, and its record stand open, its levels check waits
 for a slice run that passes, and its other 25 checks pass.
-The RTL is frozen at commit 124d0eb (section 12 of the specification); later RTL changes need a reason from a
-report, a review or a failing test.
+`make signoff`, run whole on a clean clone of commit 1426635, rebuilt both levels from the RTL to GDS in 3 h 56 min and
+repeated runs C and E byte for byte (`runs/release_run.rst`). The RTL is frozen at commit 124d0eb (section 12 of
+the specification); later RTL changes need a reason from a report, a review or a failing test.
 
 ![Top after routing](runs/hazel_atc_final.png)
 
@@ -23,7 +24,8 @@ report, a review or a failing test.
 Each figure below names the run that gave it. Runs are listed in `runs/index.rst`. Slice run C is the slice's
 first pass (`runs/slice_route.rst`) and top run E the top's (`runs/top_route.rst`); their sign-off figures come
 from `signoff run` on each level's final database after its ECO, and the own checks' from `make targets`,
-`make flat-timing` and `make scan-shift-slice scan-shift-top` on the same databases. Timing that rests on the SRAMs
+`make flat-timing` and `make scan-shift-slice scan-shift-top` on the same databases. The whole run of
+`make signoff` (slice run D, top run F) gave the same databases and figures. Timing that rests on the SRAMs
 uses their typical-only views with a 10% derate.
 
 | Target | Specification | Measured | Run |
@@ -42,7 +44,7 @@ uses their typical-only views with a 10% derate.
 | Hold slack, slice | at least 0 | +6.3 ps at FF | slice sign-off run C |
 | Setup slack at SS, top (slices by their Liberty) | at least 0 | +3.7 ps | top sign-off run E |
 | Hold slack, top (slices by their Liberty) | at least 0 | +1.2 ps at FF in the functional mode; -17.2 ps at SS in shift, at the unbuffered `scan_in[19]` | top sign-off run E |
-| Flat timing across both levels | closes in both modes and corners | setup +3.7 ps at SS; hold -44.7 ps at SS and -37.0 ps at FF, across the slice boundary, where the flat session lacks the boundary nets' parasitics | `make flat-timing`, runs C and E |
+| Flat timing across both levels | closes in both modes and corners | setup +3.7 ps at SS; hold -18.4 ps at SS and -17.2 ps at FF across the slice boundary; 11 crossings over their budget at SS in the functional mode, up to 472.7 ps against 400 ps | `make flat-timing` at commit 188f3a3 on the databases of runs D and F |
 | Static IR drop, slice's share | at most 1.0% per rail | 1.04% VSS, 1.03% VDD | slice sign-off run C |
 | Static IR drop, top's share | at most 1.0% per rail | 3.69% VSS, 3.48% VDD | top sign-off run E |
 | Static IR drop, both levels | at most 2% per rail | 4.73% VSS, 4.51% VDD | `make target-ir`, runs C and E |
@@ -71,7 +73,9 @@ rehearsal on a clean clone is given in `runs/index.rst`.
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff` on each (the slice first, since
 the top's `levels` check reads its run) and then the project's own checks. It takes several hours and runs outside
 CI; its failures stand in `signoff/pending`. The figures above come from its stages and checks run one by one, as
-the run records give them; `make signoff` has not yet been run whole from a clean checkout.
+the run records give them. Its whole run on a clean clone of commit 1426635 took 3 h 56 min and repeated those
+stages byte for byte (`runs/release_run.rst`). It pins the slice's flow to eight threads and the top's to twelve,
+and overlaps the two levels where their inputs allow.
 
 ## Tools
 
@@ -90,7 +94,7 @@ CI.
 | `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-final`, `make top-gds` | the same for the top, on the slice's views |
 | `make check-floorplan`, `make check-floorplan-top` (and `-selftest`) | floorplan, pin and scan-chain rules, and each check failing once |
 | `make scan-shift-slice`, `make scan-shift-top`, `make scan-shift-selftest` | scan shift simulation through every chain of the netlist, and its failure on a broken chain |
-| `make targets`, `make flat-timing`, `make targets-selftest` | own checks of the targets that `signoff` doesn't measure, flat timing across both levels, and each check failing once |
+| `make targets`, `make flat-timing`, `make flat-spef`, `make targets-selftest` | own checks of the targets that `signoff` doesn't measure, flat timing across both levels on the SPEF that joins them, and each check failing once |
 | `make signoff` | everything above from a clean checkout, with `signoff` at both levels |
 | `make model` | the two Murphi models of the invalidation protocol |
 | `make xcheck` | Icarus four-state run: no control output unknown after reset |
@@ -121,11 +125,14 @@ with their figures. The items below are open as well.
   21.6 um pitch. The top's grid over the slices is the next run's work.
 - Chain 19's `scan_in[19]` has no port buffer, since that chain was stitched after the port buffers went in. It
   fails `electrical` and misses hold in shift by 17.2 ps; the next run buffers the scan ports after stitching.
-- Flat timing reads each level's SPEF, but the nets that cross a slice pin lose their parasitics in that session
-  (1,543 drivers unannotated, 889 more in part), so its boundary figures (hold -44.7 ps at SS) are not trusted
-  either way. The method needs a joined parasitic network for those nets.
+- Flat timing reads one SPEF that joins both levels, each net across a slice pin from its driver to its loads.
+  It misses hold across the boundary by 18.4 ps at SS (from `u_slice0/miss_entry[2]` into the walk queue of
+  `u_walk_arb`, whose clock comes about 120 ps after the slice's), and seven slice response outputs exceed their
+  400 ps budget at SS by up to 72.7 ps on the spine's side. Coupling between a top wire and a slice wire is left
+  out, since each level is extracted alone.
 - The slice clock pins lie 16.1 ps apart at SS against 10 ps, and the slices' registers 34.5 ps from the spine's
-  against 30 ps, by the own skew check; flat timing puts the slices 27 to 43 ps early instead. The own clock slew
+  against 30 ps, by the own skew check; flat timing on the joined parasitics puts the slices' registers 10 to 26 ps
+  before the spine's at SS instead, and 0 to 13 ps after them at FF. The own clock slew
   check holds every pin of the clock network to the 60 ps clock slew limit at TT: the top's `clkbuf_leaf_27_clk/A`
   has 128 ps and the slice's data way 2 SRAM clock pin 77.6 ps.
 - Both ECO stages change only cell flavours (SLVT for setup and slew, RVT for hold), since a rerouting ECO on the
@@ -137,7 +144,7 @@ with their figures. The items below are open as well.
   follows them. Chain 19 holds only the 60 flip-flops on `apb_clk`, since balancing it would need a lockup
   latch and a scan path between the clocks.
 - Detailed routing took 1 h 43 min for the slice on eight threads and 1 h 42 min for the top on twelve threads
-  in 23 GB of memory.
+  in 23 GB of memory, alone; in the whole run, where they overlap, 1 h 51 min and 1 h 55 min.
 - Mutants pass their bars at both levels; the survivors and why the ports do not reach them are listed in
   `runs/mutants.rst`.
 - The layout pictures are generated by `make slice-image` and `make top-image`; the top's is drawn at 0.3 um a
