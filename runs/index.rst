@@ -76,10 +76,8 @@ the final databases of runs C and E.
 3 Continuous integration
 ========================
 
-A rehearsal of ``.ci/run`` on a clean clone of commit 9b2104c, with an empty
-``HOME`` and no other work on the machine, passed in 17 min 18 s, within the
-aim of 20 minutes. The mutant runs now start first, the top's on eight
-threads: the top's took 17 min 13 s and the slice's 14 min 21 s. The
-rehearsal before, on commit cd92acf with both mutant runs on four threads
-and started after the other jobs, took 31 min 53 s. The commits after
-9b2104c change only records and documents.
+A rehearsal of ``.ci/run`` on a clean clone of commit 1901224, with an empty
+``HOME`` and no other work on the machine, passed in 17 min 1 s, within the
+aim of 20 minutes. The mutant runs start first, the top's on eight threads.
+The rehearsal before, on commit 9b2104c, passed in 17 min 18 s. The commits
+after 1901224 change only records and documents.
