@@ -34,9 +34,12 @@ if {[info exists ::env(SLICE_ECO_EDITS)] && $::env(SLICE_ECO_EDITS) ne ""} {
 }
 # This session read setup 6.2 ps above sign-off on slice run E (+5.5 ps
 # against -0.7 ps), so setup is repaired to a margin of 10 ps. Hold read
-# the same in both.
+# the same in both, but in flat timing the slice's clock port takes the
+# top tree's edge in place of the ideal one of the slice's own constraints,
+# which moves the arrivals of the slice's registers apart by a few ps; hold
+# inside the slice is kept to a margin of 6 ps for it.
 set eco_setup_margin 10.0
-set eco_hold_margin  2.0
+set eco_hold_margin  6.0
 set setup_miss [expr {[eco_worst_slack max] < $eco_setup_margin}]
 set hold_miss  [expr {[eco_worst_slack min] < $eco_hold_margin}]
 set slew_miss  [expr {[eco_slew_violations] > 0}]

@@ -20,11 +20,15 @@ global_route \
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -repair_tns 100
 set_case_analysis 0 [get_ports scan_en]
+# Setup and hold repair load the nets that the first electrical repair
+# left: in slice run E, place2911/A was at 323 ps against 320 ps after
+# them. Electrical repair runs again, with a margin for detailed routing.
+repair_design -slew_margin 10 -cap_margin 10
 
 global_route -start_incremental
 detailed_placement

@@ -18,7 +18,11 @@ unset_case_analysis [get_ports scan_en]
 buffer_held_port scan_en BUFx2_ASAP7_75t_$primary_vt
 estimate_parasitics -placement
 
-repair_design
+# Slew and capacitance are repaired to 80% of their limits: wires estimated
+# from placement come out shorter than routed ones, and slice run E's rst_n
+# distribution, repaired to the limit itself, reached 0.335 ns at FF after
+# routing against 0.32 ns (runs/closure.rst, section 8).
+repair_design -slew_margin 20 -cap_margin 20
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $report_dir/6_place.electrical.rpt
 report_port_fanout {scan_en rst_n} $report_dir/6_place.port_fanout.rpt

@@ -22,12 +22,17 @@ global_route \
 # scan_en and scan_mode are freed for electrical repair, as at placement
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -repair_tns 100
-set_case_analysis 0 [get_ports scan_en]
+# Setup and hold repair load the nets that the first electrical repair
+# left: on top trial G, wire18288/A was at 344 ps against 320 ps after
+# them. Electrical repair runs again, with a margin for detailed routing.
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 global_route -start_incremental
 detailed_placement
