@@ -45,11 +45,15 @@ set hold_miss  [expr {[eco_worst_slack min] < $eco_hold_margin}]
 set slew_miss  [expr {[eco_slew_violations] > 0}]
 
 if {[llength $edits] > 0 || $setup_miss || $hold_miss || $slew_miss} {
+  # The global router's capacities, as in the global-routing stage
+  set_global_routing_layer_adjustment M2    0.40
+  set_global_routing_layer_adjustment M3-M6 0.25
   eco_route_begin $report_dir/12_eco.changes.rpt
   eco_apply $edits
+  # Setup: the next larger drive of each gate on a path under the margin,
+  # kept where it helps (eco_size_up), with hold at FF held at the margin.
   if {$setup_miss} {
-    eco_repair [list repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100] \
-      "setup under its margin at ss after the swaps"
+    eco_size_up $eco_setup_margin $eco_hold_margin "setup under its margin at ss after the swaps"
   }
   if {$hold_miss} {
     unset_case_analysis [get_ports scan_en]
@@ -69,8 +73,6 @@ if {[llength $edits] > 0 || $setup_miss || $hold_miss || $slew_miss} {
       lappend fill_cells ${name}_ASAP7_75t_$vt
     }
   }
-  set_global_routing_layer_adjustment M2    0.40
-  set_global_routing_layer_adjustment M3-M6 0.25
   eco_route_finish $fill_cells 12_eco {-droute_end_iter 64 -drc_report_iter_step 8 -verbose 1}
 }
 

@@ -138,6 +138,100 @@ proc eco_insert_buffer {net_name load_names master_name reason} {
     "$net_name -> [eco_route_output_net $buffer]" $slack $reason
 }
 
+# Setup repair by drive strength, for a routed database: each gate on a path
+# with less than setup_target ps of setup slack at SS takes the next larger
+# master of its family and flavour, one trial at a time. A size is kept only
+# where the endpoint's setup slack grows and hold at FF stays at or above
+# hold_floor ps, or its value before if that was less. Kept sizes are
+# changes of the list, so their cells are legalized and their nets routed
+# again. No net is added or split, so the extracted parasitics of every net
+# stand; the resizer's own setup repair rebuilds the nets that it touches
+# from global routes and stopped on a routed top (RSZ-0074).
+proc eco_size_up {setup_target hold_floor reason {rounds 4}} {
+  # Masters by family (the name before the drive) and flavour
+  set families [dict create]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      if {[regexp {^(DFF|SDF|DHL|DLL|ASYNC|ICG|TIE|DECAP|FILL|TAP)} $name]} continue
+      if {[regexp {^(.+?)(x[0-9p]+f?)_ASAP7_75t_(R|L|SL)$} $name -> family drive vt]} {
+        set pins [lsort [lmap term [$master getMTerms] {$term getName}]]
+        dict lappend families [list $family $vt $pins] $master
+      }
+    }
+  }
+  set hold_start [eco_worst_slack min]
+  set hold_limit [expr {min($hold_floor, $hold_start)}]
+  set tried [dict create]
+  set kept 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set paths [find_timing_paths -path_delay max -corner ss -group_path_count 200 \
+                 -endpoint_path_count 1 -slack_max $setup_target]
+    if {[llength $paths] == 0} break
+    # Names first: a change of cell frees the paths that the timer found.
+    set work {}
+    foreach path $paths {
+      set outputs {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+        lappend outputs [get_full_name $pin]
+      }
+      lappend work [get_full_name [get_property $path endpoint]] $outputs
+    }
+    set round_kept 0
+    foreach {end_name outputs} $work {
+      set end_pin [get_pins -quiet $end_name]
+      if {$end_pin eq ""} {
+        set end_pin [get_ports -quiet $end_name]
+      }
+      if {$end_pin eq ""} {
+        error "eco: endpoint $end_name not found again"
+      }
+      foreach pin_name $outputs {
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} {
+          error "eco: pin $pin_name not found again"
+        }
+        set sta_inst [get_cells -of_objects $pin]
+        set inst [sta::sta_to_db_inst $sta_inst]
+        if {$inst eq "NULL" || [dict exists $tried [$inst getName]]} continue
+        dict set tried [$inst getName] 1
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {![regexp {^(.+?)(x[0-9p]+f?)_ASAP7_75t_(R|L|SL)$} $name -> family drive vt]} continue
+        set pins [lsort [lmap term [$master getMTerms] {$term getName}]]
+        set key [list $family $vt $pins]
+        if {![dict exists $families $key]} continue
+        # The next wider master of the family
+        set next ""
+        foreach candidate [dict get $families $key] {
+          if {[$candidate getWidth] > [$master getWidth] &&
+              ($next eq "" || [$candidate getWidth] < [$next getWidth])} {
+            set next $candidate
+          }
+        }
+        if {$next eq ""} continue
+        set before [get_property $end_pin slack_max]
+        replace_cell $sta_inst [lindex [get_lib_cells */[$next getName]] 0]
+        set after [get_property $end_pin slack_max]
+        if {$after > $before + 0.1 && [eco_worst_slack min] >= $hold_limit} {
+          eco_route_log resize $inst [eco_route_db_name $inst] $name [$next getName] \
+            [eco_route_output_net $inst] [format "%.1f" $before] $reason
+          incr round_kept
+        } else {
+          replace_cell $sta_inst [lindex [get_lib_cells */$name] 0]
+        }
+      }
+    }
+    incr kept $round_kept
+    puts [format "size round %d: %d cells larger, setup at ss %.1f ps" $round $round_kept [eco_worst_slack max]]
+    if {$round_kept == 0} break
+  }
+  puts [format "after sizing: setup at ss %.1f ps, hold at ff %.1f ps, %d cells larger" \
+          [eco_worst_slack max] [eco_worst_slack min] $kept]
+}
+
 # A list of edits, one a line, with the names of the timing reports:
 #   resize INSTANCE MASTER REASON
 #   insert NET {LOAD_PIN ...} MASTER REASON
