@@ -2,7 +2,7 @@
 # checks.mk : own checks of targets that signoff does not measure
 # ============================================================================
 
-.PHONY: check-tdisp-path check-tdisp-path-selftest xcheck
+.PHONY: check-tdisp-path check-tdisp-path-selftest xcheck stage-log-selftest
 
 STA ?= sta
 
@@ -20,3 +20,15 @@ check-tdisp-path-selftest:
 # Four-state run: no control output unknown after reset
 xcheck:
 	bash scripts/xcheck.sh
+
+# ----------------------------------------------------------------------------
+# Flow stage logs: an error line fails a stage unless the stage handled it
+# ----------------------------------------------------------------------------
+stage-log-selftest:
+	scripts/stage_log.sh tests/cases/stage_log/handled.log
+	@echo "selftest: an error that the stage names as handled passes"
+	@for case in unhandled other_handled; do \
+	  if scripts/stage_log.sh tests/cases/stage_log/$$case.log; then \
+	    echo "selftest: the check passed $$case.log"; exit 1; fi; \
+	  echo "selftest: $$case.log fails, as it must"; \
+	done

@@ -51,4 +51,4 @@ ci-early: ci-slice synth-top
 # ----------------------------------------------------------------------------
 
 ci-own: synth-top
-	$(MAKE) xcheck check-tdisp-path check-tdisp-path-selftest
+	$(MAKE) xcheck check-tdisp-path check-tdisp-path-selftest stage-log-selftest

@@ -35,7 +35,7 @@ define slice_stage
 	$(SLICE_ENV) $(4) $(if $(2),SLICE_INPUT_DB=$(2)) $(SLICE_OPENROAD) $(1) > $(SLICE_LOGS)/$(3).log 2>&1 \
 	  || { tail -n 30 $(SLICE_LOGS)/$(3).log; exit 1; }; \
 	echo "atc_slice: $(3) took $$(( $$(date +%s) - start )) s"
-	@! grep -h "^\[ERROR" $(SLICE_LOGS)/$(3).log
+	@scripts/stage_log.sh $(SLICE_LOGS)/$(3).log
 endef
 
 SLICE_CHECK = $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl

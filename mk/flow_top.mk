@@ -42,7 +42,7 @@ define top_stage
 	$(TOP_ENV) $(4) $(if $(2),TOP_INPUT_DB=$(2)) $(TOP_OPENROAD) $(1) > $(TOP_LOGS)/$(3).log 2>&1 \
 	  || { tail -n 30 $(TOP_LOGS)/$(3).log; exit 1; }; \
 	echo "hazel_atc: $(3) took $$(( $$(date +%s) - start )) s"
-	@! grep -h "^\[ERROR" $(TOP_LOGS)/$(3).log
+	@scripts/stage_log.sh $(TOP_LOGS)/$(3).log
 endef
 
 TOP_CHECK = $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl

@@ -111,6 +111,7 @@ CI.
 | `make top-ir-estimate` | static drop of the top's grid on its floorplan, from each slice copy's sign-off power |
 | `make hold-buffers` | the hold buffers of each level's final database, by the paths that they serve |
 | `make slice-eco-selftest` | the routed-database ECO failing on an edit of a missing cell and on a net left unrouted |
+| `make stage-log-selftest` | a flow stage failing on an error line of its log, unless the stage names that line as handled |
 | `make signoff` | everything above from a clean checkout, with `signoff` at both levels |
 | `make handoff`, `make handoff-selftest`, `make readme-image` | the hand-off views with their manifest, the hand-off checks failing once on bad inputs, and the README's picture |
 | `make model` | the two Murphi models of the invalidation protocol |
