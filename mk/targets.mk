@@ -339,6 +339,7 @@ targets-selftest:
 	$(call target_case,ir_within,target-ir SLICE_SIGNOFF_REPORT=$(TARGETS_BAD)/ir_slice_within.json TOP_SIGNOFF_REPORT=$(TARGETS_BAD)/ir_top.json,pass)
 	$(call target_case,ir_sum,target-ir SLICE_SIGNOFF_REPORT=$(TARGETS_BAD)/ir_slice.json TOP_SIGNOFF_REPORT=$(TARGETS_BAD)/ir_top.json,figure)
 	$(call target_case,ir_missing,target-ir SLICE_SIGNOFF_REPORT=$(TARGETS_BAD)/missing.json TOP_SIGNOFF_REPORT=$(TARGETS_BAD)/ir_top.json,error)
+	$(call target_case,ir_no_slices,target-ir SLICE_SIGNOFF_REPORT=$(TARGETS_BAD)/ir_slice_within.json TOP_SIGNOFF_REPORT=$(TARGETS_BAD)/ir_top_no_slices.json,error)
 	$(call target_case,bench_latency,target-bench BENCH_LOGS='$(TARGETS_BAD)/bench_latency/*.log',figure)
 	$(call target_case,bench_unreadable,target-bench BENCH_LOGS='$(TARGETS_BAD)/bench_unreadable/*.log',error)
 	$(call target_case,flat_within,flat-timing TARGETS_MEASURE=no TARGETS_RAW=$(TARGETS_BAD)/flat_within TOP_SIGNOFF_REPORT=$(TARGETS_BAD)/timing_top.json,pass)

@@ -8,6 +8,9 @@ design  = "design.json"
 # The slice's hand-off views, one Liberty file a corner
 [vars]
 slice_views = "build/flow/atc_slice/results"
+# The slice's sign-off run that the levels check reads: make signoff's own
+# run by default, or another run of the slice on the same GDS (-D)
+slice_report = "build/signoff/atc_slice/report.json"
 
 [files]
 synth = "build/syn/hazel_atc/hazel_atc.v"
@@ -34,6 +37,7 @@ sdc  = ["constraints/hazel_atc.shift.sdc"]
 name = "atc_slice"
 lef  = "$slice_views/atc_slice.lef"
 gds  = "$slice_views/6_final.gds"
+report = "$slice_report"
 lib  = { slow = "$slice_views/atc_slice_ss.lib", typical = "$slice_views/atc_slice_tt.lib", fast = "$slice_views/atc_slice_ff.lib" }
 
 [[macro]]

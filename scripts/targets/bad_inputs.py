@@ -153,19 +153,26 @@ def flat_inputs(raw, out):
 # 1.0% and the top's 1.1% on VDD add to 2.1%, over the limit; the slice's
 # report within gives 0.8%.
 
-def ir_report(path, vdd, vss):
+def ir_report(path, vdd, vss, slice_power=True):
     items = [{"name": f"drop/{rail}", "status": "pass",
               "text": f"{drop:.5g} % (at most 1), {7 * drop:.3g} mV at a cell (10, 10)"}
              for rail, drop in (("VDD", vdd), ("VSS", vss))]
+    notes = ["each atc_slice counts with the 56.75 mW of its own run"] if slice_power else \
+            ["the power of atc_slice is only what Liberty and power.macro_mw state, if anything, "
+             "so power and IR drop are estimates"]
     report = {"verdict": "PASS", "figures": {"ir_drop_pct": max(vdd, vss)},
-              "checks": {"ir": {"status": "pass", "items": items, "figures": {"ir_drop_pct": max(vdd, vss)}}}}
+              "checks": {"ir": {"status": "pass", "items": items, "figures": {"ir_drop_pct": max(vdd, vss)}},
+                         "power": {"status": "pass", "items": [], "notes": notes}}}
     json.dump(report, open(path, "w"), indent=1)
 
 
+# The top's report without the slice copies' power: a top whose levels
+# check found no slice run, whose drop leaves out the slices' current.
 def ir_inputs(out):
     ir_report(os.path.join(out, "ir_slice.json"), 1.0, 0.6)
     ir_report(os.path.join(out, "ir_slice_within.json"), 0.8, 0.6)
     ir_report(os.path.join(out, "ir_top.json"), 1.1, 0.9)
+    ir_report(os.path.join(out, "ir_top_no_slices.json"), 0.5, 0.5, slice_power=False)
 
 
 # ----------------------------------------------------------------------------

@@ -452,9 +452,22 @@ def rail_drops(path):
     return drops
 
 
+def top_counts_slice_power(path):
+    """Fails unless the top's sign-off counted each slice copy with its own run's power.
+
+    Without a passing run of the slice on the same GDS the sign-off gives the
+    copies no current, and the top's drop then leaves out the slices' load."""
+    report = json.load(open(path))
+    notes = report.get("checks", {}).get("power", {}).get("notes", [])
+    if not any(re.fullmatch(r"each atc_slice counts with the [0-9.]+ mW of its own run", str(note)) for note in notes):
+        raise CheckError(f"{path}: the top's power check did not count the slice copies with their own run's "
+                         f"power, so its drop leaves out their current")
+
+
 def check_ir(args, check):
     slice_drops = rail_drops(args.slice_report)
     top_drops = rail_drops(args.top_report)
+    top_counts_slice_power(args.top_report)
     rows = []
     passed = True
     totals = []
