@@ -1,0 +1,22 @@
+name,figure,value
+atc_slice,bench_cycles,8019
+atc_slice,bench_hit_latency_cycles,9
+atc_slice,bench_inval_after_completion_cycles,5
+atc_slice,bench_inval_done_cycles,477
+atc_slice,bench_inval_full_traffic_done_cycles,522
+atc_slice,bench_lookups_per_cycle,2
+atc_slice,bench_steady_end_ns,5591
+atc_slice,bench_steady_start_ns,2591
+atc_slice,bench_walk_window_lookups_per_cycle,1.651
+atc_slice,cell_area_um2,4612.7
+atc_slice,core_area_um2,16071.6
+atc_slice,die_area_um2,16351.1
+atc_slice,excepted_endpoints,0
+atc_slice,exceptions,2
+atc_slice,hold_slack_ns,0.006745
+atc_slice,period_ns,1
+atc_slice,power_mw,56.7409
+atc_slice,setup_slack_ns,0.01583
+atc_slice,synth_cells,30518
+atc_slice,timed_endpoints,21952
+atc_slice,wire_length_um,257101
