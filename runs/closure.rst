@@ -17,6 +17,8 @@ Run             Commit      Level      Reached
 slice run E     see 3       atc_slice  routed, ECO, final, views, GDS and a sign-off run
 top trial G     d3519ab     hazel_atc  global routing, on slice run E's placed and tree views
 grid estimates  266dcd1     hazel_atc  floorplan and power grid, ``make top-ir-estimate``
+slice run F     see 10      atc_slice  ``make signoff`` on a clean clone: whole run and sign-off
+top run H       see 10      hazel_atc  ``make signoff`` on a clean clone: whole run and sign-off
 ==============  ==========  =========  ===========================================================
 
 Trials of single classes were also made on copies of the first pass's
@@ -397,8 +399,36 @@ with ``RSZ-0074`` when it read the incremental global route, in which a net
 just split by the hold repair had no route yet, so the slew repair now
 estimates its wires from placement. So estimated, it found nothing to
 repair, while the sign-off finds 18 pins of the ``rst_n`` distribution over
-the limit at FF (section 3). The top's ECO stage has the same changes and
-has not been run.
+the limit at FF (section 3).
+
+The top's ECO stage, tried on run F's routed top (first-pass slice views,
+three threads, from outside the flow), stopped in the resizer's setup
+repair with ``RSZ-0074`` at its first iteration: with the incremental
+global route begun, the resizer rebuilds each net that it looks at from the
+global routes, and for net ``_20890_`` the routes read back from the stored
+guides reached one of its four pins. Skipping buffering and cloning, making
+placement the source of estimates, before and after the incremental route
+began, each stopped at the same net. Setup is now repaired by
+``eco_size_up`` (``flow/lib/eco_route.tcl``): each gate on a path under the
+10 ps margin takes the next wider master of its family and flavour, one
+trial at a time, kept only where the endpoint's slack grows and hold at FF
+stays at its margin; no net is added, so the extracted parasitics stand. On
+run F's routed top:
+
+.. code-block:: none
+
+   after: setup at ss 3.7 ps, hold at ff -7.5 ps, 660 cells to SLVT
+   after hold swaps: setup at ss 3.7 ps, hold at ff 1.2 ps, 29 cells to RVT
+   size round 1: 138 cells larger, setup at ss 6.1 ps
+   size round 2: 4 cells larger, setup at ss 8.3 ps
+   after sizing: setup at ss 8.3 ps, hold at ff 1.2 ps, 144 cells larger
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   eco: 145 changes, 145 cells to place
+
+The trial was stopped in detailed routing, after 28 minutes of pin access
+and the router's first iterations, when its memory (20 GB) beside the whole
+run's two routers had the machine's out-of-memory killer stop the whole
+run's top router (section 10); its routing was therefore not judged.
 
 9 Top trial G
 =============
@@ -442,20 +472,199 @@ the budget of 400 ps) and ``scan_in[7]`` into ``u_slice1/scan_in[3]``
 is for. Detailed routing, extraction, the ECO, flat timing and sign-off were
 not run on trial G.
 
-10 Not run or still open
+10 Whole run: slice run F and top run H
+=======================================
+
+Slice run F and top run H are ``make signoff`` on a clean clone of commit
+7fbb8aa, started at 03:00 with the pinned thread counts (slice eight, top
+twelve). The clone was brought forward twice by fast-forward, each time
+before any stage that the new commits touch had run:
+
+- at 04:05 to e3b2b4a, the ECO's setup repair by drive strength (section 8),
+  before either level's ECO stage;
+- at 05:32 to 1a3e9e1, the stage-log check below, after which the slice's
+  ECO stage ran again from the same routed slice, with the same result.
+
+Two things stopped the run's own sequence, and its remaining parts were run
+by hand in the same clone with the same commands and thread counts:
+
+- At 04:15 the machine's out-of-memory killer stopped the top's detailed
+  routing (20 GB) while the slice's router (14 GB) and the trial of the top
+  ECO on run F's routed top (20 GB, section 8) ran beside it. The trial was
+  stopped, the top's routing was started again at 04:30 from its globally
+  routed database, and the outer ``make signoff`` was stopped so that its
+  second part would not build the top a second time beside it.
+- The slice's ECO stage met ``DRT-1231`` (a pin without access point) on one
+  net, destroyed that net's wires, routed clean, and saved its database; the
+  make recipe then failed the stage on the caught error's line. The ECO now
+  names each error that it handled, ``scripts/stage_log.sh`` fails a stage
+  only on an error line not so named, and ``make stage-log-selftest`` sees
+  both cases.
+
+=====================================  ====================  ====================
+Stage                                  Slice run F           Top run H
+=====================================  ====================  ====================
+Setup WNS at SS, placed                +56.0 ps              -9.4 ps [a]
+Hold buffers at the tree               742                   299
+Setup, hold at the tree                +5.2, +8.0 ps         -7.4 [a], +10.0 ps
+Hold buffers at global routing         114                   134
+Setup, hold at global routing          +15.2, +5.2 ps        -12.5 [a], +10.1 ps
+Electrical at global routing           no pin over           six port wires [b]
+Detailed routing                       5,146 s, 0 left       6,086 s, 0 left
+ECO: setup in session before, after    +10.0, +12.9 ps       -32.6, +7.7 ps
+ECO: changes                           7 resized, 3 hold     967 to SLVT, 1 to
+                                       buffers               RVT, 128 resized
+ECO: time, violations left             1,272 s, 0            1,467 s, 0
+=====================================  ====================  ====================
+
+[a] Against the slice port budgets that the top's flow repairs to
+(section 7).
+
+[b] ``wire18321`` to ``wire18328``, the first buffers of the ``tdisp_*``
+inputs, 157 um from their ports on the west edge across the channel between
+the west slices, at 335 to 343 ps against 320 ps on global-route
+parasitics. Run F's sign-off, with the same buffers 157 um in, passed them
+on extracted parasitics.
+
+The electrical repair with margins (80% of each limit at placement and
+global routing, and 90% again after the timing repair) left no slice pin
+over a limit at global routing, where run E had two.
+
+Slice run F's sign-off ran on the final database after the ECO:
+
+.. code-block:: none
+
+   PASS  slack        36 of 36 items passed
+   FAIL  electrical   13 of 14 items passed
+           fail pending/*: nothing fails under the pending row atc_slice:electrical: remove the row
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   OPEN  record       0 of 1 items passed
+   SIGNOFF FAIL atc_slice (not signed off): 26 passed; failed: electrical; open: record
+
+Every electrical item of the slice passes; the failure is the pending row
+of run E's slew, which the sign-off fails once nothing under it fails, and
+which is now removed. Setup is +15.8 ps at SS and hold +6.7 ps at FF (run E
++1.8 and +3.4 ps), the static drop 0.40% (2.8 mV), clock slew 36.3 ps,
+clock skew 44.6 ps, port skew 19.9 ps, power 56.74 mW, 30,883 placed cells
+and 55.78% utilization.
+
+Top run H's sign-off ran on its final database after the ECO, with slice
+run F's routed views:
+
+.. code-block:: none
+
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 1 pins over; worst wire18324/A 0.4422 ns (at most 0.32)
+   FAIL  slack        33 of 34 items passed
+           fail pending/*: nothing fails under the pending row hazel_atc:slack: remove the row
+   FAIL  ir           2 of 3 items passed
+           fail pending/*: nothing fails under the pending row hazel_atc:ir: remove the row
+   FAIL  levels       0 of 1 items passed
+           fail atc_slice: no run of its own has judged this GDS; see 'signoff help levels'
+   OPEN  record       0 of 1 items passed
+   SIGNOFF FAIL hazel_atc (not signed off): 24 passed; failed: ir, slack, levels; open: electrical, record
+
+Setup is +6.2 ps at SS and hold +4.0 ps at FF in both modes (run F: +3.7 ps
+and -17.2 ps in shift). ``slack`` fails only on its pending row, which is
+now removed. The static drop reads 0.48% on VSS and 0.44% on VDD, but the
+power check noted that the slice copies had only what their Liberty states,
+that is no current: ``levels`` found no passing slice run, and the copies
+count with their own run's power only through it (run F: "each atc_slice
+counts with the 56.75 mW of its own run"). The figure therefore leaves out
+the slices' load and does not judge the grid; the ``ir`` row stays in
+``signoff/pending``, with the grid estimate of 0.70% (section 2) as the
+figure that counts the copies. Clock slew is 44.3 ps, clock skew 28.5 ps and
+port skew 10.7 ps; 50,227 placed cells (run F 55,720), 85.98% utilization,
+no router or DRC violation. The one electrical miss is the input
+``tdisp_iface[5]``: its pin on the west edge meets its first buffer,
+``wire18324``, 157 um in, across the 8.6 um channel between ``u_slice1``
+and ``u_slice0``, which has no rows, and its route takes M2 for that length.
+The other ``tdisp_*`` inputs cross the same channel and pass. ``levels``
+found no passing run of the slice on this GDS: the slice's own run above
+reads FAIL on its stale pending row.
+
+The project's own checks, on the same databases (``make signoff``'s third
+part):
+
+.. code-block:: none
+
+   PASS ir_drop VDD 0.833%, VSS 0.880% (limit 2% per rail)   [on the top's drop without slice current]
+   FAIL clock_skew ss slice pins 11.3 copies 12.2 boundary 23.3 (spread top 28.5, insertion top 374.7) ps;
+        ff slice pins 10.1 copies 22.9 boundary 29.3 (spread top 24.6, insertion top 221.5) ps
+        (limits 10 ps pins, 30 ps copies and boundary)
+   FAIL clock_slew worst ss 93.5, tt 86.7, ff 86.0 ps (limit 85 ps, 60 ps at tt)
+   FAIL flat_timing func/ss setup 6.2 hold 20.9 crossings 1 over budget 300 under its minimum of 932;
+        func/ff setup 212.8 hold 4.0 crossings 0 over budget 187 under its minimum of 932; ...
+   SCAN SHIFT PASS atc_slice: 4 chains, 5177 of 5177 scan flops on chains, 2606 shift cycles
+   SCAN SHIFT PASS hazel_atc: 20 chains, 30797 of 30797 scan flops on chains, 3252 shift cycles
+   check_floorplan: all rules hold
+
+The ``ir_drop`` pass above summed the top's drop without the slices'
+current. ``make target-ir`` now stops with an error when the top's power
+check did not count each copy with its own run's power, as it does on run
+H; the new self-test case ``ir_no_slices`` sees it.
+
+Flat timing across both levels now closes setup and hold in both modes at
+both corners (worst hold +4.0 ps at FF, where runs D and F missed by
+18.4 ps), and the response outputs meet their budget (385.5 ps against
+400 ps at SS; 526.3 ps in run F). What fails it:
+
+- ``u_slice3/scan_in[0]`` in ``func`` at SS, 550.6 ps against 550 ps (the
+  scan input's unconditioned SI arc, section 7);
+- the budgets' minimum on the slice outputs: 300 crossings at SS and 187 at
+  FF, all slice outputs, give the top a hold share below the budget's 0 ps
+  (down to -37.2 ps at ``u_slice1/inval_done_iface[0]``). Their flat hold
+  slack is positive (worst 5.5 ps at FF); the slice closed its outputs
+  against a minimum output delay of 0, and the spine's capturing registers
+  stand later than that allows against the copy's mean.
+
+Clock skew now passes at the boundary (23.3 ps at SS, 29.3 ps at FF,
+against 30 ps; run F 49.6 ps) and between copies, and misses on the slice
+clock pins by 1.3 ps at SS (156.8 to 168.1 ps; 4.8 ps at trial G's tree,
+on placement parasitics). Clock slew misses at the top's
+``clkbuf_leaf_6_clk/A`` (93.5 ps at SS, 86.7 ps at TT; run F 133.6 and
+128.0 ps) and at the slice's leaf buffers at TT (64.9 ps against 60 ps),
+while the sign-off's ``clocks`` check, which passes both levels, reads
+36.3 ps at the slice and 44.3 ps at the top; the own check reads every pin
+of the clock network on the joined parasitics, and the two have not been
+reconciled.
+
+11 Not run or still open
 ========================
 
 Every item below stays in ``signoff/pending`` with its figure.
 
-- The top with the new grid, tree, chains and budgets has not been routed,
-  so its static drop, clock skew and slew, electrical and slack verdicts,
-  and flat timing across both levels rest on the first pass or on estimates.
-- The response outputs stood 19.1 ps over their budget at trial G's global
-  routing, and the four ``scan_in`` crossings of ``u_slice1`` 3.8 to 39 ps
-  over in the trials.
-- The own skew check's 22 ps allowance for routing rests on one run.
+- ``record`` at the top, and ``levels`` at the top, which needs a passing
+  slice run on the same GDS; the top's static drop with the slices' current
+  waits for the same run.
+- At the slice, a run of the sign-off with ``--record`` on slice run F's
+  final database passed every check but ``record``, which it failed only on
+  the pending row that the recording made stale:
+
+  .. code-block:: none
+
+     FAIL  record       0 of 1 items passed
+             fail pending/*: nothing fails under the pending row atc_slice:record: remove the row
+             note: 21 figures were written to runs/signoff.csv, not compared
+     SIGNOFF FAIL atc_slice (not signed off): 27 passed; failed: record
+
+  ``runs/signoff.csv`` holds those figures (written by the run, committed
+  as written) and the row is removed. A second sign-off run of the slice,
+  with the file and without the row, is needed for `record` to pass.
+- The top's ``tdisp_iface[5]`` slew (0.442 ns at SS): the west-edge inputs
+  cross a channel without rows; the next step is to keep their routes off
+  M2 in that channel (a global-routing region adjustment) and judge it at
+  global routing.
+- Flat timing: the budgets' minimum on slice outputs (300 crossings) and
+  ``u_slice3/scan_in[0]`` in ``func`` (0.6 ps over).
+- Clock skew between the slice clock pins (11.3 ps at SS against 10 ps) and
+  clock slew at the top's leaf buffers and the slice's leaves at TT.
+- The own skew check's 22 ps allowance for routing rests on runs G and H.
 - The chain balance names the slice's chain lengths in
   ``flow/hazel_atc/scan_chains.tcl``; a change of the slice's stitching
   needs them changed there.
-- ``record`` at both levels and ``levels`` at the top wait for a whole run
-  whose other checks pass.
+- The ECO's change list gives, for a size kept by ``eco_size_up``, the
+  endpoint's slack before the change, where its header speaks of the slack
+  at the resized output.

@@ -28,6 +28,8 @@ slice_route D  2026-12-25  1426635    atc_slice  whole run [4]   +5.0      0.0  
 top_route F    2026-12-25  1426635    hazel_atc  whole run [4]   +3.7      0.0        +1.2 (FF)       none         0            see [3]       86% [3]
 slice_route E  2026-12-26  see [5]    atc_slice  ECO, run        +1.8      0.0        +3.4 (FF)       none         0            4,628 um2     55.87% [3]
 top trial G    2026-12-26  d3519ab    hazel_atc  global route    -19.1     -24.5      +9.5 [6]        none         not routed   not recorded  not recorded
+slice_route F  2026-12-26  see [7]    atc_slice  whole run [7]   +15.8     0.0        +6.7 (FF)       none         0            4,613 um2     55.78% [3]
+top_route H    2026-12-26  see [7]    hazel_atc  whole run [7]   +6.2      0.0        +4.0 (FF)       none         0            see [3]       85.98% [3]
 =============  ==========  =========  =========  ==============  ========  =========  ==============  ===========  ===========  ============  ===========
 
 [1] Run A of the slice used a netlist synthesized at 01:23 from the working
@@ -59,6 +61,13 @@ repairs to (``closure.rst``, section 7); on the views' own arcs it is
 -3.5 ps at global routing. Its hold is at SS and FF with ``scan_en`` free,
 on global-route parasitics.
 
+[7] Slice run F and top run H are ``make signoff`` on a clean clone of
+commit 7fbb8aa, brought forward to e3b2b4a before either ECO stage and to
+1a3e9e1 before the slice's ECO stage ran again. The top's detailed routing
+ran again after the machine's memory ran out beside a trial, and the run's
+later parts were run by hand in the clone with the same commands
+(``closure.rst``, section 10).
+
 2 Records
 =========
 
@@ -83,12 +92,18 @@ that followed.
   hold buffers and chains by clock-tree leaf, scan ports and chain balance,
   the top's clock tree, boundary budgets, the ECO stage and top trial G
 
+``signoff.csv`` is a generated file, written by ``signoff run
+signoff/atc_slice.toml --record`` on slice run F's final database; the
+sign-off's ``record`` check compares later runs with it.
+
 ``hazel_atc_readme.png`` is written by ``make readme-image`` from top run
-F's final DEF. The pictures ``atc_slice_place.png``, ``atc_slice_final.png``,
-``hazel_atc_place.png`` and ``hazel_atc_final.png`` are generated files,
-written by ``make slice-image`` and ``make top-image`` from the placed and
-the final databases of slice run E (with the north macro row mirrored) and
-of top run E of the first pass.
+H's final DEF. The pictures ``atc_slice_place.png``, ``atc_slice_final.png``
+and ``hazel_atc_final.png`` are generated files, written by ``make
+slice-image`` and ``make top-image`` from the placed and final databases
+of slice run F and the final database of top run H. ``hazel_atc_place.png``
+is the placed top of run E of the first pass, from ``make top-image``; the
+placed picture of run H drew the blocks and the keep-out but no cell, and
+was not taken.
 
 3 Continuous integration
 ========================

@@ -8,58 +8,62 @@ epoch table for 64 interfaces, the in-flight DMA counters, the page-table walker
 
 ![Top after routing: the die, and the spine round the monitor's keep-out](runs/hazel_atc_readme.png)
 
-The picture shows top run F's final layout: on the left the die with its four slice copies (blue) and the spine
+The picture shows top run H's final layout: on the left the die with its four slice copies (blue) and the spine
 between them, on the right a 40 um square of the spine round the thermal monitor's keep-out (red, no cells and no
 M1 to M5 routing) and its 2 um halo (orange frame), where each standard cell shows as a grey frame. It is drawn by
 `make readme-image`; the other pictures are in `runs/`.
 
-The design is **not signed off**. Both levels went through the whole flow in a first pass (slice run D, top run F,
-`runs/release_run.rst`). The second pass (`runs/closure.rst`) changed the grid, the slice's north macro row, the
-top's clock tree, the scan chains, the top's budgets and the ECO stage, and took the slice through the whole flow
-again (slice run E) and the top up to global routing (top trial G). The slice's sign-off of run E fails only `electrical`, on 18 pins of its `rst_n` distribution at 0.335 ns of slew at FF against 0.32 ns, and its record stands open; its static drop (0.40%), setup (+1.8 ps) and hold (+3.4 ps) and its other 24 checks pass. The top has not yet
-been routed with the second pass's changes, so its sign-off figures below are still those of run F, and its
-static drop, clock skew and slew and flat timing stay open. The RTL is frozen at commit 124d0eb (section 12 of
-the specification); later RTL changes need a reason from a report, a review or a failing test.
+The design is **not signed off**. The latest whole run, `make signoff` on a clean clone (slice run F and top run
+H, `runs/closure.rst`, section 10), passes at the slice every check but `record` and at the top every check but
+one electrical pin, `levels` and `record`, though the top's static drop was read without the slices' current: the slice's sign-off read FAIL only on a pending row that the run had
+made stale (removed since), and the top's on two such rows, on the slew of the input `tdisp_iface[5]` (0.442 ns
+against 0.32 ns, a 157 um route on M2 through the channel between the west slices) and on `levels`, which found
+no passing run of the slice on its GDS. Of the own checks, scan shift, floorplan and targets
+pass; summed static drop is not yet measured, since the top's sign-off counted no slice current without a passing
+slice run (the own check now fails on that); flat timing closes setup and hold in both modes at both corners but
+fails the budgets' minimum on the slice outputs (300 crossings) and one scan input 0.6 ps over its budget; clock skew misses between the slice clock pins
+by 1.3 ps and clock slew at the top's leaf buffers. The open items stand in `signoff/pending`. The RTL is frozen
+at commit 124d0eb (section 12 of the specification); later RTL changes need a reason from a report, a review or a
+failing test.
 
 ## Targets and results
 
-Each figure below names the run that gave it and its commit; runs are listed in `runs/index.rst`. Slice run E is
-the second pass's slice (`runs/closure.rst`), made with commits 266dcd1 and 4a389f9 up to routing and with the ECO
-stage of commit d3519ab; its sign-off figures come from `signoff run` on its final database. Top run F is the
-first pass's top (`runs/release_run.rst`, commit 1426635), and top trial G the second pass's top up to global
-routing. The own checks' figures on runs D and F come from `make targets` and `make flat-timing` at the commit
-named. Timing that rests on the SRAMs uses their typical-only views with a 10% derate.
+Each figure below names the run that gave it and its commit; runs are listed in `runs/index.rst`. Slice run F and
+top run H are `make signoff` on a clean clone of commit 7fbb8aa, brought forward to e3b2b4a before the ECO stages
+and to 1a3e9e1 before the slice's ECO ran again (`runs/closure.rst`, section 10); their sign-off figures come from
+`signoff run` on their final databases, and the own checks' from `make signoff`'s third part on the same
+databases. Timing that rests on the SRAMs uses their typical-only views with a 10% derate.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Lookups per cycle, spread addresses | 2.0 | 2.000 | slice sign-off of run E, bench `+test=workload` |
-| Hit latency without contention | at most 11 cycles | 9 cycles | slice sign-off of run E, bench `+test=latency` |
-| Invalidation done under full traffic | at most 600 cycles | 522 cycles | slice sign-off of run E, bench `+test=invalidation` |
-| Done after the old epoch's last completion | at most 10 cycles | 5 cycles | slice sign-off of run E, bench `+test=invalidation` |
-| Line and branch coverage | at least 90% at each level | 100% at both levels, one listed exclusion | slice sign-off of run E; top sign-off of run F |
-| Slice cells (estimate 22,000) | ceiling 44,000 in the limits | 30,518 synthesized; 31,092 placed with tree and hold buffers | slice run E |
-| Top cells of its own (estimate 17,000) | ceiling 34,000 in the limits | 38,600 synthesized; 55,720 in the final database, with 9,553 hold buffers | top run F |
-| Hold buffers | as few as the tree allows | slice 997 at the tree, 42 at global routing (2,885 and 117 in run D); top 15 and 38 (9,213 and 340 in run F) | slice run E; top trial G |
-| SLVT share per level | at most 35% | 2.49% slice, 8.63% top | `make target-slvt`, runs C and E of the first pass |
-| Starting slice utilization | 54% | 54.00% | slice run E, floorplan |
-| Die outline | slice 16,050 to 16,380 um2; top 86,200 to 88,000 um2 at 1.55 to 1.65 | slice 16,351 um2; top 87,071 um2 at 1.60 | slice sign-off of run E; top run F |
-| Channels between slices and to the die edge | at most 12 um | 8.616 um widest | `make target-channels`, top run F |
-| Setup slack at SS, slice | at least 0 | +1.8 ps | slice sign-off of run E |
-| Hold slack, slice | at least 0 | +3.4 ps at FF | slice sign-off of run E |
-| Setup slack at SS, top (slices by their Liberty) | at least 0 | +3.7 ps; -3.5 ps at trial G's global routing | top sign-off of run F; top trial G |
-| Hold slack, top (slices by their Liberty) | at least 0 | +1.2 ps at FF in `func`, -17.2 ps at SS in shift at the unbuffered `scan_in[19]`; +9.5 ps with `scan_en` free at trial G's global routing | top sign-off of run F; top trial G |
-| Flat timing across both levels | closes in both modes and corners | setup +3.7 ps at SS; hold -18.4 ps at SS and -17.2 ps at FF across the boundary; 12 crossings over budget at SS in `func`, up to 526.3 ps against 400 ps | `make flat-timing` at commit eedb844 on runs D and F |
-| Static IR drop, slice's share | at most 1.0% per rail | 0.40% VSS, 0.39% VDD | slice sign-off of run E |
-| Static IR drop, top's share | at most 1.0% per rail | 3.69% VSS, 3.48% VDD; grid estimate 0.70% VSS, 0.69% VDD | top sign-off of run F; `make top-ir-estimate` at commit 266dcd1 |
-| Static IR drop, both levels | at most 2% per rail | 4.73% VSS on runs D and F; about 1.10% from run E and the top's estimate | `make target-ir`, runs D and F |
-| Slice clock pins against each other | at most 10 ps | 16.2 ps at SS; 4.8 ps at trial G's tree | new `make target-clock-skew` on runs D and F; top trial G |
-| Spine registers against the slice copy they exchange data with | at most 30 ps | 49.6 ps at SS, 29.2 ps at FF; 27.1 ps at SS and 34.5 ps at FF at trial G's tree | new `make target-clock-skew` on runs D and F; top trial G |
-| Clock slew at every pin of the clock network | 85 ps at SS (constraints), 60 ps at TT (sign-off) | 133.6 ps at SS, 128.0 ps at TT at the top's `clkbuf_leaf_27_clk/A`; none over 85 ps at trial G's tree; slice SRAM clock pins 27.9 ps at SS | new `make target-clock-slew` on runs D and F; top trial G; slice run E's tree |
-| Clock slew, port skew, clock skew (slice) | sign-off's limits | 34.1 ps, 24.1 ps, 60.6 ps; `clocks` passed | slice sign-off of run E |
-| Clock slew, port skew, clock skew (top) | sign-off's limits | 33.1 ps, 30.8 ps, 66.5 ps; `clocks` passed | top sign-off of run F |
-| Power on the workload | reported | 56.7 mW a slice; 239.1 mW for the top with its four slices | slice sign-off of run E; top sign-off of run F |
-| Scan shift through every chain | every chain flushes | slice 4 chains of 1,292 to 1,295 flip-flops; top 20 chains, 19 on `core_clk` of 1,615 to 1,618 and one of 60, 3,252 shift cycles | `make scan-shift-slice` on slice run E; top placed in a trial on run F (`runs/closure.rst`, section 5) |
-| SIGNOFF PASS at slice and top | one clean run | slice FAIL (electrical), record open; top OPEN (ir, electrical, slack, levels, record) | slice sign-off of run E; top sign-off of run F |
+| Lookups per cycle, spread addresses | 2.0 | 2.000 | slice sign-off of run F, bench `+test=workload` |
+| Hit latency without contention | at most 11 cycles | 9 cycles | slice sign-off of run F, bench `+test=latency` |
+| Invalidation done under full traffic | at most 600 cycles | 522 cycles | slice sign-off of run F, bench `+test=invalidation` |
+| Done after the old epoch's last completion | at most 10 cycles | 5 cycles | slice sign-off of run F, bench `+test=invalidation` |
+| Line and branch coverage | at least 90% at each level | 100% at both levels, one listed exclusion | sign-offs of runs F and H |
+| Slice cells (estimate 22,000) | ceiling 44,000 in the limits | 30,518 synthesized; 30,883 placed with tree and hold buffers | slice run F |
+| Top cells of its own (estimate 17,000) | ceiling 34,000 in the limits | 38,600 synthesized; 50,227 in the final database | top run H |
+| Hold buffers | as few as the tree allows | slice 742 at the tree, 114 at global routing, 3 in the ECO; top 299 and 134 (run F: 9,213 and 340) | runs F and H |
+| SLVT share per level | at most 35% | 2.39% slice, 10.43% top | `make target-slvt` on runs F and H |
+| Starting slice utilization | 54% | 54.00% | slice run F, floorplan |
+| Die outline | slice 16,050 to 16,380 um2; top 86,200 to 88,000 um2 at 1.55 to 1.65 | slice 16,351 um2; top 87,071 um2 at 1.60 | sign-offs of runs F and H (`goals`) |
+| Channels between slices and to the die edge | at most 12 um | 8.616 um widest | `make target-channels`, top run H |
+| Setup slack at SS, slice | at least 0 | +15.8 ps | slice sign-off of run F |
+| Hold slack, slice | at least 0 | +6.7 ps at FF | slice sign-off of run F |
+| Setup slack at SS, top (slices by their Liberty) | at least 0 | +6.2 ps | top sign-off of run H |
+| Hold slack, top (slices by their Liberty) | at least 0 | +4.0 ps at FF, in both modes | top sign-off of run H |
+| Flat timing across both levels | closes in both modes and corners, every crossing in its budget | setup +6.2 ps at SS, hold +4.0 ps at FF; response outputs 385.5 ps against 400 ps; `u_slice3/scan_in[0]` 550.6 ps against 550 ps in `func`; 300 slice-output crossings under the budget's hold minimum at SS (187 at FF), down to -37.2 ps | `make flat-timing` on runs F and H |
+| Static IR drop, slice's share | at most 1.0% per rail | 0.40% on its worst rail (2.8 mV) | slice sign-off of run F |
+| Static IR drop, top's share | at most 1.0% per rail | not measured with the slices' current: 0.48% VSS, 0.44% VDD without it; grid estimate 0.70% VSS, 0.69% VDD with it | top sign-off of run H; `make top-ir-estimate` at commit 266dcd1 |
+| Static IR drop, both levels | at most 2% per rail | not measured (the check stops on a top drop without slice current); about 1.10% from run F and the top's estimate | `make target-ir` on runs F and H |
+| Slice clock pins against each other | at most 10 ps | 11.3 ps at SS, 10.1 ps at FF | `make target-clock-skew` on runs F and H |
+| Spine registers against the slice copy they exchange data with | at most 30 ps | 23.3 ps at SS, 29.3 ps at FF | `make target-clock-skew` on runs F and H |
+| Clock slew at every pin of the clock network | 85 ps at SS (constraints), 60 ps at TT (sign-off) | 93.5 ps at SS, 86.7 ps at TT at the top's `clkbuf_leaf_6_clk/A`; slice 77.0 ps at SS, 64.9 ps at TT | `make target-clock-slew` on runs F and H |
+| Clock slew, port skew, clock skew (slice) | sign-off's limits | 36.3 ps, 19.9 ps, 44.6 ps; `clocks` passed | slice sign-off of run F |
+| Clock slew, port skew, clock skew (top) | sign-off's limits | 44.3 ps, 10.7 ps, 28.5 ps; `clocks` passed | top sign-off of run H |
+| Power on the workload | reported | 56.7 mW a slice; 239.1 mW for the top with its four slices in run F (run H's 12.6 mW counts no slice) | slice sign-off of run F; top sign-offs of runs F and H |
+| Scan shift through every chain | every chain flushes | slice 4 chains of 1,292 to 1,295 flip-flops; top 20 chains, 19 on `core_clk` of 1,615 to 1,618 and one of 60, 3,252 shift cycles | `make scan-shift-slice` and `make scan-shift-top` on runs F and H |
+| SIGNOFF PASS at slice and top | one clean run | slice FAIL (stale pending row), record open; top FAIL (stale pending rows, levels), electrical and record open | sign-offs of runs F and H |
 
 ## Test command
 
