@@ -652,11 +652,16 @@ Every item below stays in ``signoff/pending`` with its figure.
 
   ``runs/signoff.csv`` holds those figures (written by the run, committed
   as written) and the row is removed. A second sign-off run of the slice,
-  with the file and without the row, is needed for `record` to pass.
+  with the file and without the row, is needed for ``record`` to pass.
 - The top's ``tdisp_iface[5]`` slew (0.442 ns at SS): the west-edge inputs
-  cross a channel without rows; the next step is to keep their routes off
-  M2 in that channel (a global-routing region adjustment) and judge it at
-  global routing.
+  cross a channel without rows. The top's global-routing stage now closes
+  M2 to the global router inside that channel (``flow/hazel_atc/grt.tcl``).
+  A trial of the stage on top run H's tree database (six threads, from
+  outside the flow) gave the four ``tdisp_*`` inputs looked at guides on M3
+  and M4 in the channel, where run H's had M2, M3 and M4; no global-route
+  overflow, no pin over its slew limit on global-route parasitics (run H:
+  six ``tdisp_*`` wire buffers), setup -12.0 ps against the budgets (run H
+  -12.5 ps) and hold +10.1 ps. It is not yet routed.
 - Flat timing: the budgets' minimum on slice outputs (300 crossings) and
   ``u_slice3/scan_in[0]`` in ``func`` (0.6 ps over).
 - Clock skew between the slice clock pins (11.3 ps at SS against 10 ps) and

@@ -11,6 +11,38 @@ set_propagated_clock [all_clocks]
 # M2 loses most to pin access, so it keeps less of its capacity.
 set_global_routing_layer_adjustment M2    0.40
 set_global_routing_layer_adjustment M3-M7 0.25
+
+# The TDISP port's pins stand on the west edge in the channel between the
+# two west slices, which has no rows, so each input first meets a cell at
+# the channel's east end, about 157 um in. On M2 that wire took
+# tdisp_iface[5] to 0.442 ns of slew at SS in top run H (limit 0.32 ns).
+# The channel's M2 is closed to the global router, so that these nets run
+# on M4, the pins' layer, and above.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set west_slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "atc_slice"} {
+    lappend west_slices [list [[$inst getBBox] xMin] [$inst getBBox]]
+  }
+}
+set west_slices [lrange [lsort -integer -index 0 $west_slices] 0 1]
+if {[llength $west_slices] != 2} {
+  error "expected two west slices, found [llength $west_slices]"
+}
+set box_a [lindex $west_slices 0 1]
+set box_b [lindex $west_slices 1 1]
+if {[$box_a yMin] > [$box_b yMin]} {
+  lassign [list $box_b $box_a] box_a box_b
+}
+set channel [list [expr {[[$block getDieArea] xMin] / double($dbu)}] [expr {[$box_a yMax] / double($dbu)}] \
+                  [expr {min([$box_a xMax], [$box_b xMax]) / double($dbu)}] [expr {[$box_b yMin] / double($dbu)}]]
+if {[lindex $channel 3] <= [lindex $channel 1]} {
+  error "no channel between the west slices: $channel"
+}
+puts "west channel closed on M2: $channel"
+set_global_routing_region_adjustment $channel -layer M2 -adjustment 1.0
+
 global_route \
   -congestion_iterations    100 \
   -congestion_report_file   $report_dir/5_grt.congestion.rpt \
