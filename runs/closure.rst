@@ -636,9 +636,8 @@ reconciled.
 
 Every item below stays in ``signoff/pending`` with its figure.
 
-- ``record`` at the top, and ``levels`` at the top, which needs a passing
-  slice run on the same GDS; the top's static drop with the slices' current
-  waits for the same run.
+- ``record`` and ``levels`` at the top: the top's sign-off of run H ran
+  before the slice's passing run, and has not been run again in full.
 - At the slice, a run of the sign-off with ``--record`` on slice run F's
   final database passed every check but ``record``, which it failed only on
   the pending row that the recording made stale:
@@ -651,8 +650,20 @@ Every item below stays in ``signoff/pending`` with its figure.
      SIGNOFF FAIL atc_slice (not signed off): 27 passed; failed: record
 
   ``runs/signoff.csv`` holds those figures (written by the run, committed
-  as written) and the row is removed. A second sign-off run of the slice,
-  with the file and without the row, is needed for ``record`` to pass.
+  as written) and the row is removed. A second sign-off run of the slice
+  on the same final database, with the file and without the row, then
+  passed:
+
+  .. code-block:: none
+
+     PASS  record       23 of 23 items passed
+     SIGNOFF PASS atc_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+  Both runs were made in the clone of the whole run, brought forward to
+  commits ab9ea96 and eab1d9e, which change against 1a3e9e1 only
+  ``signoff/pending``, ``runs/signoff.csv``, the top's sign-off
+  configuration and the own IR check; ``lock`` had nothing to compare
+  there, and ``signoff lock`` passes in the project's checkout.
 - The top's ``tdisp_iface[5]`` slew (0.442 ns at SS): the west-edge inputs
   cross a channel without rows. The top's global-routing stage now closes
   M2 to the global router inside that channel (``flow/hazel_atc/grt.tcl``).

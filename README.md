@@ -14,17 +14,17 @@ M1 to M5 routing) and its 2 um halo (orange frame), where each standard cell sho
 `make readme-image`; the other pictures are in `runs/`.
 
 The design is **not signed off**. The latest whole run, `make signoff` on a clean clone (slice run F and top run
-H, `runs/closure.rst`, section 10), passes at the slice every check but `record` and at the top every check but
-one electrical pin, `levels` and `record`, though the top's static drop was read without the slices' current: the slice's sign-off read FAIL only on a pending row that the run had
-made stale (removed since), and the top's on two such rows, on the slew of the input `tdisp_iface[5]` (0.442 ns
-against 0.32 ns, a 157 um route on M2 through the channel between the west slices) and on `levels`, which found
-no passing run of the slice on its GDS. Of the own checks, scan shift, floorplan and targets
-pass; summed static drop is not yet measured, since the top's sign-off counted no slice current without a passing
-slice run (the own check now fails on that); flat timing closes setup and hold in both modes at both corners but
-fails the budgets' minimum on the slice outputs (300 crossings) and one scan input 0.6 ps over its budget; clock skew misses between the slice clock pins
-by 1.3 ps and clock slew at the top's leaf buffers. The open items stand in `signoff/pending`. The RTL is frozen
-at commit 124d0eb (section 12 of the specification); later RTL changes need a reason from a report, a review or a
-failing test.
+H, `runs/closure.rst`, section 10), reached **SIGNOFF PASS at the slice**: its first sign-off failed only on a
+pending row that the run made stale, a run with `--record` wrote `runs/signoff.csv`, and a third run on the same
+final database passed all 28 checks. The top's sign-off of run H, made before that, passed all but one electrical
+pin (the input `tdisp_iface[5]`, 0.442 ns of slew against 0.32 ns after a 157 um route on M2 through the channel
+between the west slices), `levels` (no passing slice run yet) and `record`, and read its static drop without the
+slices' current. Of the own checks, scan shift, floorplan and targets pass; flat timing closes setup and hold in
+both modes at both corners but fails the budgets' hold minimum on the slice outputs (300 crossings) and one scan
+input 0.6 ps over its budget; clock skew misses between the slice clock pins by 1.3 ps and clock slew at the top's
+leaf buffers; summed static drop waits for a top run that counts the slices. The open items stand in
+`signoff/pending`. The RTL is frozen at commit 124d0eb (section 12 of the specification); later RTL changes need a
+reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -63,7 +63,7 @@ databases. Timing that rests on the SRAMs uses their typical-only views with a 1
 | Clock slew, port skew, clock skew (top) | sign-off's limits | 44.3 ps, 10.7 ps, 28.5 ps; `clocks` passed | top sign-off of run H |
 | Power on the workload | reported | 56.7 mW a slice; 239.1 mW for the top with its four slices in run F (run H's 12.6 mW counts no slice) | slice sign-off of run F; top sign-offs of runs F and H |
 | Scan shift through every chain | every chain flushes | slice 4 chains of 1,292 to 1,295 flip-flops; top 20 chains, 19 on `core_clk` of 1,615 to 1,618 and one of 60, 3,252 shift cycles | `make scan-shift-slice` and `make scan-shift-top` on runs F and H |
-| SIGNOFF PASS at slice and top | one clean run | slice FAIL (stale pending row), record open; top FAIL (stale pending rows, levels), electrical and record open | sign-offs of runs F and H |
+| SIGNOFF PASS at slice and top | one clean run | slice PASS (third sign-off run on run F's final database, after the record); top FAIL (stale pending rows, levels), electrical and record open | sign-offs of runs F and H |
 
 ## Test command
 
