@@ -108,9 +108,15 @@ was not taken.
 3 Continuous integration
 ========================
 
+Two rehearsals of ``.ci/run`` ran on clean clones with an empty ``HOME``
+beside other work: on commit ab9ea96 it passed in 20 min 10 s, with the
+slice's sign-off on six jobs and a six-thread trial of the top's global
+routing beside it, and on commit 759191d in 20 min 34 s, with the slice's
+sign-off on six jobs and a partial top sign-off on four. Both ran
+``make stage-log-selftest``. The commits after 759191d change only records.
+
 A rehearsal of ``.ci/run`` on a clean clone of commit 1f64273, with an empty
 ``HOME`` and no other work on the machine, passed in 16 min 34 s, within the
 aim of 20 minutes. The rehearsal before, on commit d3519ab with slice run E's
 sign-off run beside it on six jobs, passed in 19 min 50 s. The mutant runs
-start first, the top's on eight threads. The commits after 1f64273 change
-only records.
+start first, the top's on eight threads.
