@@ -573,9 +573,8 @@ power check noted that the slice copies had only what their Liberty states,
 that is no current: ``levels`` found no passing slice run, and the copies
 count with their own run's power only through it (run F: "each atc_slice
 counts with the 56.75 mW of its own run"). The figure therefore leaves out
-the slices' load and does not judge the grid; the ``ir`` row stays in
-``signoff/pending``, with the grid estimate of 0.70% (section 2) as the
-figure that counts the copies. Clock slew is 44.3 ps, clock skew 28.5 ps and
+the slices' load and does not judge the grid; the partial run of section
+11 measured it with their current. Clock slew is 44.3 ps, clock skew 28.5 ps and
 port skew 10.7 ps; 50,227 placed cells (run F 55,720), 85.98% utilization,
 no router or DRC violation. The one electrical miss is the input
 ``tdisp_iface[5]``: its pin on the west edge meets its first buffer,
@@ -636,8 +635,26 @@ reconciled.
 
 Every item below stays in ``signoff/pending`` with its figure.
 
-- ``record`` and ``levels`` at the top: the top's sign-off of run H ran
-  before the slice's passing run, and has not been run again in full.
+- ``record`` at the top, and ``levels`` in a whole top run: the top's
+  sign-off of run H ran before the slice's passing run, and has not been
+  run again in full. A partial run on run H's final database
+  (``--only levels,power,ir``) after the slice's passing run passed
+  ``levels``, counted each copy with its run's 56.74 mW (239.61 mW in
+  all), and measured the top's static drop with the slices' current:
+
+  .. code-block:: none
+
+     PASS  power        4 of 4 items passed
+             note: each atc_slice counts with the 56.74 mW of its own run
+     FAIL  ir           2 of 3 items passed
+             fail pending/*: nothing fails under the pending row hazel_atc:ir: remove the row
+     PASS  levels       1 of 1 items passed
+     drop/VDD 0.72214 % (at most 1), drop/VSS 0.73557 % (at most 1)
+
+  against the grid estimate of 0.69% and 0.70% (section 2; run F 3.48% and
+  3.69%). ``make target-ir`` on that report and slice run F's passes:
+  1.112% on VDD and 1.137% on VSS summed, against 2%. The ``ir`` and
+  ``ir_drop`` rows are removed.
 - At the slice, a run of the sign-off with ``--record`` on slice run F's
   final database passed every check but ``record``, which it failed only on
   the pending row that the recording made stale:

@@ -19,10 +19,11 @@ pending row that the run made stale, a run with `--record` wrote `runs/signoff.c
 final database passed all 28 checks. The top's sign-off of run H, made before that, passed all but one electrical
 pin (the input `tdisp_iface[5]`, 0.442 ns of slew against 0.32 ns after a 157 um route on M2 through the channel
 between the west slices), `levels` (no passing slice run yet) and `record`, and read its static drop without the
-slices' current. Of the own checks, scan shift, floorplan and targets pass; flat timing closes setup and hold in
+slices' current, which a partial run then measured with it. Of the own checks, scan shift, floorplan and targets pass; flat timing closes setup and hold in
 both modes at both corners but fails the budgets' hold minimum on the slice outputs (300 crossings) and one scan
 input 0.6 ps over its budget; clock skew misses between the slice clock pins by 1.3 ps and clock slew at the top's
-leaf buffers; summed static drop waits for a top run that counts the slices. The open items stand in
+leaf buffers. A partial top sign-off after the slice's passing run (`levels`, `power`, `ir`) passed `levels` and
+measured the top's drop with the slices' current at 0.736%, 1.137% summed over both levels. The open items stand in
 `signoff/pending`. The RTL is frozen at commit 124d0eb (section 12 of the specification); later RTL changes need a
 reason from a report, a review or a failing test.
 
@@ -54,14 +55,14 @@ databases. Timing that rests on the SRAMs uses their typical-only views with a 1
 | Hold slack, top (slices by their Liberty) | at least 0 | +4.0 ps at FF, in both modes | top sign-off of run H |
 | Flat timing across both levels | closes in both modes and corners, every crossing in its budget | setup +6.2 ps at SS, hold +4.0 ps at FF; response outputs 385.5 ps against 400 ps; `u_slice3/scan_in[0]` 550.6 ps against 550 ps in `func`; 300 slice-output crossings under the budget's hold minimum at SS (187 at FF), down to -37.2 ps | `make flat-timing` on runs F and H |
 | Static IR drop, slice's share | at most 1.0% per rail | 0.40% on its worst rail (2.8 mV) | slice sign-off of run F |
-| Static IR drop, top's share | at most 1.0% per rail | not measured with the slices' current: 0.48% VSS, 0.44% VDD without it; grid estimate 0.70% VSS, 0.69% VDD with it | top sign-off of run H; `make top-ir-estimate` at commit 266dcd1 |
-| Static IR drop, both levels | at most 2% per rail | not measured (the check stops on a top drop without slice current); about 1.10% from run F and the top's estimate | `make target-ir` on runs F and H |
+| Static IR drop, top's share | at most 1.0% per rail | 0.736% VSS, 0.722% VDD with each slice copy's 56.74 mW (grid estimate 0.70%, 0.69%) | partial top sign-off of run H (`levels`, `power`, `ir`) after the slice's passing run |
+| Static IR drop, both levels | at most 2% per rail | 1.137% VSS, 1.112% VDD | `make target-ir` on slice run F and the partial top sign-off of run H |
 | Slice clock pins against each other | at most 10 ps | 11.3 ps at SS, 10.1 ps at FF | `make target-clock-skew` on runs F and H |
 | Spine registers against the slice copy they exchange data with | at most 30 ps | 23.3 ps at SS, 29.3 ps at FF | `make target-clock-skew` on runs F and H |
 | Clock slew at every pin of the clock network | 85 ps at SS (constraints), 60 ps at TT (sign-off) | 93.5 ps at SS, 86.7 ps at TT at the top's `clkbuf_leaf_6_clk/A`; slice 77.0 ps at SS, 64.9 ps at TT | `make target-clock-slew` on runs F and H |
 | Clock slew, port skew, clock skew (slice) | sign-off's limits | 36.3 ps, 19.9 ps, 44.6 ps; `clocks` passed | slice sign-off of run F |
 | Clock slew, port skew, clock skew (top) | sign-off's limits | 44.3 ps, 10.7 ps, 28.5 ps; `clocks` passed | top sign-off of run H |
-| Power on the workload | reported | 56.7 mW a slice; 239.1 mW for the top with its four slices in run F (run H's 12.6 mW counts no slice) | slice sign-off of run F; top sign-offs of runs F and H |
+| Power on the workload | reported | 56.74 mW a slice; 239.61 mW for the top with its four slices | slice sign-off of run F; partial top sign-off of run H |
 | Scan shift through every chain | every chain flushes | slice 4 chains of 1,292 to 1,295 flip-flops; top 20 chains, 19 on `core_clk` of 1,615 to 1,618 and one of 60, 3,252 shift cycles | `make scan-shift-slice` and `make scan-shift-top` on runs F and H |
 | SIGNOFF PASS at slice and top | one clean run | slice PASS (third sign-off run on run F's final database, after the record); top FAIL (stale pending rows, levels), electrical and record open | sign-offs of runs F and H |
 
