@@ -44,7 +44,8 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # Spine budgets
 # ----------------------------------------------------------------------------
 # Each budget is the spine's share of a one-cycle flight, counted from the
-# mean clock arrival at the slice's registers.
+# mean clock arrival at the slice's registers. Every output is held 45 ps
+# past that arrival, which the spine's capture registers need at SS.
 
 source /opt/signoff/sdc.tcl
 set spine [at_mean_arrival core_clk]
@@ -55,7 +56,7 @@ set south_outputs [get_ports -filter "direction == output" {lkp_* rsp_* inval_*}
 set_input_delay  {*}$spine -max 400 $south_inputs
 set_input_delay  {*}$spine -min 0   $south_inputs
 set_output_delay {*}$spine -max 400 $south_outputs
-set_output_delay {*}$spine -min 0   $south_outputs
+set_output_delay {*}$spine -min -45 $south_outputs
 
 # Configuration and errors, north station
 set config_inputs  [get_ports cfg_inject*]
@@ -63,7 +64,7 @@ set config_outputs [get_ports err_*]
 set_input_delay  {*}$spine -max 450 $config_inputs
 set_input_delay  {*}$spine -min 0   $config_inputs
 set_output_delay {*}$spine -max 450 $config_outputs
-set_output_delay {*}$spine -min 0   $config_outputs
+set_output_delay {*}$spine -min -45 $config_outputs
 
 # Walker arbiter, north station
 set walker_inputs  [get_ports -filter "direction == input"  {miss_* fill_*}]
@@ -71,7 +72,7 @@ set walker_outputs [get_ports -filter "direction == output" {miss_* fill_*}]
 set_input_delay  {*}$spine -max 500 $walker_inputs
 set_input_delay  {*}$spine -min 0   $walker_inputs
 set_output_delay {*}$spine -max 500 $walker_outputs
-set_output_delay {*}$spine -min 0   $walker_outputs
+set_output_delay {*}$spine -min -45 $walker_outputs
 
 # Scan, wired to the top's ports
 set scan_inputs  [get_ports {scan_en scan_in*}]
@@ -79,4 +80,4 @@ set scan_outputs [get_ports scan_out*]
 set_input_delay  {*}$spine -max 550 $scan_inputs
 set_input_delay  {*}$spine -min 0   $scan_inputs
 set_output_delay {*}$spine -max 550 $scan_outputs
-set_output_delay {*}$spine -min 0   $scan_outputs
+set_output_delay {*}$spine -min -45 $scan_outputs

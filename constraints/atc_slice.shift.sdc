@@ -44,7 +44,8 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # Spine budgets
 # ----------------------------------------------------------------------------
 # The top's shift budget of 4.0 ns at its ports, plus 0.5 ns for the longest
-# route across the spine, on every slice port.
+# route across the spine, on every slice port. Outputs are held 45 ps past
+# the mean arrival, as in the functional mode.
 
 source /opt/signoff/sdc.tcl
 set spine [at_mean_arrival core_clk]
@@ -53,4 +54,4 @@ set data_inputs [all_inputs -no_clocks]
 set_input_delay  {*}$spine -max 4500 $data_inputs
 set_input_delay  {*}$spine -min 0    $data_inputs
 set_output_delay {*}$spine -max 4500 [all_outputs]
-set_output_delay {*}$spine -min 0    [all_outputs]
+set_output_delay {*}$spine -min -45  [all_outputs]

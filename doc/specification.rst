@@ -1122,8 +1122,28 @@ top's wire and input pins on it, the largest of its group in top run F's
 routed layout rounded up to 5 fF, so that the slice sizes its drivers for
 the top's wire. The loads are 30 fF on the south station's outputs (up to
 27.6 fF measured), 25 fF on ``err_*`` (24.9 fF), 25 fF on ``miss_*``
-(20.1 fF) and 20 fF on ``scan_out`` (19.6 fF). Minimum input and output delays are 0 ps, and the flat run checks hold
-across the boundary. ``scan_en`` is held at 0 by case analysis in ``func``.
+(20.1 fF) and 20 fF on ``scan_out`` (19.6 fF). ``scan_en`` is held at 0 by
+case analysis in ``func``.
+
+The minimum input delay is 0 ps, so the spine holds each slice input until
+the mean clock arrival at the slice's registers. The minimum output delay is
+-45 ps in both modes, so the slice holds each output for 45 ps after that
+arrival, at every corner. The spine's capture registers need that time at SS.
+In top run H their clock came up to 8.4 ps after the mean of the copy that
+they read, and their hold time and the 5% late derate on their clock path
+added about 29 ps, so the worst crossings (``u_slice3/scan_out[3]`` and
+``u_slice1/inval_done_iface[0]``) needed 37.2 ps. The budget leaves 7.8 ps
+above that. With a minimum of 0 ps, 300 crossings at SS needed more than the
+budget gave.
+
+The slice's own timing meets the 45 ps with at least 20.7 ps to spare at FF
+(``miss_entry[2]``, global routing of the slice), so the budget adds no cell
+to the slice. That timing loads each output with the top's largest wire and
+counts the output from the register nearest the mean, whose clock carries the
+same derate as the launch. Flat timing, with the real wire and the mean taken
+between early and late arrival, put the slice's side as low as 23.6 ps at FF.
+The flat run checks the spine's side against the budget and the sum of both
+sides against the hold requirement.
 
 The flights are estimates until the first placed top gives extracted
 parasitics. The flat run across both levels and all four placements checks

@@ -38,7 +38,7 @@ sdc  = ["constraints/atc_slice.shift.sdc"]
 name      = ["lkp_*", "rsp_*", "inval_*", "rst_n"]
 modes     = ["func"]
 input_ns  = [0.0, 0.40]
-output_ns = [0.0, 0.40]
+output_ns = [-0.045, 0.40]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 30
 
@@ -47,7 +47,7 @@ load_ff   = 30
 name      = ["cfg_*", "err_*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.45]
-output_ns = [0.0, 0.45]
+output_ns = [-0.045, 0.45]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 25
 
@@ -56,7 +56,7 @@ load_ff   = 25
 name      = ["miss_*", "fill_*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.50]
-output_ns = [0.0, 0.50]
+output_ns = [-0.045, 0.50]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 25
 
@@ -65,7 +65,7 @@ load_ff   = 25
 name      = ["scan_*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.55]
-output_ns = [0.0, 0.55]
+output_ns = [-0.045, 0.55]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 20
 
@@ -73,7 +73,7 @@ load_ff   = 20
 name      = "*"
 modes     = ["func"]
 input_ns  = [0.0, 0.40]
-output_ns = [0.0, 0.40]
+output_ns = [-0.045, 0.40]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 
@@ -82,7 +82,7 @@ load_ff   = 5
 name      = "*"
 modes     = ["shift"]
 input_ns  = [0.0, 4.5]
-output_ns = [0.0, 4.5]
+output_ns = [-0.045, 4.5]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5
 
