@@ -11,6 +11,12 @@ foreach lib_corner [string tolower $corners] {
 }
 
 # ----------------------------------------------------------------------------
+# Slice clock pins
+# ----------------------------------------------------------------------------
+source $flow_dir/slice_clock_balance.tcl
+balance_slice_clock_pins $report_dir/5_eco.slice_clock.rpt
+
+# ----------------------------------------------------------------------------
 # Flavour swaps on failing paths
 # ----------------------------------------------------------------------------
 # The slices are timed by their routed views, which the top's tree did not

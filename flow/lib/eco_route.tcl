@@ -216,7 +216,7 @@ proc eco_size_up {setup_target hold_floor reason {rounds 4}} {
         replace_cell $sta_inst [lindex [get_lib_cells */[$next getName]] 0]
         set after [get_property $end_pin slack_max]
         if {$after > $before + 0.1 && [eco_worst_slack min] >= $hold_limit} {
-          eco_route_log resize $inst [eco_route_db_name $inst] $name [$next getName] \
+          eco_route_log size_up $inst [eco_route_db_name $inst] $name [$next getName] \
             [eco_route_output_net $inst] [format "%.1f" $before] $reason
           incr round_kept
         } else {
@@ -471,7 +471,7 @@ proc eco_route_check {stage} {
 
 proc eco_route_write {} {
   set channel [open $::eco_route_report w]
-  puts $channel [format "# %d changes; slack before in ps: setup at a resized output, hold at the loads of an insert, the worst slack before a repair" \
+  puts $channel [format "# %d changes; slack before in ps: setup at a resized output, setup at the path endpoint for size_up, hold at the loads of an insert, the worst slack before a repair" \
                    [llength $::eco_route_changes]]
   puts $channel [format "# %-6s %-48s %-26s %-26s %-40s %8s  %s" \
                    kind instance old_master new_master net slack reason]
