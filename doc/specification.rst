@@ -1153,7 +1153,7 @@ The top's flow holds the spine's side of every boundary path to these
 budgets. A slice's timing view carries the slice's own delay at each port,
 so a repair that reads only the views sees the time that a slice leaves
 over and never the budget. In global placement, placement repair, clock
-tree repair and global-route repair the flow therefore assigns each view arc of the four
+tree repair, global-route repair and the routed-database ECO the flow therefore assigns each view arc of the four
 copies the slice's whole share of the cycle, for setup only. The
 clock-to-output arc of an output becomes the period less the budget and the
 30 ps of setup uncertainty, counted from the mean clock arrival at the

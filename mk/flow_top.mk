@@ -123,8 +123,8 @@ $(TOP_RESULTS)/5_route.spef: $(TOP_RESULTS)/5_route.odb $(TOP_FLOW_DIR)/extract.
 TOP_ECO_EDITS ?=
 
 $(TOP_RESULTS)/5_eco.odb: $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.spef $(TOP_FLOW_DIR)/eco.tcl $(TOP_ECO_VIEWS) \
-                          $(TOP_FLOW_DIR)/slice_clock_balance.tcl flow/lib/eco_route.tcl $(TOP_ECO_EDITS)
-	$(call top_stage,$(TOP_FLOW_DIR)/eco.tcl,$<,5_eco,TOP_CORNERS="SS FF" TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS) TOP_ECO_SPEF=$(TOP_RESULTS)/5_route.spef TOP_ECO_EDITS=$(TOP_ECO_EDITS))
+                          $(TOP_FLOW_DIR)/slice_clock_balance.tcl flow/lib/eco_route.tcl $(TOP_BUDGET_FILES) $(TOP_ECO_EDITS)
+	$(call top_stage,$(TOP_FLOW_DIR)/eco.tcl,$<,5_eco,TOP_CORNERS="SS FF" TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS) TOP_BUDGETS=1 TOP_ECO_SPEF=$(TOP_RESULTS)/5_route.spef TOP_ECO_EDITS=$(TOP_ECO_EDITS))
 
 TOP_FINAL = $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v \
             $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.sdc

@@ -1,6 +1,10 @@
 # ============================================================================
 # eco.tcl : hazel_atc timing repair on the routed database
 # ============================================================================
+# The slice port budgets are held here as in the stages before
+# (TOP_BUDGETS), so that the setup repair sees the spine's share of each
+# boundary path: u_slice3/scan_in[0] left global routing inside its budget
+# and took 550.6 ps against 550 ps after routing in top run H.
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/../lib/eco_route.tcl
