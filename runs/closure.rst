@@ -698,6 +698,7 @@ Every item below stays in ``signoff/pending`` with its figure.
 - The chain balance names the slice's chain lengths in
   ``flow/hazel_atc/scan_chains.tcl``; a change of the slice's stitching
   needs them changed there.
-- The ECO's change list gives, for a size kept by ``eco_size_up``, the
-  endpoint's slack before the change, where its header speaks of the slack
-  at the resized output.
+- The ECO's change list gave, for a size kept by ``eco_size_up``, the
+  endpoint's slack before the change, where its header spoke of the slack
+  at the resized output. Those entries are now of the kind ``size_up``,
+  and the header says which slack each kind gives.
