@@ -344,6 +344,7 @@ targets-selftest:
 	$(call target_case,bench_unreadable,target-bench BENCH_LOGS='$(TARGETS_BAD)/bench_unreadable/*.log',error)
 	$(call target_case,flat_within,flat-timing TARGETS_MEASURE=no TARGETS_RAW=$(TARGETS_BAD)/flat_within TOP_SIGNOFF_REPORT=$(TARGETS_BAD)/timing_top.json,pass)
 	$(call target_case,flat_budget,flat-timing TARGETS_MEASURE=no TARGETS_RAW=$(TARGETS_BAD)/flat_budget TOP_SIGNOFF_REPORT=$(TARGETS_BAD)/timing_top.json,figure)
+	$(call target_case,flat_output_hold,flat-timing TARGETS_MEASURE=no TARGETS_RAW=$(TARGETS_BAD)/flat_output_hold TOP_SIGNOFF_REPORT=$(TARGETS_BAD)/timing_top.json,figure)
 	$(call target_case,flat_crashed,flat-timing TARGETS_MEASURE=no TARGETS_RAW=$(TARGETS_BAD)/flat_crashed TOP_SIGNOFF_REPORT=$(TARGETS_BAD)/timing_top.json,error)
 	@cp -r $(TARGETS_BAD)/flat_within $(TARGETS_BAD)/flat_partial
 	@sed -i -e 's/^annotation_partial .*/annotation_partial 1/' -e 's|^end$$|partial u_slice0/lkp_valid_driver/Y 1\nend|' \

@@ -110,9 +110,11 @@ def flat_inputs(raw, out):
                     arrival_min = 10.0
                     required_min = 0.0
                 else:
+                    # The spine's hold share of -30 ps lies inside the output
+                    # minimum of -45 ps and under the inputs' 0 ps.
                     required = cycle - 100.0
                     arrival = required - 200.0
-                    required_min = header["hold_uncertainty_ps"] - 10.0
+                    required_min = header["hold_uncertainty_ps"] + 30.0
                     arrival_min = required_min + 10.0
                 words[5:9] = [f"{value:.2f}" for value in (arrival, required, arrival_min, required_min)]
             lines.append(" ".join(words))
@@ -129,6 +131,16 @@ def flat_inputs(raw, out):
             words[5:7] = ["600.00", "800.00"]
             lines = lines[:index] + [" ".join(words)] + lines[index + 1:]
         write_raw(os.path.join(out, "flat_budget"), name, lines)
+
+    # One output whose spine side needs 60 ps of hold, beyond the minimum
+    for name, lines in sound.items():
+        if name == "flat.func.ff.raw" or (name == "flat.func.ss.raw" and "flat.func.ff.raw" not in sound):
+            index = next(i for i, line in enumerate(lines) if line.startswith("cross ") and line.split(" ")[3] == "out")
+            words = lines[index].split(" ")
+            required_min = float(words[8])
+            words[7:9] = [f"{required_min + 40.0:.2f}", f"{required_min + 30.0:.2f}"]
+            lines = lines[:index] + [" ".join(words)] + lines[index + 1:]
+        write_raw(os.path.join(out, "flat_output_hold"), name, lines)
 
     # A session that crashed after writing part of its measurement
     for name, lines in sound.items():

@@ -704,7 +704,7 @@ def check_flat(args, check):
             for copy, port, direction, pin, arrival, required, arrival_min, required_min in crossings:
                 names, input_ns, output_ns = budget_of(port, budgets)
                 low, high = input_ns if direction == "in" else output_ns
-                group = groups.setdefault(" ".join(names), {"budget": 1000.0 * high, "min": 1000.0 * low,
+                group = groups.setdefault(" ".join(names), {"budget": 1000.0 * high,
                                                              "pins": 0, "over": 0, "under": 0, "worst": None,
                                                              "hold": None})
                 mean = means[copy]
@@ -724,8 +724,10 @@ def check_flat(args, check):
                         hold_top = arrival_min - mean
                     else:
                         hold_top = mean + header["hold_uncertainty_ps"] - required_min
-                over = top_side > group["budget"]
-                under = hold_top is not None and hold_top < group["min"]
+                # Each crossing against its own direction's bounds: a group's
+                # inputs and outputs may have different minimums.
+                over = top_side > 1000.0 * high
+                under = hold_top is not None and hold_top < 1000.0 * low
                 good = not over and not under
                 passed &= good
                 group["pins"] += 1
@@ -736,7 +738,7 @@ def check_flat(args, check):
                 if hold_slack is not None and (group["hold"] is None or hold_slack < group["hold"][0]):
                     group["hold"] = (hold_slack, hold_top, f"{copy}/{port}")
                 crossing_rows.append([mode, corner, f"{copy}/{port}", direction, f"{top_side:.1f}",
-                                      f"{group['budget']:.0f}", f"{slice_side:.1f}", f"{slack:.1f}",
+                                      f"{1000.0 * high:.0f}", f"{slice_side:.1f}", f"{slack:.1f}",
                                       "" if hold_top is None else f"{hold_top:.1f}",
                                       "" if hold_slack is None else f"{hold_slack:.1f}",
                                       "ok" if good else "over" if over else "under min"])
