@@ -1153,15 +1153,19 @@ The top's flow holds the spine's side of every boundary path to these
 budgets. A slice's timing view carries the slice's own delay at each port,
 so a repair that reads only the views sees the time that a slice leaves
 over and never the budget. In global placement, placement repair, clock
-tree repair, global-route repair and the routed-database ECO the flow therefore assigns each view arc of the four
-copies the slice's whole share of the cycle, for setup only. The
+tree repair, global-route repair and the routed-database ECO the flow
+therefore assigns each view arc of the four copies the slice's whole share
+of the cycle for setup. The
 clock-to-output arc of an output becomes the period less the budget and the
 30 ps of setup uncertainty, counted from the mean clock arrival at the
 slice's registers, and the setup of an input the same share counted back
 from that arrival. With ideal clocks the mean arrival is the clock edge.
 Once the tree is built it is the midpoint of the early and late arrival at
-the slice's clk pin plus the view's insertion delay. Hold keeps the views'
-own arcs. The assigned arcs are a setting of the flow's sessions and are
+the slice's clk pin plus the view's insertion delay. From the tree on, an
+input's hold check becomes that mean arrival, so the spine holds each input
+until then, as its minimum input delay of 0 ps says. In top run H six
+inputs of ``u_slice2`` changed up to 3.1 ps earlier at FF, where the views'
+own arcs had been met. Outputs keep the views' own hold arcs. The assigned arcs are a setting of the flow's sessions and are
 not written with the database, so the sign-off constraints and the views
 are unchanged.
 

@@ -7,8 +7,10 @@
 # this the top's repair sees the time that a slice leaves over and never
 # the spine's budget. Each arc of the four copies is assigned the slice's
 # whole share of the cycle for setup instead, counted from the mean clock
-# arrival at the slice's registers as the budgets are. Hold keeps the
-# views' own arcs. The assigned arcs belong to the session: they change no
+# arrival at the slice's registers as the budgets are. Once the tree is
+# built, an input's hold becomes the budget's minimum as well: the spine
+# holds the input until the copy's mean arrival. Outputs keep the views'
+# own hold arcs. The assigned arcs belong to the session: they change no
 # constraint and are not written with the database.
 
 # ----------------------------------------------------------------------------
@@ -92,9 +94,12 @@ foreach lib_corner $corners {
 # ----------------------------------------------------------------------------
 # An output's clock-to-output arc becomes the period less the budget and
 # the setup uncertainty, counted from the mean register arrival. An input's
-# setup becomes the same share, counted back from that arrival. The
-# assigned arc is the budget itself, so it takes no late derate. Pins that
-# are tied inside the slice have no arc.
+# setup becomes the same share, counted back from that arrival, and its
+# hold the mean arrival itself, counted from the late arrival at the clk
+# pin as a hold check is. The assigned arc is the budget itself, so it takes
+# no late derate. Pins that are tied inside the slice have no arc. In top
+# run H six inputs of u_slice2 changed up to 3.1 ps before the copy's mean
+# at FF, where the views' own hold arcs had been met.
 set slice_instances [get_cells -filter "ref_name == atc_slice" *]
 if {[llength $slice_instances] != 4} {
   error "expected 4 atc_slice instances, found [llength $slice_instances]"
@@ -130,6 +135,9 @@ foreach instance $slice_instances {
         set_assigned_delay -cell -max {*}$scene -from $clock -to $pin [expr {$share + $output_offset}]
       } else {
         set_assigned_check -setup -max {*}$scene -clock rise -from $clock -to $pin [expr {$share - $input_offset}]
+        if {$propagated} {
+          set_assigned_check -hold -min {*}$scene -clock rise -from $clock -to $pin $output_offset
+        }
       }
       incr assigned_arcs
     }
