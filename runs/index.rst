@@ -30,6 +30,8 @@ slice_route E  2026-12-26  see [5]    atc_slice  ECO, run        +1.8      0.0  
 top trial G    2026-12-26  d3519ab    hazel_atc  global route    -19.1     -24.5      +9.5 [6]        none         not routed   not recorded  not recorded
 slice_route F  2026-12-26  see [7]    atc_slice  whole run [7]   +15.8     0.0        +6.7 (FF)       none         0            4,613 um2     55.78% [3]
 top_route H    2026-12-26  see [7]    hazel_atc  whole run [7]   +6.2      0.0        +4.0 (FF)       none         0            see [3]       85.98% [3]
+slice_route G  2026-12-26  41865e5    atc_slice  whole run [8]   +15.8     0.0        +6.7 (FF)       none         0            4,613 um2     55.78% [3]
+top_route I    2026-12-26  41865e5    hazel_atc  whole run [8]   -3.2      -3.2       +4.6 (FF)       none         0            see [3]       85.98% [3]
 =============  ==========  =========  =========  ==============  ========  =========  ==============  ===========  ===========  ============  ===========
 
 [1] Run A of the slice used a netlist synthesized at 01:23 from the working
@@ -68,6 +70,11 @@ ran again after the machine's memory ran out beside a trial, and the run's
 later parts were run by hand in the clone with the same commands
 (``closure.rst``, section 10).
 
+[8] Slice run G and top run I are ``make signoff`` on a clean clone of
+commit 41865e5, run whole with nothing changed during the run
+(``closure.rst``, section 12). Slice run G's final database equals run F's
+byte for byte.
+
 2 Records
 =========
 
@@ -90,23 +97,32 @@ that followed.
   timing on the parasitics joined across the slice boundary
 - ``closure.rst``: the second pass, by class: static drop, slice run E,
   hold buffers and chains by clock-tree leaf, scan ports and chain balance,
-  the top's clock tree, boundary budgets, the ECO stage and top trial G
+  the top's clock tree, boundary budgets, the ECO stage and top trial G;
+  the whole runs F and H; the third pass (slice run G, top run I), the hold
+  minimums of the budgets, the slice clock pins and clock slew
 
 ``signoff.csv`` is a generated file, written by ``signoff run
 signoff/atc_slice.toml --record`` on slice run F's final database; the
 sign-off's ``record`` check compares later runs with it.
 
 ``hazel_atc_readme.png`` is written by ``make readme-image`` from top run
-H's final DEF. The pictures ``atc_slice_place.png``, ``atc_slice_final.png``
+I's final DEF. The pictures ``atc_slice_place.png``, ``atc_slice_final.png``
 and ``hazel_atc_final.png`` are generated files, written by ``make
 slice-image`` and ``make top-image`` from the placed and final databases
-of slice run F and the final database of top run H. ``hazel_atc_place.png``
+of slice run F (equal to run G's) and the final database of top run I. ``hazel_atc_place.png``
 is the placed top of run E of the first pass, from ``make top-image``; the
 placed picture of run H drew the blocks and the keep-out but no cell, and
 was not taken.
 
 3 Continuous integration
 ========================
+
+A rehearsal of ``.ci/run`` on a clean clone of commit dc4e302 with an empty
+``HOME`` passed in 29 min 17 s, over the aim of 20 minutes, while the top's
+sign-off of run I ran beside it on ten jobs with the own measurements and a
+partial slice sign-off on three. It has not been repeated on a quiet
+machine. The commits after dc4e302 change only records and
+``signoff/pending``.
 
 Two rehearsals of ``.ci/run`` ran on clean clones with an empty ``HOME``
 beside other work: on commit ab9ea96 it passed in 20 min 10 s, with the

@@ -8,63 +8,61 @@ epoch table for 64 interfaces, the in-flight DMA counters, the page-table walker
 
 ![Top after routing: the die, and the spine round the monitor's keep-out](runs/hazel_atc_readme.png)
 
-The picture shows top run H's final layout: on the left the die with its four slice copies (blue) and the spine
+The picture shows top run I's final layout: on the left the die with its four slice copies (blue) and the spine
 between them, on the right a 40 um square of the spine round the thermal monitor's keep-out (red, no cells and no
 M1 to M5 routing) and its 2 um halo (orange frame), where each standard cell shows as a grey frame. It is drawn by
 `make readme-image`; the other pictures are in `runs/`.
 
-The design is **not signed off**. The latest whole run, `make signoff` on a clean clone (slice run F and top run
-H, `runs/closure.rst`, section 10), reached **SIGNOFF PASS at the slice**: its first sign-off failed only on a
-pending row that the run made stale, a run with `--record` wrote `runs/signoff.csv`, and a third run on the same
-final database passed all 28 checks. The top's sign-off of run H, made before that, passed all but one electrical
-pin (the input `tdisp_iface[5]`, 0.442 ns of slew against 0.32 ns after a 157 um route on M2 through the channel
-between the west slices), `levels` (no passing slice run yet) and `record`, and read its static drop without the
-slices' current, which a partial run then measured with it. Of the own checks, scan shift, floorplan and targets pass; flat timing closes setup and hold in
-both modes at both corners but fails the budgets' hold minimum on the slice outputs (300 crossings) and one scan
-input 0.6 ps over its budget; clock skew misses between the slice clock pins by 1.3 ps and clock slew at the top's
-leaf buffers. A partial top sign-off after the slice's passing run (`levels`, `power`, `ir`) passed `levels` and
-measured the top's drop with the slices' current at 0.736%, 1.137% summed over both levels. The open items stand in
-`signoff/pending`. The RTL is frozen at commit 124d0eb (section 12 of the specification); later RTL changes need a
+The design is **not signed off**. The latest whole run, `make signoff` on a clean clone of commit 41865e5 (slice run
+G and top run I, `runs/closure.rst`, section 12), gave **SIGNOFF PASS at the slice** in the run itself, its record
+included. The top's sign-off failed on setup at SS (-3.2 ps at one endpoint after the ECO's rerouting) and stayed
+open on two electrical items (the input `tdisp_iface[5]`, 0.3715 ns of slew against 0.32 ns across the rowless west
+channel, and 19 loads of one placement buffer at FF, up to 0.3265 ns) and on `record`; its `levels`, `ir` (0.736%
+with each slice's current) and DRC passed. Of the own checks, scan shift, floorplan, targets, clock skew and the
+summed static drop (1.137%) pass; clock slew fails at the top's `clkbuf_leaf_6_clk/A` (95.0 ps at SS) and at both
+levels at TT, and flat timing fails on the top's setup miss and on the budgets' hold minimums. Since that run the
+slice's output hold budget, the top's hold of the slice inputs, the ECO's slice clock match and budget arcs, and
+the flat check's bounds have changed; they are judged by trials and on the databases of runs H and I, not yet by a
+whole run. The open items stand in `signoff/pending`. The RTL is frozen at commit 124d0eb (section 12 of the specification); later RTL changes need a
 reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Each figure below names the run that gave it and its commit; runs are listed in `runs/index.rst`. Slice run F and
-top run H are `make signoff` on a clean clone of commit 7fbb8aa, brought forward to e3b2b4a before the ECO stages
-and to 1a3e9e1 before the slice's ECO ran again (`runs/closure.rst`, section 10); their sign-off figures come from
-`signoff run` on their final databases, and the own checks' from `make signoff`'s third part on the same
-databases. Timing that rests on the SRAMs uses their typical-only views with a 10% derate.
+Each figure below names the run that gave it and its commit; runs are listed in `runs/index.rst`. Slice run G and
+top run I are `make signoff` on a clean clone of commit 41865e5, run whole (`runs/closure.rst`, section 12); slice
+run G's final database equals slice run F's byte for byte. Their sign-off figures come from the run's `signoff run`
+on each level, and the own checks' from its third part. Timing that rests on the SRAMs uses their typical-only views with a 10% derate.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Lookups per cycle, spread addresses | 2.0 | 2.000 | slice sign-off of run F, bench `+test=workload` |
-| Hit latency without contention | at most 11 cycles | 9 cycles | slice sign-off of run F, bench `+test=latency` |
-| Invalidation done under full traffic | at most 600 cycles | 522 cycles | slice sign-off of run F, bench `+test=invalidation` |
-| Done after the old epoch's last completion | at most 10 cycles | 5 cycles | slice sign-off of run F, bench `+test=invalidation` |
-| Line and branch coverage | at least 90% at each level | 100% at both levels, one listed exclusion | sign-offs of runs F and H |
-| Slice cells (estimate 22,000) | ceiling 44,000 in the limits | 30,518 synthesized; 30,883 placed with tree and hold buffers | slice run F |
-| Top cells of its own (estimate 17,000) | ceiling 34,000 in the limits | 38,600 synthesized; 50,227 in the final database | top run H |
-| Hold buffers | as few as the tree allows | slice 742 at the tree, 114 at global routing, 3 in the ECO; top 299 and 134 (run F: 9,213 and 340) | runs F and H |
-| SLVT share per level | at most 35% | 2.39% slice, 10.43% top | `make target-slvt` on runs F and H |
-| Starting slice utilization | 54% | 54.00% | slice run F, floorplan |
-| Die outline | slice 16,050 to 16,380 um2; top 86,200 to 88,000 um2 at 1.55 to 1.65 | slice 16,351 um2; top 87,071 um2 at 1.60 | sign-offs of runs F and H (`goals`) |
-| Channels between slices and to the die edge | at most 12 um | 8.616 um widest | `make target-channels`, top run H |
-| Setup slack at SS, slice | at least 0 | +15.8 ps | slice sign-off of run F |
-| Hold slack, slice | at least 0 | +6.7 ps at FF | slice sign-off of run F |
-| Setup slack at SS, top (slices by their Liberty) | at least 0 | +6.2 ps | top sign-off of run H |
-| Hold slack, top (slices by their Liberty) | at least 0 | +4.0 ps at FF, in both modes | top sign-off of run H |
-| Flat timing across both levels | closes in both modes and corners, every crossing in its budget | setup +6.2 ps at SS, hold +4.0 ps at FF; response outputs 385.5 ps against 400 ps; `u_slice3/scan_in[0]` 550.6 ps against 550 ps in `func`; 300 slice-output crossings under the budget's hold minimum at SS (187 at FF), down to -37.2 ps | `make flat-timing` on runs F and H |
-| Static IR drop, slice's share | at most 1.0% per rail | 0.40% on its worst rail (2.8 mV) | slice sign-off of run F |
-| Static IR drop, top's share | at most 1.0% per rail | 0.736% VSS, 0.722% VDD with each slice copy's 56.74 mW (grid estimate 0.70%, 0.69%) | partial top sign-off of run H (`levels`, `power`, `ir`) after the slice's passing run |
-| Static IR drop, both levels | at most 2% per rail | 1.137% VSS, 1.112% VDD | `make target-ir` on slice run F and the partial top sign-off of run H |
-| Slice clock pins against each other | at most 10 ps | 11.3 ps at SS, 10.1 ps at FF | `make target-clock-skew` on runs F and H |
-| Spine registers against the slice copy they exchange data with | at most 30 ps | 23.3 ps at SS, 29.3 ps at FF | `make target-clock-skew` on runs F and H |
-| Clock slew at every pin of the clock network | 85 ps at SS (constraints), 60 ps at TT (sign-off) | 93.5 ps at SS, 86.7 ps at TT at the top's `clkbuf_leaf_6_clk/A`; slice 77.0 ps at SS, 64.9 ps at TT | `make target-clock-slew` on runs F and H |
-| Clock slew, port skew, clock skew (slice) | sign-off's limits | 36.3 ps, 19.9 ps, 44.6 ps; `clocks` passed | slice sign-off of run F |
-| Clock slew, port skew, clock skew (top) | sign-off's limits | 44.3 ps, 10.7 ps, 28.5 ps; `clocks` passed | top sign-off of run H |
-| Power on the workload | reported | 56.74 mW a slice; 239.61 mW for the top with its four slices | slice sign-off of run F; partial top sign-off of run H |
-| Scan shift through every chain | every chain flushes | slice 4 chains of 1,292 to 1,295 flip-flops; top 20 chains, 19 on `core_clk` of 1,615 to 1,618 and one of 60, 3,252 shift cycles | `make scan-shift-slice` and `make scan-shift-top` on runs F and H |
-| SIGNOFF PASS at slice and top | one clean run | slice PASS (third sign-off run on run F's final database, after the record); top FAIL (stale pending rows, levels), electrical and record open | sign-offs of runs F and H |
+| Lookups per cycle, spread addresses | 2.0 | 2.000 | slice sign-off of run G, bench `+test=workload` |
+| Hit latency without contention | at most 11 cycles | 9 cycles | slice sign-off of run G, bench `+test=latency` |
+| Invalidation done under full traffic | at most 600 cycles | 522 cycles | slice sign-off of run G, bench `+test=invalidation` |
+| Done after the old epoch's last completion | at most 10 cycles | 5 cycles | slice sign-off of run G, bench `+test=invalidation` |
+| Line and branch coverage | at least 90% at each level | 100% at both levels, one listed exclusion | sign-offs of runs G and I |
+| Slice cells (estimate 22,000) | ceiling 44,000 in the limits | 30,518 synthesized; 30,883 placed with tree and hold buffers | slice run G |
+| Top cells of its own (estimate 17,000) | ceiling 34,000 in the limits | 38,600 synthesized; 50,222 in the final database | top run I |
+| Hold buffers | as few as the tree allows | slice 742 at the tree, 114 at global routing, 3 in the ECO; top 299 and 130 (run F: 9,213 and 340) | runs G and I |
+| SLVT share per level | at most 35% | 2.39% slice, 10.67% top | `make target-slvt` on runs G and I |
+| Starting slice utilization | 54% | 54.00% | slice run G, floorplan |
+| Die outline | slice 16,050 to 16,380 um2; top 86,200 to 88,000 um2 at 1.55 to 1.65 | slice 16,351 um2; top 87,071 um2 at 1.60 | sign-offs of runs G and I (`goals`) |
+| Channels between slices and to the die edge | at most 12 um | 8.616 um widest | `make target-channels`, top run I |
+| Setup slack at SS, slice | at least 0 | +15.8 ps | slice sign-off of run G |
+| Hold slack, slice | at least 0 | +6.7 ps at FF | slice sign-off of run G |
+| Setup slack at SS, top (slices by their Liberty) | at least 0 | **-3.2 ps**, one endpoint (run H +6.2 ps) | top sign-off of run I |
+| Hold slack, top (slices by their Liberty) | at least 0 | +4.6 ps at FF, in both modes | top sign-off of run I |
+| Flat timing across both levels | closes in both modes and corners, every crossing in its budget | setup -3.2 ps at SS, hold +4.6 ps at FF; no crossing over its setup budget; 303 slice-output crossings at SS under the budget's former hold minimum of 0 ps, and with the budgets of commit 7eb9aa2 on, 5 inputs of `u_slice2` at FF, down to -3.1 ps | `make flat-timing` on runs G and I, judged again with 7eb9aa2 |
+| Static IR drop, slice's share | at most 1.0% per rail | 0.40% on its worst rail (2.8 mV) | slice sign-off of run G |
+| Static IR drop, top's share | at most 1.0% per rail | 0.736% on its worst rail (5.1 mV) with each slice copy's 56.74 mW | top sign-off of run I |
+| Static IR drop, both levels | at most 2% per rail | 1.137% VSS, 1.112% VDD | `make target-ir` on runs G and I |
+| Slice clock pins against each other | at most 10 ps | 5.3 ps at SS, 4.4 ps at FF (run H 11.3 ps) | `make target-clock-skew` on runs G and I |
+| Spine registers against the slice copy they exchange data with | at most 30 ps | 21.5 ps at SS, 28.2 ps at FF | `make target-clock-skew` on runs G and I |
+| Clock slew at every pin of the clock network | 85 ps at SS (constraints), 60 ps at TT (sign-off) | 95.0 ps at SS, 87.9 ps at TT at the top's `clkbuf_leaf_6_clk/A`; slice 77.0 ps at SS, 64.9 ps at TT | `make target-clock-slew` on runs G and I |
+| Clock slew, port skew, clock skew (slice) | sign-off's limits | 36.3 ps, 19.9 ps, 44.6 ps; `clocks` passed | slice sign-off of run G |
+| Clock slew, port skew, clock skew (top) | sign-off's limits | 45.2 ps, 11.0 ps, 28.7 ps; `clocks` passed | top sign-off of run I |
+| Power on the workload | reported | 56.74 mW a slice; 239.62 mW for the top with its four slices | sign-offs of runs G and I |
+| Scan shift through every chain | every chain flushes | slice 4 chains of 1,292 to 1,295 flip-flops; top 20 chains, 19 on `core_clk` of 1,615 to 1,618 and one of 60, 3,252 shift cycles | `make scan-shift-slice` and `make scan-shift-top` on runs G and I |
+| SIGNOFF PASS at slice and top | one clean run | slice PASS in the whole run; top FAIL (setup -3.2 ps), electrical and record open | sign-offs of runs G and I |
 
 ## Test command
 
@@ -82,8 +80,9 @@ review finding that it covers, are listed in the Hazel-ATC test plan (`doc/test_
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff` on each (the slice first, since
 the top's `levels` check reads its run) and then the project's own checks. It takes several hours and runs outside
-CI; its failures stand in `signoff/pending`. Its whole run on a clean clone of commit 1426635 took 3 h 56 min and
-repeated the first pass's stages byte for byte (`runs/release_run.rst`). It pins the slice's flow to eight threads
+CI; its failures stand in `signoff/pending`. Its latest whole run, on a clean clone of commit 41865e5, took
+4 h 32 min (`runs/closure.rst`, section 12); the one on commit 1426635 took 3 h 56 min and repeated the first pass's
+stages byte for byte (`runs/release_run.rst`). It pins the slice's flow to eight threads
 and the top's to twelve, and overlaps the two levels where their inputs allow.
 
 ## Hand-off
@@ -140,19 +139,23 @@ CI.
 The design is not signed off. `signoff/pending` lists the failing checks of both levels and of the own checks
 with their figures. The items below are open as well.
 
-- The top has not been routed with the second pass's grid, clock tree, chains and budgets. Its static drop
-  (3.69% in run F, 0.70% by the grid estimate), the scan port buffer and shift hold at `scan_in[19]`, the clock
-  skew and slew checks and flat timing across both levels are therefore judged only at the top's floorplan, clock
-  tree or global routing (`runs/closure.rst`).
-- At trial G's global routing the response outputs stood 19.1 ps over their 400 ps budget on the spine's side, and
-  in the trials the four `scan_in` crossings of `u_slice1` stood 3.8 to 39 ps over theirs. The scan inputs'
-  crossings are timed in `func` only through the scan flop's unconditioned SI arc; they stay in the flat check.
-- The top's tree aims the spine 22 ps before the slices for the shift that routing brought in runs D and F. That
-  allowance rests on one run.
-- The slice's `rst_n` distribution reaches 0.335 ns of slew at FF at 18 of its loads (0.32 ns allowed), behind a
-  `BUFx16f` that drives 65 loads over a long wire, and one buffer input reads 0.32002 ns at SS. The ECO's slew
-  repair estimates wires from placement, since the resizer stops on the incremental global route, and so
-  estimated it finds nothing to repair. Splitting that load before routing is the next step.
+- The flow changes after commit 41865e5 (the slice's output hold budget of -45 ps, the top's hold of each slice
+  input until the copy's mean arrival, the ECO's slice clock match by buffer flavour and its budget arcs) are judged
+  by trials to global routing and on the routed databases of runs H and I, not by a whole run
+  (`runs/closure.rst`, section 12).
+- The top's ECO sizes cells on the routed parasitics and then routes them again; in run I its own timing read
+  +6.5 ps and the final extraction -3.2 ps. It has no second look after its routing yet.
+- The TDISP inputs cross the rowless channel between the west slices unbuffered, about 157 um. Closing M2 there
+  took `tdisp_iface[5]` from 0.442 to 0.3715 ns; trials that kept the channel's M2 to M4 closed or put the pins on
+  M6 were not clean at global routing. Rows in the channel, or the pins on an edge where the spine has rows, would
+  end the class.
+- The clock slew limit at SS (85 ps) was derived from the sign-off's 60 ps at TT by a cell's SS/TT ratio, where a
+  wire-driven slew has a ratio of about 1.08; both trees miss 60 ps at TT. A tree stage repaired to 68 ps at SS
+  was tried and left out, since it delayed the slices' trunk and tripled the top's balance stages.
+- A minimum input delay of -10 ps at the slice made its tree stage's hold repair stop at once (RSZ-0064); the
+  inputs keep 0 ps and the top holds its side.
+- The top's tree aims the spine 22 ps before the slices for the shift that routing brings. That allowance rests on
+  runs G to I.
 - Flat timing reads one SPEF that joins both levels. Coupling between a top wire and a slice wire is left out,
   since each level is extracted alone.
 - The top's own logic is 38,600 cells at synthesis against the 17,000 estimate (the limits' ceiling is 34,000, the
