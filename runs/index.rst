@@ -117,12 +117,12 @@ was not taken.
 3 Continuous integration
 ========================
 
-A rehearsal of ``.ci/run`` on a clean clone of commit dc4e302 with an empty
-``HOME`` passed in 29 min 17 s, over the aim of 20 minutes, while the top's
-sign-off of run I ran beside it on ten jobs with the own measurements and a
-partial slice sign-off on three. It has not been repeated on a quiet
-machine. The commits after dc4e302 change only records and
-``signoff/pending``.
+A rehearsal of ``.ci/run`` on a clean clone of commit 241563a with an empty
+``HOME`` and no other work on the machine passed in 18 min 55 s. One on
+commit dc4e302 passed in 29 min 17 s, over the aim of 20 minutes, while the
+top's sign-off of run I ran beside it on ten jobs with the own measurements
+and a partial slice sign-off on three. The commits after 241563a change only
+records.
 
 Two rehearsals of ``.ci/run`` ran on clean clones with an empty ``HOME``
 beside other work: on commit ab9ea96 it passed in 20 min 10 s, with the

@@ -155,7 +155,7 @@ with their figures. The items below are open as well.
 - A minimum input delay of -10 ps at the slice made its tree stage's hold repair stop at once (RSZ-0064); the
   inputs keep 0 ps and the top holds its side.
 - The top's tree aims the spine 22 ps before the slices for the shift that routing brings. That allowance rests on
-  runs G to I.
+  top runs H and I.
 - Flat timing reads one SPEF that joins both levels. Coupling between a top wire and a slice wire is left out,
   since each level is extracted alone.
 - The top's own logic is 38,600 cells at synthesis against the 17,000 estimate (the limits' ceiling is 34,000, the
