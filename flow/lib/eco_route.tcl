@@ -92,8 +92,9 @@ proc eco_resize {name master_name reason} {
 }
 
 # A buffer or delay cell ahead of some loads of a net, placed at the first
-# load, with the hold slack at those loads before
-proc eco_insert_buffer {net_name load_names master_name reason} {
+# load or at the location given (um), with the hold slack at those loads
+# before
+proc eco_insert_buffer {net_name load_names master_name reason {location ""}} {
   set net [get_nets -quiet $net_name]
   if {[llength $net] != 1} {
     error "eco: no net $net_name"
@@ -117,12 +118,15 @@ proc eco_insert_buffer {net_name load_names master_name reason} {
 
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
-  set first [sta::sta_to_db_inst [get_cells -of_objects [lindex $loads 0]]]
-  lassign [$first getLocation] x y
+  if {$location eq ""} {
+    set first [sta::sta_to_db_inst [get_cells -of_objects [lindex $loads 0]]]
+    lassign [$first getLocation] x y
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
   incr ::eco_route_serial
   set buffer_name eco_buffer_$::eco_route_serial
   insert_buffer -buffer_cell [lindex [get_lib_cells */$master_name] 0] -net $net -load_pins $loads \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -location $location \
     -buffer_name $buffer_name -net_name eco_net_$::eco_route_serial
 
   # The tool may number the names that it is given
@@ -147,7 +151,13 @@ proc eco_insert_buffer {net_name load_names master_name reason} {
 # again. No net is added or split, so the extracted parasitics of every net
 # stand; the resizer's own setup repair rebuilds the nets that it touches
 # from global routes and stopped on a routed top (RSZ-0074).
-proc eco_size_up {setup_target hold_floor reason {rounds 4}} {
+# With max_net_pins above 0, a cell on a net of more pins than that keeps
+# its size: its new master moves its pins, so the whole net is routed
+# again, and a net of many pins routed again changes the timing of every
+# path through it. In top run I the ECO resized the BUFx10 driving 85
+# loads and a gate on that net; the net's route changed, and the final
+# extraction read 9.7 ps less setup than the ECO's own timing.
+proc eco_size_up {setup_target hold_floor reason {rounds 4} {max_net_pins 0}} {
   # Masters by family (the name before the drive) and flavour
   set families [dict create]
   foreach lib [[ord::get_db] getLibs] {
@@ -197,6 +207,7 @@ proc eco_size_up {setup_target hold_floor reason {rounds 4}} {
         set inst [sta::sta_to_db_inst $sta_inst]
         if {$inst eq "NULL" || [dict exists $tried [$inst getName]]} continue
         dict set tried [$inst getName] 1
+        if {$max_net_pins > 0 && [eco_route_largest_net $inst] > $max_net_pins} continue
         set master [$inst getMaster]
         set name [$master getName]
         if {![regexp {^(.+?)(x[0-9p]+f?)_ASAP7_75t_(R|L|SL)$} $name -> family drive vt]} continue
@@ -230,6 +241,138 @@ proc eco_size_up {setup_target hold_floor reason {rounds 4}} {
   }
   puts [format "after sizing: setup at ss %.1f ps, hold at ff %.1f ps, %d cells larger" \
           [eco_worst_slack max] [eco_worst_slack min] $kept]
+}
+
+# The most pins of any signal net on a cell
+proc eco_route_largest_net {inst} {
+  set most 0
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set most [expr {max($most, [$net getITermCount] + [$net getBTermCount])}]
+  }
+  return $most
+}
+
+# Pins over their slew limit at any loaded corner, each with its slew in
+# the timer's unit (ps)
+proc eco_slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name slew]} continue
+    if {![dict exists $pins $pin_name] || $slew > [dict get $pins $pin_name]} {
+      dict set pins $pin_name $slew
+    }
+  }
+  return $pins
+}
+
+# An input port's load that misses its slew limit after routing is moved to
+# the row site nearest the port's pin, so that the port's wire runs the
+# shortest way to it. The global-routing repair places a buffer for a long
+# port net along the way to the net's far loads: in top run I the load of
+# tdisp_iface[5] stood 13 um south of the west channel's east end, and the
+# port's wire of 41 fF reached it at 0.372 ns at SS, where the TDISP inputs
+# whose loads stood at the channel's end took 13 fF and at most 0.111 ns.
+# Only a port net with one load, a buffer, is handled. The moved cell is a
+# change of the list, so it is legalized and its nets are routed again.
+proc eco_move_port_loads {violators reason} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set moved 0
+  dict for {pin_name slew} $violators {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} continue
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    if {$net eq "NULL" || [$net getBTermCount] != 1 || [$net getITermCount] != 1} continue
+    set port [lindex [$net getBTerms] 0]
+    if {[$port getIoType] ne "INPUT"} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set box [$port getBBox]
+    set px  [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py  [expr {([$box yMin] + [$box yMax]) / 2}]
+    set width [[$inst getMaster] getWidth]
+    # The nearest point of any row that holds the cell
+    set best ""
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box xMax] - [$row_box xMin] < $width} continue
+      set x [expr {min(max($px, [$row_box xMin]), [$row_box xMax] - $width)}]
+      set y [$row_box yMin]
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $x $y]
+      }
+    }
+    if {$best eq ""} continue
+    lassign [$inst getLocation] old_x old_y
+    lassign $best distance x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    eco_route_log move $inst [eco_route_db_name $inst] [[$inst getMaster] getName] [[$inst getMaster] getName] \
+      [eco_route_db_name $net] - [format "%s; slew %.0f ps; from (%.1f, %.1f) to (%.1f, %.1f) um, %.1f um from the pin" \
+                                    $reason $slew [expr {double($old_x) / $dbu}] [expr {double($old_y) / $dbu}] \
+                                    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($distance) / $dbu}]]
+    incr moved
+  }
+  puts "eco: $moved port loads moved to their pins"
+}
+
+# A net whose loads miss their slew limit after routing, with at least
+# min_loads loads, gets a buffer of its driver's size ahead of the half of
+# its loads with the most setup slack at SS, placed at their centre, so that
+# the loads on its paths of least slack stay on the driver and each part
+# carries about half the wire. In top run I one net of 85 loads within
+# 25 x 5 um took 68 fF and routed at up to 0.329 ns at its loads, and the
+# top's worst setup path ran through it. Port nets and clock nets are left
+# alone.
+proc eco_split_slew_nets {violators min_loads reason} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set nets  [dict create]
+  dict for {pin_name slew} $violators {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} continue
+    set sta_net [get_nets -of_objects $pin]
+    set net [sta::sta_to_db_net $sta_net]
+    if {$net eq "NULL" || [$net getBTermCount] > 0 || [$net getSigType] ne "SIGNAL"} continue
+    if {[get_property $pin is_clock] || [dict exists $nets [$net getName]]} continue
+    dict set nets [$net getName] [list $sta_net $slew]
+  }
+  set split 0
+  dict for {name entry} $nets {
+    lassign $entry sta_net slew
+    set drivers [get_pins -quiet -of_objects $sta_net -filter "direction == output"]
+    set loads   [get_pins -quiet -of_objects $sta_net -filter "direction == input"]
+    if {[llength $drivers] != 1 || [llength $loads] < $min_loads} continue
+    set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $drivers]]
+    set driver_master [[$driver_inst getMaster] getName]
+    if {![regexp {^BUF.*_ASAP7_75t_(R|L|SL)$} $driver_master]} {
+      set driver_master BUFx6f_ASAP7_75t_[lindex [split $driver_master _] end]
+    }
+    set points {}
+    foreach load $loads {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] x y
+      set slack [get_property $load slack_max]
+      if {$slack eq "" || abs($slack) > 1e20} {
+        set slack 1e6
+      }
+      lappend points [list [get_full_name $load] $x $y $slack]
+    }
+    set points [lsort -real -decreasing -index 3 $points]
+    set moved  [lrange $points 0 [expr {[llength $points] / 2 - 1}]]
+    set cx [expr {[tcl::mathop::+ {*}[lmap point $moved {lindex $point 1}]] / double([llength $moved]) / $dbu}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap point $moved {lindex $point 2}]] / double([llength $moved]) / $dbu}]
+    eco_insert_buffer [get_full_name $sta_net] [lmap point $moved {lindex $point 0}] $driver_master \
+      [format "%s; %d of %d loads, slew %.0f ps" $reason [llength $moved] [llength $loads] $slew] \
+      [list $cx $cy]
+    incr split
+  }
+  puts "eco: $split nets split for slew"
 }
 
 # A list of edits, one a line, with the names of the timing reports:
@@ -471,7 +614,7 @@ proc eco_route_check {stage} {
 
 proc eco_route_write {} {
   set channel [open $::eco_route_report w]
-  puts $channel [format "# %d changes; slack before in ps: setup at a resized output, setup at the path endpoint for size_up, hold at the loads of an insert, the worst slack before a repair" \
+  puts $channel [format "# %d changes; slack before in ps: setup at a resized output, setup at the path endpoint for size_up, hold at the loads of an insert, the worst slack before a repair, none for a move" \
                    [llength $::eco_route_changes]]
   puts $channel [format "# %-6s %-48s %-26s %-26s %-40s %8s  %s" \
                    kind instance old_master new_master net slack reason]
