@@ -95,7 +95,8 @@ foreach lib_corner [string tolower $corners] {
 # margin of 10 ps.
 set eco_setup_margin 10.0
 set eco_hold_margin  2.0
-# A pass after the first acts only below these, on extracted parasitics
+# Setup under this floor after the swaps is repaired by sizing, and a pass
+# after the first acts only below it, on extracted parasitics
 set eco_recheck_floor 2.0
 # A cell on a net of more than 16 pins keeps its size (eco_size_up): 13 of
 # the 215 cells that top run I resized sat on such nets, one of them on a
@@ -134,9 +135,21 @@ balance_slice_clock_pins $report_dir/$eco_stage.slice_clock.rpt
 # Flavour swaps on failing paths
 # ----------------------------------------------------------------------------
 # The slices are timed by their routed views, which the top's tree did not
-# yet have. The flavours share outline and pins, so no cell or wire moves.
-# A setup miss that the swaps leave goes to the repair below.
-eco_swap_to_slvt 3.0 $report_dir/$eco_stage.swaps.rpt warn
+# yet have. The flavours share outline and pins, so no cell or wire moves,
+# and the swaps take setup to the full margin. Only a miss of the floor that
+# they leave goes to the sizing below, whose routing changes wires: on run
+# I's routed database, swaps to 10 ps reach +9.4 ps at SS with 1,532 cells,
+# against +3.1 ps with 1,101 cells at 3 ps, from where run I's sizing read
+# +6.5 ps before its routing and -3.2 ps after it.
+# A fall of hold at FF below 5 ps stops the swaps with an error; the hold
+# swaps and the hold repair below mend it, so it is reported and the pass
+# goes on.
+if {[catch {eco_swap_to_slvt $eco_setup_margin $report_dir/$eco_stage.swaps.rpt warn} message]} {
+  if {![string match "hold at ff fell from *" $message]} {
+    error $message
+  }
+  puts "warning: $message; the hold swaps and the hold repair follow"
+}
 
 # Hold misses after routing sit on scan paths into registers whose clock
 # comes late. Their gates and launching flops move to RVT where setup keeps
@@ -162,13 +175,13 @@ if {$eco_pass == 1 && [info exists ::env(TOP_ECO_EDITS)] && $::env(TOP_ECO_EDITS
 }
 
 set violators  [eco_slew_violators]
-set setup_miss [expr {[eco_worst_slack max] < $eco_setup_margin}]
 set hold_miss  [expr {[eco_worst_slack min] < $eco_hold_margin}]
 set slew_miss  [expr {[dict size $violators] > 0}]
+# Sizing routes nets again, so it repairs setup to the margin only where
+# the swaps leave it under the floor. A later pass repairs hold only under
+# 0 ps.
+set setup_miss [expr {[eco_worst_slack max] < $eco_recheck_floor}]
 if {$eco_pass > 1} {
-  # A later pass repairs to the margins, but only what is under the floor
-  # after the swaps
-  set setup_miss [expr {[eco_worst_slack max] < $eco_recheck_floor}]
   set hold_miss  [expr {[eco_worst_slack min] < 0}]
 }
 set when [expr {$eco_pass == 1 ? "after the swaps" : "after the swaps of pass $eco_pass, on extracted parasitics"}]

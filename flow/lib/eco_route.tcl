@@ -475,22 +475,76 @@ proc eco_route_finish {fill_cells stage route_options} {
   }
   puts "eco: $cleared fill cells taken out"
 
-  # Legalization of the changed cells alone
+  # Legalization of the changed cells alone. A cell that a repair inserted
+  # stands where the repair put it, off the rows, and the window above is
+  # read on row boundaries, so it may clear no fill for such a cell: on run
+  # I's routed database five inserted buffers found no room (DPL-0036). The
+  # legalization is then tried again with the fill cleared in wider windows,
+  # each row that the window overlaps.
   set free [dict create]
   foreach inst $changed {
     dict set free [$inst getName] 1
   }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $free [$inst getName]]} continue
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+  foreach {margin_um row_margin} {0 0 4 2 10 4 20 8} {
+    if {$margin_um > 0} {
+      set windows {}
+      foreach inst $changed {
+        set box [$inst getBBox]
+        lappend windows [list [expr {[$box xMin] - $margin_um * $dbu}] [expr {[$box xMax] + $margin_um * $dbu}] \
+                              [expr {[$box yMin] - $row_margin * $row_height}] [expr {[$box yMax] + $row_margin * $row_height}]]
+      }
+      set cleared 0
+      dict for {row fills} $fill_rows {
+        set spans {}
+        foreach window $windows {
+          lassign $window x_min x_max y_min y_max
+          if {$row + $row_height > $y_min && $row < $y_max} {
+            lappend spans [list $x_min $x_max]
+          }
+        }
+        if {[llength $spans] == 0} continue
+        set kept {}
+        foreach fill $fills {
+          set fill_box [$fill getBBox]
+          set near 0
+          foreach span $spans {
+            if {[$fill_box xMax] > [lindex $span 0] && [$fill_box xMin] < [lindex $span 1]} {
+              set near 1
+              break
+            }
+          }
+          if {$near} {
+            odb::dbInst_destroy $fill
+            incr cleared
+          } else {
+            lappend kept $fill
+          }
+        }
+        dict set fill_rows $row $kept
+      }
+      puts "eco: legalization tried again, $cleared more fill cells taken out within $margin_um um and $row_margin rows"
     }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[dict exists $free [$inst getName]]} continue
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    utl::teeStringBegin
+    set failed [catch {detailed_placement} message]
+    set log [utl::teeStringEnd]
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    if {!$failed} break
+    if {$margin_um == 20 || ![regexp {\[ERROR DPL-0036\][^\n]*} $log error_line]} {
+      error "eco: legalization failed: $message"
+    }
+    # The stage's log check passes an error line that the stage names as
+    # handled (scripts/stage_log.sh).
+    puts "handled: $error_line"
   }
   filler_placement $fill_cells
   global_connect
