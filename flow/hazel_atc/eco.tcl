@@ -112,10 +112,13 @@ puts [format "eco pass %d: setup at ss %.1f ps, hold at ff %.1f ps, %d pins over
         $eco_pass $setup_start $hold_start $slew_start]
 set act [expr {$eco_pass == 1 || $setup_start < $eco_recheck_floor || $hold_start < 0 || $slew_start > 0}]
 
+# The status names the figures that the pass read at its start; after its
+# routing the timer's parasitics are stale, so none are given from then.
 proc eco_write_status {saved routed} {
   set channel [open $::env(TOP_ECO_STATUS) w]
   puts $channel [list pass $::eco_pass saved $saved routed $routed \
-                   setup_ps [format "%.1f" [eco_worst_slack max]] hold_ps [format "%.1f" [eco_worst_slack min]]]
+                   read_setup_ps [format "%.1f" $::setup_start] read_hold_ps [format "%.1f" $::hold_start] \
+                   read_slew_pins $::slew_start]
   close $channel
 }
 
