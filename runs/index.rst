@@ -32,6 +32,8 @@ slice_route F  2026-12-26  see [7]    atc_slice  whole run [7]   +15.8     0.0  
 top_route H    2026-12-26  see [7]    hazel_atc  whole run [7]   +6.2      0.0        +4.0 (FF)       none         0            see [3]       85.98% [3]
 slice_route G  2026-12-26  41865e5    atc_slice  whole run [8]   +15.8     0.0        +6.7 (FF)       none         0            4,613 um2     55.78% [3]
 top_route I    2026-12-26  41865e5    hazel_atc  whole run [8]   -3.2      -3.2       +4.6 (FF)       none         0            see [3]       85.98% [3]
+slice_route H  2026-12-26  see [9]    atc_slice  whole run [9]   +15.8     0.0        +6.7 (FF)       none         0            4,613 um2     55.78% [3]
+top_route J    2026-12-26  see [9]    hazel_atc  whole run [9]   +10.3     0.0        +2.6 (FF)       none         0            see [3]       85.98% [3]
 =============  ==========  =========  =========  ==============  ========  =========  ==============  ===========  ===========  ============  ===========
 
 [1] Run A of the slice used a netlist synthesized at 01:23 from the working
@@ -75,6 +77,13 @@ commit 41865e5, run whole with nothing changed during the run
 (``closure.rst``, section 12). Slice run G's final database equals run F's
 byte for byte.
 
+[9] Slice run H and top run J are ``make signoff`` on a clean clone of
+commit 348f3b4, brought forward to c5692a9 and then to 06f14fe before either
+level's ECO stage started; those two commits change only the top's ECO
+script and the ECO library, which no earlier stage reads, and no stage ran
+twice (``closure.rst``, section 13). Slice run H's final database equals run
+G's byte for byte.
+
 2 Records
 =========
 
@@ -99,17 +108,19 @@ that followed.
   hold buffers and chains by clock-tree leaf, scan ports and chain balance,
   the top's clock tree, boundary budgets, the ECO stage and top trial G;
   the whole runs F and H; the third pass (slice run G, top run I), the hold
-  minimums of the budgets, the slice clock pins and clock slew
+  minimums of the budgets, the slice clock pins and clock slew; the fourth
+  pass (slice run H, top run J) and the ECO in passes
 
 ``signoff.csv`` is a generated file, written by ``signoff run
-signoff/atc_slice.toml --record`` on slice run F's final database; the
+signoff/atc_slice.toml --record`` on slice run F's final database and by
+``signoff run signoff/hazel_atc.toml --record`` on top run J's; the
 sign-off's ``record`` check compares later runs with it.
 
 ``hazel_atc_readme.png`` is written by ``make readme-image`` from top run
-I's final DEF. The pictures ``atc_slice_place.png``, ``atc_slice_final.png``
+J's final DEF. The pictures ``atc_slice_place.png``, ``atc_slice_final.png``
 and ``hazel_atc_final.png`` are generated files, written by ``make
 slice-image`` and ``make top-image`` from the placed and final databases
-of slice run F (equal to run G's) and the final database of top run I. ``hazel_atc_place.png``
+of slice run F (equal to runs G and H) and the final database of top run J. ``hazel_atc_place.png``
 is the placed top of run E of the first pass, from ``make top-image``; the
 placed picture of run H drew the blocks and the keep-out but no cell, and
 was not taken.

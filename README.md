@@ -8,61 +8,63 @@ epoch table for 64 interfaces, the in-flight DMA counters, the page-table walker
 
 ![Top after routing: the die, and the spine round the monitor's keep-out](runs/hazel_atc_readme.png)
 
-The picture shows top run I's final layout: on the left the die with its four slice copies (blue) and the spine
+The picture shows top run J's final layout: on the left the die with its four slice copies (blue) and the spine
 between them, on the right a 40 um square of the spine round the thermal monitor's keep-out (red, no cells and no
 M1 to M5 routing) and its 2 um halo (orange frame), where each standard cell shows as a grey frame. It is drawn by
 `make readme-image`; the other pictures are in `runs/`.
 
-The design is **not signed off**. The latest whole run, `make signoff` on a clean clone of commit 41865e5 (slice run
-G and top run I, `runs/closure.rst`, section 12), gave **SIGNOFF PASS at the slice** in the run itself, its record
-included. The top's sign-off failed on setup at SS (-3.2 ps at one endpoint after the ECO's rerouting) and stayed
-open on two electrical items (the input `tdisp_iface[5]`, 0.3715 ns of slew against 0.32 ns across the rowless west
-channel, and 19 loads of one placement buffer at FF, up to 0.3265 ns) and on `record`; its `levels`, `ir` (0.736%
-with each slice's current) and DRC passed. Of the own checks, scan shift, floorplan, targets, clock skew and the
-summed static drop (1.137%) pass; clock slew fails at the top's `clkbuf_leaf_6_clk/A` (95.0 ps at SS) and at both
-levels at TT, and flat timing fails on the top's setup miss and on the budgets' hold minimums. Since that run the
-slice's output hold budget, the top's hold of the slice inputs, the ECO's slice clock match and budget arcs, and
-the flat check's bounds have changed; they are judged by trials and on the databases of runs H and I, not yet by a
-whole run. The open items stand in `signoff/pending`. The RTL is frozen at commit 124d0eb (section 12 of the specification); later RTL changes need a
-reason from a report, a review or a failing test.
+The design is **not signed off**. The latest whole run, `make signoff` on a clean clone of commit 348f3b4 brought
+forward to 06f14fe before its ECO stages (slice run H and top run J, `runs/closure.rst`, section 13), gave
+**SIGNOFF PASS at the slice** in the run itself. At the top every check of the sign-off passed (setup +10.3 ps at
+SS, hold +2.6 ps at FF, electrical at every corner, `levels`, `ir`, DRC and LVS) but `record`, which had no top
+figures yet, and two rows of `signoff/pending` that had listed setup and electrical as open. With those rows
+removed, `signoff run signoff/hazel_atc.toml --record` on the same final database gave **SIGNOFF PASS at the top**
+(28 passed, `record` not applicable in the run that writes the figures), and the top's figures now stand in
+`runs/signoff.csv`. The design is still not signed off, since own checks fail: of the own checks, scan shift,
+floorplan, targets, clock skew and the summed static drop (1.137%) pass; clock slew fails at the top's
+`clkbuf_leaf_6_clk/A` (105.2 ps at SS) and at both levels at TT, and flat timing fails on hold at FF
+(-5.0 ps from `u_slice2` into the spine's walk queue of that copy) and on 41 crossings under their budget's hold
+minimum. The open items stand in `signoff/pending`. The RTL is frozen at commit 124d0eb (section 12 of the
+specification); later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Each figure below names the run that gave it and its commit; runs are listed in `runs/index.rst`. Slice run G and
-top run I are `make signoff` on a clean clone of commit 41865e5, run whole (`runs/closure.rst`, section 12); slice
-run G's final database equals slice run F's byte for byte. Their sign-off figures come from the run's `signoff run`
-on each level, and the own checks' from its third part. Timing that rests on the SRAMs uses their typical-only views with a 10% derate.
+Each figure below names the run that gave it and its commit; runs are listed in `runs/index.rst`. Slice run H and
+top run J are `make signoff` on a clean clone of commit 348f3b4, brought forward to 06f14fe (the top's ECO script and
+the ECO library only) before either ECO stage started (`runs/closure.rst`, section 13); slice run H's final database
+equals slice runs F and G byte for byte. Their sign-off figures come from the run's `signoff run` on each level, and
+the own checks' from its third part. Timing that rests on the SRAMs uses their typical-only views with a 10% derate.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Lookups per cycle, spread addresses | 2.0 | 2.000 | slice sign-off of run G, bench `+test=workload` |
-| Hit latency without contention | at most 11 cycles | 9 cycles | slice sign-off of run G, bench `+test=latency` |
-| Invalidation done under full traffic | at most 600 cycles | 522 cycles | slice sign-off of run G, bench `+test=invalidation` |
-| Done after the old epoch's last completion | at most 10 cycles | 5 cycles | slice sign-off of run G, bench `+test=invalidation` |
-| Line and branch coverage | at least 90% at each level | 100% at both levels, one listed exclusion | sign-offs of runs G and I |
-| Slice cells (estimate 22,000) | ceiling 44,000 in the limits | 30,518 synthesized; 30,883 placed with tree and hold buffers | slice run G |
-| Top cells of its own (estimate 17,000) | ceiling 34,000 in the limits | 38,600 synthesized; 50,222 in the final database | top run I |
-| Hold buffers | as few as the tree allows | slice 742 at the tree, 114 at global routing, 3 in the ECO; top 299 and 130 (run F: 9,213 and 340) | runs G and I |
-| SLVT share per level | at most 35% | 2.39% slice, 10.67% top | `make target-slvt` on runs G and I |
-| Starting slice utilization | 54% | 54.00% | slice run G, floorplan |
-| Die outline | slice 16,050 to 16,380 um2; top 86,200 to 88,000 um2 at 1.55 to 1.65 | slice 16,351 um2; top 87,071 um2 at 1.60 | sign-offs of runs G and I (`goals`) |
-| Channels between slices and to the die edge | at most 12 um | 8.616 um widest | `make target-channels`, top run I |
-| Setup slack at SS, slice | at least 0 | +15.8 ps | slice sign-off of run G |
-| Hold slack, slice | at least 0 | +6.7 ps at FF | slice sign-off of run G |
-| Setup slack at SS, top (slices by their Liberty) | at least 0 | **-3.2 ps**, one endpoint (run H +6.2 ps) | top sign-off of run I |
-| Hold slack, top (slices by their Liberty) | at least 0 | +4.6 ps at FF, in both modes | top sign-off of run I |
-| Flat timing across both levels | closes in both modes and corners, every crossing in its budget | setup -3.2 ps at SS, hold +4.6 ps at FF; no crossing over its setup budget; 303 slice-output crossings at SS under the budget's former hold minimum of 0 ps, and with the budgets of commit 7eb9aa2 on, 5 inputs of `u_slice2` at FF, down to -3.1 ps | `make flat-timing` on runs G and I, judged again with 7eb9aa2 |
-| Static IR drop, slice's share | at most 1.0% per rail | 0.40% on its worst rail (2.8 mV) | slice sign-off of run G |
-| Static IR drop, top's share | at most 1.0% per rail | 0.736% on its worst rail (5.1 mV) with each slice copy's 56.74 mW | top sign-off of run I |
-| Static IR drop, both levels | at most 2% per rail | 1.137% VSS, 1.112% VDD | `make target-ir` on runs G and I |
-| Slice clock pins against each other | at most 10 ps | 5.3 ps at SS, 4.4 ps at FF (run H 11.3 ps) | `make target-clock-skew` on runs G and I |
-| Spine registers against the slice copy they exchange data with | at most 30 ps | 21.5 ps at SS, 28.2 ps at FF | `make target-clock-skew` on runs G and I |
-| Clock slew at every pin of the clock network | 85 ps at SS (constraints), 60 ps at TT (sign-off) | 95.0 ps at SS, 87.9 ps at TT at the top's `clkbuf_leaf_6_clk/A`; slice 77.0 ps at SS, 64.9 ps at TT | `make target-clock-slew` on runs G and I |
-| Clock slew, port skew, clock skew (slice) | sign-off's limits | 36.3 ps, 19.9 ps, 44.6 ps; `clocks` passed | slice sign-off of run G |
-| Clock slew, port skew, clock skew (top) | sign-off's limits | 45.2 ps, 11.0 ps, 28.7 ps; `clocks` passed | top sign-off of run I |
-| Power on the workload | reported | 56.74 mW a slice; 239.62 mW for the top with its four slices | sign-offs of runs G and I |
-| Scan shift through every chain | every chain flushes | slice 4 chains of 1,292 to 1,295 flip-flops; top 20 chains, 19 on `core_clk` of 1,615 to 1,618 and one of 60, 3,252 shift cycles | `make scan-shift-slice` and `make scan-shift-top` on runs G and I |
-| SIGNOFF PASS at slice and top | one clean run | slice PASS in the whole run; top FAIL (setup -3.2 ps), electrical and record open | sign-offs of runs G and I |
+| Lookups per cycle, spread addresses | 2.0 | 2.000 | slice sign-off of run H, bench `+test=workload` |
+| Hit latency without contention | at most 11 cycles | 9 cycles | slice sign-off of run H, bench `+test=latency` |
+| Invalidation done under full traffic | at most 600 cycles | 522 cycles | slice sign-off of run H, bench `+test=invalidation` |
+| Done after the old epoch's last completion | at most 10 cycles | 5 cycles | slice sign-off of run H, bench `+test=invalidation` |
+| Line and branch coverage | at least 90% at each level | 100% at both levels, one listed exclusion | sign-offs of runs H and J |
+| Slice cells (estimate 22,000) | ceiling 44,000 in the limits | 30,518 synthesized; 30,883 placed with tree and hold buffers | slice run H |
+| Top cells of its own (estimate 17,000) | ceiling 34,000 in the limits | 38,600 synthesized; 50,259 in the final database | top run J |
+| Hold buffers | as few as the tree allows | slice 742 at the tree, 114 at global routing, 3 in the ECO; top 303 and 136, none in the ECO (run F: 9,213 and 340) | runs H and J |
+| SLVT share per level | at most 35% | 2.39% slice, 11.20% top | `make target-slvt` on runs H and J |
+| Starting slice utilization | 54% | 54.00% | slice run H, floorplan |
+| Die outline | slice 16,050 to 16,380 um2; top 86,200 to 88,000 um2 at 1.55 to 1.65 | slice 16,351 um2; top 87,071 um2 at 1.60 | sign-offs of runs H and J (`goals`) |
+| Channels between slices and to the die edge | at most 12 um | 8.616 um widest | `make target-channels`, top run J |
+| Setup slack at SS, slice | at least 0 | +15.8 ps | slice sign-off of run H |
+| Hold slack, slice | at least 0 | +6.7 ps at FF | slice sign-off of run H |
+| Setup slack at SS, top (slices by their Liberty) | at least 0 | +10.3 ps (run I -3.2 ps) | top sign-off of run J |
+| Hold slack, top (slices by their Liberty) | at least 0 | +2.6 ps at FF, in both modes | top sign-off of run J |
+| Flat timing across both levels | closes in both modes and corners, every crossing in its budget | setup +10.3 ps at SS; **hold -5.0 ps at FF** (`u_slice2/miss_entry[2]` into the spine's walk queue of that copy); no crossing over its setup budget; 41 crossings of `u_slice2` at SS under their budget's hold minimum | `make flat-timing` on runs H and J |
+| Static IR drop, slice's share | at most 1.0% per rail | 0.40% on its worst rail (2.8 mV) | slice sign-off of run H |
+| Static IR drop, top's share | at most 1.0% per rail | 0.736% on its worst rail (5.1 mV) with each slice copy's 56.74 mW | top sign-off of run J |
+| Static IR drop, both levels | at most 2% per rail | 1.137% VSS, 1.112% VDD | `make target-ir` on runs H and J |
+| Slice clock pins against each other | at most 10 ps | 2.5 ps at SS, 1.3 ps at FF (run I 5.3 ps) | `make target-clock-skew` on runs H and J |
+| Spine registers against the slice copy they exchange data with | at most 30 ps | 19.5 ps at SS, 26.2 ps at FF | `make target-clock-skew` on runs H and J |
+| Clock slew at every pin of the clock network | 85 ps at SS (constraints), 60 ps at TT (sign-off) | **105.2 ps at SS, 98.2 ps at TT** at the top's `clkbuf_leaf_6_clk/A` (run I 95.0 and 87.9 ps); slice 77.0 ps at SS, 64.9 ps at TT | `make target-clock-slew` on runs H and J |
+| Clock slew, port skew, clock skew (slice) | sign-off's limits | 36.3 ps, 19.9 ps, 44.6 ps; `clocks` passed | slice sign-off of run H |
+| Clock slew, port skew, clock skew (top) | sign-off's limits | 43.6 ps, 19.4 ps, 35.0 ps; `clocks` passed | top sign-off of run J |
+| Power on the workload | reported | 56.74 mW a slice; 239.64 mW for the top with its four slices | sign-offs of runs H and J |
+| Scan shift through every chain | every chain flushes | slice 4 chains of 1,292 to 1,295 flip-flops; top 20 chains, 19 on `core_clk` of 1,615 to 1,618 and one of 60, 3,252 shift cycles | `make scan-shift-slice` and `make scan-shift-top` on runs H and J |
+| SIGNOFF PASS at slice and top | one clean run | slice PASS in the whole run; top PASS in the recording run on run J's final database (the whole run's own top sign-off failed only on two stale pending rows, with `record` open) | sign-offs of runs H and J |
 
 ## Test command
 
@@ -80,9 +82,10 @@ review finding that it covers, are listed in the Hazel-ATC test plan (`doc/test_
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff` on each (the slice first, since
 the top's `levels` check reads its run) and then the project's own checks. It takes several hours and runs outside
-CI; its failures stand in `signoff/pending`. Its latest whole run, on a clean clone of commit 41865e5, took
-4 h 32 min (`runs/closure.rst`, section 12); the one on commit 1426635 took 3 h 56 min and repeated the first pass's
-stages byte for byte (`runs/release_run.rst`). It pins the slice's flow to eight threads
+CI; its failures stand in `signoff/pending`. Its latest whole run, on a clean clone of commit 348f3b4 brought
+forward to 06f14fe before its ECO stages, took 4 h 11 min (`runs/closure.rst`, section 13); the one on commit
+41865e5, run whole with nothing changed, took 4 h 32 min (section 12), and the one on commit 1426635 took 3 h 56 min
+and repeated the first pass's stages byte for byte (`runs/release_run.rst`). It pins the slice's flow to eight threads
 and the top's to twelve, and overlaps the two levels where their inputs allow.
 
 ## Hand-off
@@ -139,23 +142,23 @@ CI.
 The design is not signed off. `signoff/pending` lists the failing checks of both levels and of the own checks
 with their figures. The items below are open as well.
 
-- The flow changes after commit 41865e5 (the slice's output hold budget of -45 ps, the top's hold of each slice
-  input until the copy's mean arrival, the ECO's slice clock match by buffer flavour and its budget arcs) are judged
-  by trials to global routing and on the routed databases of runs H and I, not by a whole run
-  (`runs/closure.rst`, section 12).
-- The top's ECO sizes cells on the routed parasitics and then routes them again; in run I its own timing read
-  +6.5 ps and the final extraction -3.2 ps. It has no second look after its routing yet.
-- The TDISP inputs cross the rowless channel between the west slices unbuffered, about 157 um. Closing M2 there
-  took `tdisp_iface[5]` from 0.442 to 0.3715 ns; trials that kept the channel's M2 to M4 closed or put the pins on
-  M6 were not clean at global routing. Rows in the channel, or the pins on an edge where the spine has rows, would
-  end the class.
+- Flat timing at FF: the spine's walk queue of `u_slice2` captures the copy's miss outputs with a clock 51 ps
+  after the launching register's, and misses hold by 5.0 ps, where the top's own sign-off on the slices' views
+  reads +2.6 ps (`runs/closure.rst`, section 13.2). The top's flow times the slices by their views and budgets
+  and does not see it.
+- The top's ECO runs in passes and re-times on extracted parasitics (section 13.1). In run J its first pass sized
+  nothing and the second changed nothing. Its move of a TDISP port load to its pin has acted on run I's routed
+  database only; in run J no TDISP input missed its slew limit, so the west inputs' margin rests on their routes
+  (run I 0.3715 ns, run J under 0.2971 ns at SS).
+- The TDISP inputs cross the rowless channel between the west slices unbuffered, about 157 um. Rows in the
+  channel, or the pins on an edge where the spine has rows, would end the class.
 - The clock slew limit at SS (85 ps) was derived from the sign-off's 60 ps at TT by a cell's SS/TT ratio, where a
   wire-driven slew has a ratio of about 1.08; both trees miss 60 ps at TT. A tree stage repaired to 68 ps at SS
   was tried and left out, since it delayed the slices' trunk and tripled the top's balance stages.
 - A minimum input delay of -10 ps at the slice made its tree stage's hold repair stop at once (RSZ-0064); the
   inputs keep 0 ps and the top holds its side.
 - The top's tree aims the spine 22 ps before the slices for the shift that routing brings. That allowance rests on
-  top runs H and I.
+  top runs H, I and J.
 - Flat timing reads one SPEF that joins both levels. Coupling between a top wire and a slice wire is left out,
   since each level is extracted alone.
 - The top's own logic is 38,600 cells at synthesis against the 17,000 estimate (the limits' ceiling is 34,000, the
