@@ -128,11 +128,14 @@ was not taken.
 3 Continuous integration
 ========================
 
-A rehearsal of ``.ci/run`` on a clean clone of commit 241563a with an empty
-``HOME`` and no other work on the machine passed in 18 min 55 s. One on
+A rehearsal of ``.ci/run`` on a clean clone of commit e10b0e0 with an empty
+``HOME`` passed in 24 min 32 s, over the aim of 20 minutes, with a sign-off
+run of the top on ten jobs beside it. A rehearsal on a clean clone of commit
+241563a with an empty ``HOME`` and no other work on the machine passed in
+18 min 55 s. One on
 commit dc4e302 passed in 29 min 17 s, over the aim of 20 minutes, while the
 top's sign-off of run I ran beside it on ten jobs with the own measurements
-and a partial slice sign-off on three. The commits after 241563a change only
+and a partial slice sign-off on three. The commits after e10b0e0 change only
 records.
 
 Two rehearsals of ``.ci/run`` ran on clean clones with an empty ``HOME``
