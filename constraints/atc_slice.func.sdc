@@ -30,6 +30,13 @@ set_load 25 [get_ports err_*]
 set_load 25 [get_ports -filter "direction == output" {miss_*}]
 set_load 20 [get_ports scan_out*]
 
+# Hold is timed at the least load that the top gives an output: the smallest
+# in top run J's routed layout was 0.82 fF (u_slice2/lkp_credit), taken down
+# to 0.5 fF. Timed at the largest load, the outputs met the budget's minimum,
+# yet with the top's real wire flat timing put miss_entry[2] of u_slice2
+# 4.5 ps before it at FF.
+set_load -min 0.5 [all_outputs]
+
 # The sign-off's clock slew limit of 60 ps holds at the typical corner. The
 # kit's clock buffers switch 1.46 times slower at the slow corner, so the
 # limit there is 85 ps.

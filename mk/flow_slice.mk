@@ -142,7 +142,9 @@ slice-gds: $(SLICE_RESULTS)/6_final.gds
 # ----------------------------------------------------------------------------
 # One session a corner, from the routed slice
 SLICE_VIEWS = $(SLICE_RESULTS)/atc_slice.lef $(SLICE_RESULTS)/atc_slice_ss.lib $(SLICE_RESULTS)/atc_slice_ss.insertion \
-              $(SLICE_RESULTS)/atc_slice_tt.lib $(SLICE_RESULTS)/atc_slice_ff.lib $(SLICE_RESULTS)/atc_slice_ff.insertion
+              $(SLICE_RESULTS)/atc_slice_ss.hold_reference \
+              $(SLICE_RESULTS)/atc_slice_tt.lib $(SLICE_RESULTS)/atc_slice_ff.lib $(SLICE_RESULTS)/atc_slice_ff.insertion \
+              $(SLICE_RESULTS)/atc_slice_ff.hold_reference
 
 $(SLICE_VIEWS) &: $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef $(SLICE_FLOW_DIR)/views.tcl
 	$(call slice_stage,$(SLICE_FLOW_DIR)/views.tcl,$<,15_views_ss,SLICE_CORNER=SS)
@@ -159,7 +161,9 @@ $(SLICE_PLACE_VIEWS) &: $(SLICE_RESULTS)/6_place.odb $(SLICE_FLOW_DIR)/views.tcl
 # The globally routed slice's views, for the top's clock tree and routing
 SLICE_TREE_VIEW_DIR = $(SLICE_BUILD)/tree_views
 SLICE_TREE_VIEWS    = $(SLICE_TREE_VIEW_DIR)/atc_slice_ss.lib $(SLICE_TREE_VIEW_DIR)/atc_slice_ss.insertion \
-                      $(SLICE_TREE_VIEW_DIR)/atc_slice_ff.lib $(SLICE_TREE_VIEW_DIR)/atc_slice_ff.insertion
+                      $(SLICE_TREE_VIEW_DIR)/atc_slice_ss.hold_reference \
+                      $(SLICE_TREE_VIEW_DIR)/atc_slice_ff.lib $(SLICE_TREE_VIEW_DIR)/atc_slice_ff.insertion \
+                      $(SLICE_TREE_VIEW_DIR)/atc_slice_ff.hold_reference
 
 $(SLICE_TREE_VIEWS) &: $(SLICE_RESULTS)/8_grt.odb $(SLICE_FLOW_DIR)/views.tcl
 	$(call slice_stage,$(SLICE_FLOW_DIR)/views.tcl,$<,8_tree_views_ss,SLICE_CORNER=SS SLICE_VIEW_SOURCE=grt SLICE_VIEW_DIR=$(SLICE_TREE_VIEW_DIR))

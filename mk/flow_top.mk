@@ -100,7 +100,8 @@ top-place: $(TOP_RESULTS)/3_3_place.odb
 # From the clock tree on, setup is repaired at the slow corner and hold at
 # the fast one, in one session, with the slice's view of each corner.
 TOP_TWO_CORNERS = TOP_CORNERS="SS FF" TOP_SLICE_VIEWS=$(TOP_TREE_VIEWS) TOP_BUDGETS=1
-TOP_SLICE_TREE  = $(TOP_TREE_VIEWS)/atc_slice_ss.insertion $(TOP_TREE_VIEWS)/atc_slice_ff.lib
+TOP_SLICE_TREE  = $(TOP_TREE_VIEWS)/atc_slice_ss.insertion $(TOP_TREE_VIEWS)/atc_slice_ff.lib \
+                  $(TOP_TREE_VIEWS)/atc_slice_ss.hold_reference $(TOP_TREE_VIEWS)/atc_slice_ff.hold_reference
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_3_place.odb $(TOP_FLOW_DIR)/cts.tcl $(TOP_SLICE_TREE) \
                           flow/lib/scan_reorder.tcl $(TOP_BUDGET_FILES)
@@ -113,7 +114,8 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_grt.odb $(TOP_FLOW_DIR)/route.tcl
 	$(call top_stage,$(TOP_FLOW_DIR)/route.tcl,$<,5_route,TOP_SLICE_VIEWS=$(TOP_TREE_VIEWS))
 
 # The ECO and the final stage time the slices by their routed views.
-TOP_ECO_VIEWS = $(TOP_SLICE_VIEWS)/atc_slice_ss.lib $(TOP_SLICE_VIEWS)/atc_slice_ff.lib
+TOP_ECO_VIEWS = $(TOP_SLICE_VIEWS)/atc_slice_ss.lib $(TOP_SLICE_VIEWS)/atc_slice_ff.lib \
+                $(TOP_SLICE_VIEWS)/atc_slice_ss.hold_reference $(TOP_SLICE_VIEWS)/atc_slice_ff.hold_reference
 
 $(TOP_RESULTS)/5_route.spef: $(TOP_RESULTS)/5_route.odb $(TOP_FLOW_DIR)/extract.tcl
 	$(call top_stage,$(TOP_FLOW_DIR)/extract.tcl,$<,5_extract,TOP_SLICE_VIEWS=$(TOP_TREE_VIEWS) TOP_SPEF_OUT=$@)

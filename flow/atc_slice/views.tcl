@@ -39,6 +39,22 @@ if {$view_source ne "place"} {
   set insertion [open $view_dir/$view_name.insertion w]
   puts $insertion [format "%.1f" [mean_clock_arrival core_clk]]
   close $insertion
+
+  # The early clock arrival of the register that the budgets' minimum output
+  # delay counts from. The slice holds each output until this arrival plus
+  # the minimum and the hold uncertainty, and the top's repair reads its
+  # outputs so (budgets.tcl): the view's own clock-to-output arcs are the late
+  # path and read up to 51 ps later than the slice's earliest change at FF
+  # (top run J).
+  set reference [lindex [at_mean_arrival core_clk] end]
+  set early [get_property $reference arrival_min_rise]
+  if {![string is double -strict $early]} {
+    error "no early clock arrival at the budget's reference register [get_full_name $reference]"
+  }
+  set hold_reference [open $view_dir/$view_name.hold_reference w]
+  puts $hold_reference [format "%.1f" $early]
+  close $hold_reference
+  puts [format "budget reference %s: early clock arrival %.1f ps" [get_full_name $reference] $early]
 }
 
 # The abstract's obstructions follow the outermost wire of each layer, so

@@ -9,9 +9,11 @@
 # whole share of the cycle for setup instead, counted from the mean clock
 # arrival at the slice's registers as the budgets are. Once the tree is
 # built, an input's hold becomes the budget's minimum as well: the spine
-# holds the input until the copy's mean arrival. Outputs keep the views'
-# own hold arcs. The assigned arcs belong to the session: they change no
-# constraint and are not written with the database.
+# holds the input until the copy's mean arrival, and an output's early
+# clock-to-output arc becomes the time that the slice holds it: the early
+# clock arrival of the budget's reference register plus the minimum output
+# delay's 45 ps and the hold uncertainty. The assigned arcs belong to the
+# session: they change no constraint and are not written with the database.
 
 # ----------------------------------------------------------------------------
 # Budgets by slice port group
@@ -25,6 +27,11 @@ set slice_port_budgets {
   {scan_*}                     550
 }
 set slice_setup_uncertainty 30
+
+# Every slice output is held this long past the budget's reference register
+# (its minimum output delay of -45 ps), on top of the hold uncertainty
+set slice_output_hold     45
+set slice_hold_uncertainty 8
 
 proc slice_port_budget {port} {
   set base [lindex [split $port {[}] 0]
@@ -57,6 +64,18 @@ proc view_clock_tree_path {corner} {
     error "no max_clock_tree_path rise in atc_slice_$corner.lib"
   }
   return $latency
+}
+
+# The early clock arrival of the register that the slice's minimum output
+# delay counts from, from the clk pin, as the view's session measured it
+proc view_hold_reference {corner} {
+  set stream [open $::env(TOP_SLICE_VIEWS)/atc_slice_$corner.hold_reference]
+  set reference [string trim [read $stream]]
+  close $stream
+  if {![string is double -strict $reference]} {
+    error "no hold reference in atc_slice_$corner.hold_reference"
+  }
+  return $reference
 }
 
 proc view_insertion {corner} {
@@ -100,11 +119,22 @@ foreach lib_corner $corners {
 # no late derate. Pins that are tied inside the slice have no arc. In top
 # run H six inputs of u_slice2 changed up to 3.1 ps before the copy's mean
 # at FF, where the views' own hold arcs had been met.
+#
+# An output's early arc is the slice's own hold budget: the early arrival of
+# the reference register plus 45 ps and the 8 ps hold uncertainty, so that
+# the spine's capture registers are held to the budget's minimum. The views'
+# own arcs are the slice's late path: in top run J they read miss_entry[2]
+# of u_slice2 at FF 39 ps later than flat timing did, and flat hold missed
+# by 5.0 ps where the top's own timing read +33.7 on that path. The early arc
+# already carries the slice's early derate, so it takes none at the top.
 set slice_instances [get_cells -filter "ref_name == atc_slice" *]
 if {[llength $slice_instances] != 4} {
   error "expected 4 atc_slice instances, found [llength $slice_instances]"
 }
 set_timing_derate -late 1.0 -cell_delay $slice_instances
+if {$propagated} {
+  set_timing_derate -early 1.0 -cell_delay $slice_instances
+}
 sta::worst_slack_cmd max
 
 set assigned_arcs 0
@@ -124,7 +154,9 @@ foreach instance $slice_instances {
       set output_offset [view_clock_tree_path $corner]
       set input_offset  0.0
     }
-    dict set budget_offsets $name $corner [list $output_offset $input_offset]
+    set output_hold [expr {$propagated ? [view_hold_reference $corner] + $slice_output_hold \
+                                            + $slice_hold_uncertainty : 0.0}]
+    dict set budget_offsets $name $corner [list $output_offset $input_offset $output_hold]
     foreach pin [get_pins $name/*] {
       set port [get_property $pin lib_pin_name]
       if {$port eq "clk" || [llength [get_timing_edges -from $clock -to $pin]] == 0} {
@@ -133,6 +165,9 @@ foreach instance $slice_instances {
       set share [expr {$budget_period - $slice_setup_uncertainty - [slice_port_budget $port]}]
       if {[get_property $pin direction] eq "output"} {
         set_assigned_delay -cell -max {*}$scene -from $clock -to $pin [expr {$share + $output_offset}]
+        if {$propagated} {
+          set_assigned_delay -cell -min {*}$scene -from $clock -to $pin $output_hold
+        }
       } else {
         set_assigned_check -setup -max {*}$scene -clock rise -from $clock -to $pin [expr {$share - $input_offset}]
         if {$propagated} {
@@ -146,6 +181,7 @@ foreach instance $slice_instances {
 puts "slice port budgets: $assigned_arcs arcs assigned on [llength $slice_instances] slices"
 dict for {name offsets} $budget_offsets {
   dict for {corner pair} $offsets {
-    puts [format "  %s %s: offset %.1f ps on outputs, %.1f ps on inputs" $name $corner {*}$pair]
+    puts [format "  %s %s: offset %.1f ps on outputs, %.1f ps on inputs, outputs held %.1f ps" \
+            $name $corner {*}$pair]
   }
 }
