@@ -1012,6 +1012,27 @@ transition is 1.46 times slower at SS than at TT at equal load and input slew
 (102.6 ps against 70.2 ps at an input slew of 5 ps and a load of 92.2 fF), so
 60 ps at TT is about 87 ps at SS, and the limit is set a little below that.
 
+That ratio holds for a cell's own transition, not for the slew at the far end
+of a wire. On the clock pins over 60 ps at TT in top run J and slice run H,
+SS read only 1.07 to 1.17 times TT, and the trees, built on placement
+estimates, met 85 ps there while the routed layout read those pins 1.12 to
+1.33 times higher: top run J's worst was 105.2 ps at SS and 98.2 ps at TT at
+``clkbuf_leaf_6_clk/A``, slice run H's 64.9 ps at TT at ``clkbuf_leaf_2_clk/A``.
+The routed-database ECO of both levels therefore mends every clock net with
+an input pin over 64 ps at SS on the extracted parasitics (60 ps times 1.07).
+Where the net's loads, taken along the longer side of their box, stand in two
+groups more than 20 um apart, each group whose centre lies more than 30 um
+from the driver gets a ``BUFx12f`` repeater at that centre. In top run J one
+leaf buffer drove four clock gates 65 um north of it and four 65 um south,
+and the net ahead of it six leaf buffers beside its driver and that one
+62 um south. Otherwise the driver takes a ``BUFx16f``: in slice run H a
+``BUFx8`` drove eight leaf buffers within 41 um. Where the driver is a
+``BUFx16f`` already, the half of the loads farthest from it gets a repeater
+at their centre, if that lies more than 30 um away (top run J: ten loads
+over 45 um, with one of the tree builder's dummy loads beside the driver). A
+clock gate's own output net is left to its tree. The constraints' limit of
+85 ps is unchanged.
+
 10 Budgets
 ==========
 
@@ -1136,14 +1157,18 @@ added about 29 ps, so the worst crossings (``u_slice3/scan_out[3]`` and
 above that. With a minimum of 0 ps, 300 crossings at SS needed more than the
 budget gave.
 
-The slice's own timing meets the 45 ps with at least 20.7 ps to spare at FF
-(``miss_entry[2]``, global routing of the slice), so the budget adds no cell
-to the slice. That timing loads each output with the top's largest wire and
-counts the output from the register nearest the mean, whose clock carries the
-same derate as the launch. Flat timing, with the real wire and the mean taken
-between early and late arrival, put the slice's side as low as 23.6 ps at FF.
-The flat run checks the spine's side against the budget and the sum of both
-sides against the hold requirement.
+The slice's own timing counts the output from the register nearest the
+mean, whose clock carries the same derate as the launch. Timed with the
+top's largest wire on each output, it met the 45 ps with at least 19.1 ps to
+spare at FF (slice run H), yet flat timing of top run J, with the top's real
+wire, put ``u_slice2/miss_entry[2]`` 4.5 ps before the budget's minimum: a
+smaller load switches the output buffer sooner. Hold is therefore timed at
+the least load that the top gives an output, 0.5 fF (the smallest in top
+run J's routed layout was 0.82 fF, on ``u_slice2/lkp_credit``), given to
+every output as its minimum load. Timed so on slice run H's final layout,
+79 outputs came up to 13.2 ps short at FF, which the slice's hold repair now
+mends. The flat run checks the spine's side against the budget and the sum
+of both sides against the hold requirement.
 
 The flights are estimates until the first placed top gives extracted
 parasitics. The flat run across both levels and all four placements checks
@@ -1165,7 +1190,16 @@ the slice's clk pin plus the view's insertion delay. From the tree on, an
 input's hold check becomes that mean arrival, so the spine holds each input
 until then, as its minimum input delay of 0 ps says. In top run H six
 inputs of ``u_slice2`` changed up to 3.1 ps earlier at FF, where the views'
-own arcs had been met. Outputs keep the views' own hold arcs. The assigned arcs are a setting of the flow's sessions and are
+own arcs had been met. From the tree on, an output's early
+clock-to-output arc becomes the slice's hold budget: the early clock arrival
+at the register that the minimum output delay counts from, which the view's
+session writes for each corner, plus the 45 ps and the 8 ps of hold
+uncertainty, with no early derate at the top. The views' own arcs are the
+slice's late path, which the top's timer also used for hold: in top run J it
+read ``u_slice2/miss_entry[2]`` at FF 39 ps later than flat timing did, and
+the top read +33.7 ps of hold on a path that missed by 5.0 ps flat. The
+spine's capture registers are so held to the budget's minimum in the top's
+own repair. The assigned arcs are a setting of the flow's sessions and are
 not written with the database, so the sign-off constraints and the views
 are unchanged.
 

@@ -43,13 +43,22 @@ set eco_hold_margin  6.0
 set setup_miss [expr {[eco_worst_slack max] < $eco_setup_margin}]
 set hold_miss  [expr {[eco_worst_slack min] < $eco_hold_margin}]
 set slew_miss  [expr {[eco_slew_violations] > 0}]
+set clock_slew_limit 64.0
+set clock_slew_nets [eco_clock_slew_nets $clock_slew_limit]
+puts "eco: [dict size $clock_slew_nets] clock nets with a pin over $clock_slew_limit ps at ss"
 
-if {[llength $edits] > 0 || $setup_miss || $hold_miss || $slew_miss} {
+if {[llength $edits] > 0 || $setup_miss || $hold_miss || $slew_miss || [dict size $clock_slew_nets] > 0} {
   # The global router's capacities, as in the global-routing stage
   set_global_routing_layer_adjustment M2    0.40
   set_global_routing_layer_adjustment M3-M6 0.25
   eco_route_begin $report_dir/12_eco.changes.rpt
   eco_apply $edits
+  # The clock first, so that the repairs below time its new arrivals
+  if {[dict size $clock_slew_nets] > 0} {
+    eco_repair_clock_slew $clock_slew_nets "clock pin over $clock_slew_limit ps at ss"
+    set setup_miss [expr {[eco_worst_slack max] < $eco_setup_margin}]
+    set hold_miss  [expr {[eco_worst_slack min] < $eco_hold_margin}]
+  }
   # Setup: the next larger drive of each gate on a path under the margin,
   # kept where it helps (eco_size_up), with hold at FF held at the margin.
   if {$setup_miss} {

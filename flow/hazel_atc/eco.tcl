@@ -108,9 +108,13 @@ set eco_split_loads  16
 set setup_start [eco_worst_slack max]
 set hold_start  [eco_worst_slack min]
 set slew_start  [eco_slew_violations]
+set clock_slew_limit 64.0
+set clock_slew_nets  [eco_clock_slew_nets $clock_slew_limit]
 puts [format "eco pass %d: setup at ss %.1f ps, hold at ff %.1f ps, %d pins over their slew limit" \
         $eco_pass $setup_start $hold_start $slew_start]
-set act [expr {$eco_pass == 1 || $setup_start < $eco_recheck_floor || $hold_start < 0 || $slew_start > 0}]
+puts "eco pass $eco_pass: [dict size $clock_slew_nets] clock nets with a pin over $clock_slew_limit ps at ss"
+set act [expr {$eco_pass == 1 || $setup_start < $eco_recheck_floor || $hold_start < 0 || $slew_start > 0 ||
+               [dict size $clock_slew_nets] > 0}]
 
 # The status names the figures that the pass read at its start; after its
 # routing the timer's parasitics are stale, so none are given from then.
@@ -118,7 +122,7 @@ proc eco_write_status {saved routed} {
   set channel [open $::env(TOP_ECO_STATUS) w]
   puts $channel [list pass $::eco_pass saved $saved routed $routed \
                    read_setup_ps [format "%.1f" $::setup_start] read_hold_ps [format "%.1f" $::hold_start] \
-                   read_slew_pins $::slew_start]
+                   read_slew_pins $::slew_start read_clock_slew_nets [dict size $::clock_slew_nets]]
   close $channel
 }
 
@@ -190,12 +194,18 @@ if {$eco_pass > 1} {
 set when [expr {$eco_pass == 1 ? "after the swaps" : "after the swaps of pass $eco_pass, on extracted parasitics"}]
 
 set routed 0
-if {[llength $edits] > 0 || $setup_miss || $hold_miss || $slew_miss} {
+if {[llength $edits] > 0 || $setup_miss || $hold_miss || $slew_miss || [dict size $clock_slew_nets] > 0} {
   # The global router's capacities, as in the global-routing stage
   set_global_routing_layer_adjustment M2    0.40
   set_global_routing_layer_adjustment M3-M7 0.25
   eco_route_begin $report_dir/$eco_stage.changes.rpt
   eco_apply $edits
+  # The clock first, so that the repairs below time its new arrivals
+  if {[dict size $clock_slew_nets] > 0} {
+    eco_repair_clock_slew $clock_slew_nets "clock pin over $clock_slew_limit ps at ss $when"
+    set setup_miss [expr {[eco_worst_slack max] < $eco_recheck_floor}]
+    set hold_miss  [expr {[eco_worst_slack min] < ($eco_pass > 1 ? 0.0 : $eco_hold_margin)}]
+  }
   # Slew first, so that the sizing below times the new topology
   if {$slew_miss} {
     eco_move_port_loads $violators "port load over its slew limit $when"

@@ -375,6 +375,140 @@ proc eco_split_slew_nets {violators min_loads reason} {
   puts "eco: $split nets split for slew"
 }
 
+# ----------------------------------------------------------------------------
+# Clock slew on the routed layout
+# ----------------------------------------------------------------------------
+# The sign-off's clock slew limit is 60 ps at TT, and the flow times SS and
+# FF only. On the clock pins over 60 ps at TT in top run J and slice run H,
+# SS read 1.07 to 1.17 times TT, so 64 ps at SS on the extracted parasitics
+# holds 60 ps at TT. The trees are built on placement estimates, which read
+# those pins 1.12 to 1.33 times lower than the routed layout did.
+
+# Clock nets with an input pin over limit_ps at the slowest loaded corner, as
+# {net_name worst_slew_ps}, driven by a cell
+proc eco_clock_slew_nets {limit_ps} {
+  set found [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    if {![sta::is_clock $pin] || [get_property $pin direction] ne "input"} continue
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit_ps} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+    set name [eco_route_db_name $net]
+    if {![dict exists $found $name] || $slew > [dict get $found $name]} {
+      dict set found $name $slew
+    }
+  }
+  return $found
+}
+
+# Each clock net over the limit is mended by one of two edits. Where its
+# loads, taken along the longer side of their box, stand in two groups more
+# than split_gap_um apart, each group whose centre lies more than
+# near_um from the driver gets a repeater of the tree's leaf buffer at that
+# centre, which then drives it: in top run J one leaf buffer drove four
+# clock gates 65 um north of it and four 65 um south (96 ps at SS), and the
+# net ahead of it drove six leaf buffers beside its driver and that one 62 um
+# south (105 ps). Otherwise the driver takes the tree's strongest buffer: in
+# slice run H a BUFx8 drove eight leaf buffers within 41 um (75 ps at SS).
+# Where the driver is that already, the half of the loads farthest from it
+# gets a repeater at their centre, if that lies more than near_um away: in
+# top run J a BUFx16f drove ten loads over 45 um (80 ps at SS at the far
+# ones), with a dummy load of the tree builder's beside it.
+# Each change is a change of the list, so its cells are legalized and its
+# nets routed again, and the new nets are clock nets.
+proc eco_repair_clock_slew {nets reason {split_gap_um 20.0} {near_um 30.0}} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set edits 0
+  dict for {net_name slew} $nets {
+    set net    [$block findNet $net_name]
+    set driver [[$net getFirstOutput] getInst]
+    set driver_master [[$driver getMaster] getName]
+    if {![regexp {^(BUF|CKINV|INV)\S*_ASAP7_75t_(R|L|SL)$} $driver_master -> kind vt]} {
+      puts "eco: clock net $net_name ([format %.1f $slew] ps) has a driver $driver_master that is no buffer; left alone"
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set points {}
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      lassign [[$load getInst] getLocation] x y
+      lappend points [list [eco_route_db_name [$load getInst]]/[[$load getMTerm] getName] $x $y]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set points [lsort -integer -index $axis $points]
+    set gap 0
+    set cut 0
+    for {set index 1} {$index < [llength $points]} {incr index} {
+      set step [expr {[lindex $points $index $axis] - [lindex $points [expr {$index - 1}] $axis]}]
+      if {$step > $gap} {
+        set gap $step
+        set cut $index
+      }
+    }
+    set text [format "%s; %d loads, %.1f ps at ss" $reason [llength $points] $slew]
+    if {$gap > $split_gap_um * $dbu} {
+      set split 0
+      foreach group [list [lrange $points 0 [expr {$cut - 1}]] [lrange $points $cut end]] {
+        set cx [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group])}]
+        set cy [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / double([llength $group])}]
+        set distance [expr {(abs($cx - $driver_x) + abs($cy - $driver_y)) / double($dbu)}]
+        if {$distance <= $near_um} continue
+        set before [llength $::eco_route_changes]
+        eco_insert_buffer [eco_route_db_name $net] \
+          [lmap point $group {lindex $point 0}] BUFx12f_ASAP7_75t_$vt \
+          [format "%s; %d loads %.1f um from the driver, groups %.1f um apart" $text \
+             [llength $group] $distance [expr {double($gap) / $dbu}]] \
+          [list [expr {$cx / $dbu}] [expr {$cy / $dbu}]]
+        set repeater [$block findInst [lindex [lindex $::eco_route_changes end] 1]]
+        if {$repeater ne "NULL"} {
+          [[$repeater findITerm Y] getNet] setSigType CLOCK
+        }
+        incr split
+      }
+      if {$split > 0} {
+        incr edits
+        continue
+      }
+    }
+    set strongest BUFx16f_ASAP7_75t_$vt
+    if {$kind eq "BUF" && $driver_master ne $strongest} {
+      eco_resize [eco_route_db_name $driver] $strongest $text
+      incr edits
+      continue
+    }
+    # A driver that is already the strongest: the half of the loads farthest
+    # from it gets a repeater at their centre, if that lies far enough
+    set ranked {}
+    foreach point $points {
+      lappend ranked [list {*}$point [expr {abs([lindex $point 1] - $driver_x) + abs([lindex $point 2] - $driver_y)}]]
+    }
+    set ranked [lsort -integer -decreasing -index 3 $ranked]
+    set far    [lrange $ranked 0 [expr {max(0, [llength $ranked] / 2 - 1)}]]
+    set cx [expr {[tcl::mathop::+ {*}[lmap point $far {lindex $point 1}]] / double([llength $far])}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap point $far {lindex $point 2}]] / double([llength $far])}]
+    set distance [expr {(abs($cx - $driver_x) + abs($cy - $driver_y)) / double($dbu)}]
+    if {[llength $far] < 1 || $distance <= $near_um} {
+      puts "eco: clock net $net_name ([format %.1f $slew] ps) has no edit left; left alone"
+      continue
+    }
+    eco_insert_buffer [eco_route_db_name $net] [lmap point $far {lindex $point 0}] BUFx12f_ASAP7_75t_$vt \
+      [format "%s; the %d loads farthest from the driver, %.1f um from it" $text [llength $far] $distance] \
+      [list [expr {$cx / $dbu}] [expr {$cy / $dbu}]]
+    set repeater [$block findInst [lindex [lindex $::eco_route_changes end] 1]]
+    if {$repeater ne "NULL"} {
+      [[$repeater findITerm Y] getNet] setSigType CLOCK
+    }
+    incr edits
+  }
+  puts "eco: $edits clock nets mended for slew"
+  return $edits
+}
+
 # A list of edits, one a line, with the names of the timing reports:
 #   resize INSTANCE MASTER REASON
 #   insert NET {LOAD_PIN ...} MASTER REASON
