@@ -109,7 +109,13 @@ set setup_start [eco_worst_slack max]
 set hold_start  [eco_worst_slack min]
 set slew_start  [eco_slew_violations]
 set clock_slew_limit 64.0
-set clock_slew_nets  [eco_clock_slew_nets $clock_slew_limit]
+# TOP_ECO_CLOCK_SLEW=0 leaves the clock nets alone (top run K's first ECO
+# attempt with the repair left 8 router violations round the new repeaters)
+set clock_slew_repair [expr {![info exists ::env(TOP_ECO_CLOCK_SLEW)] || $::env(TOP_ECO_CLOCK_SLEW)}]
+set clock_slew_nets  [expr {$clock_slew_repair ? [eco_clock_slew_nets $clock_slew_limit] : [dict create]}]
+if {!$clock_slew_repair} {
+  puts "eco pass $eco_pass: clock slew repair off (TOP_ECO_CLOCK_SLEW=0)"
+}
 puts [format "eco pass %d: setup at ss %.1f ps, hold at ff %.1f ps, %d pins over their slew limit" \
         $eco_pass $setup_start $hold_start $slew_start]
 puts "eco pass $eco_pass: [dict size $clock_slew_nets] clock nets with a pin over $clock_slew_limit ps at ss"

@@ -761,6 +761,38 @@ proc eco_route_finish {fill_cells stage route_options} {
     }
     odb::dbWire_destroy [$net getWire]
   }
+  # Violations that the router leaves: the signal nets that it names lose
+  # their wires and the route runs again, up to twice. In top run K the
+  # first pass with the clock slew repair left 8 (M2 and M3 shorts and a V4
+  # cut spacing round the new repeaters) after 64 iterations.
+  for {set round 1} {$round <= 2 && $::eco_route_router_count > 0} {incr round} {
+    set channel [open $::report_dir/$stage.drc.rpt]
+    set text [read $channel]
+    close $channel
+    set named [dict create]
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set named $name $net
+    }
+    if {[dict size $named] == 0} break
+    set destroyed 0
+    dict for {name net} $named {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    puts "eco: the router left $::eco_route_router_count violations on [dict size $named] nets;\
+          $destroyed wires taken off and routed again (round $round)"
+    utl::teeStringBegin
+    detailed_route {*}$route_options \
+      -output_drc  $::report_dir/$stage.drc.rpt \
+      -output_maze $::report_dir/$stage.maze.log
+    set log [utl::teeStringEnd]
+    set counts [regexp -all -inline {DRT-0199\]\s+Number of violations = (\d+)} $log]
+    set ::eco_route_router_count [expr {[llength $counts] > 0 ? [lindex $counts end] : 0}]
+  }
   foreach {net rule} $held {
     $net setNonDefaultRule $rule
   }
