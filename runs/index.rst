@@ -34,6 +34,8 @@ slice_route G  2026-12-26  41865e5    atc_slice  whole run [8]   +15.8     0.0  
 top_route I    2026-12-26  41865e5    hazel_atc  whole run [8]   -3.2      -3.2       +4.6 (FF)       none         0            see [3]       85.98% [3]
 slice_route H  2026-12-26  see [9]    atc_slice  whole run [9]   +15.8     0.0        +6.7 (FF)       none         0            4,613 um2     55.78% [3]
 top_route J    2026-12-26  see [9]    hazel_atc  whole run [9]   +10.3     0.0        +2.6 (FF)       none         0            see [3]       85.98% [3]
+slice_route I  2026-12-26  see [10]   atc_slice  whole run [10]  +11.4     0.0        +0.1 (FF)       none         0            4,625 um2     55.86% [3]
+top_route K    2026-12-27  see [10]   hazel_atc  whole run [10]  +10.4     0.0        +4.3 (FF)       none         0            see [3]       86.02% [3]
 =============  ==========  =========  =========  ==============  ========  =========  ==============  ===========  ===========  ============  ===========
 
 [1] Run A of the slice used a netlist synthesized at 01:23 from the working
@@ -84,6 +86,13 @@ script and the ECO library, which no earlier stage reads, and no stage ran
 twice (``closure.rst``, section 13). Slice run H's final database equals run
 G's byte for byte.
 
+[10] Slice run I and top run K are ``make signoff`` on a clean clone of
+commit ede0aef, brought forward to 3ae9b64 before either ECO stage started.
+The top's ECO failed on 8 router violations round its new clock repeaters;
+the clone was brought forward to 085879a and the rest of the run, from the
+top's ECO on, ran by hand in it with the same commands and thread counts and
+the top's clock slew repair off (``closure.rst``, section 14).
+
 2 Records
 =========
 
@@ -128,15 +137,17 @@ was not taken.
 3 Continuous integration
 ========================
 
-A rehearsal of ``.ci/run`` on a clean clone of commit e10b0e0 with an empty
-``HOME`` passed in 24 min 32 s, over the aim of 20 minutes, with a sign-off
-run of the top on ten jobs beside it. A rehearsal on a clean clone of commit
+A rehearsal of ``.ci/run`` on a clean clone of commit 085879a with an empty
+``HOME`` passed in 33 min 43 s, over the aim of 20 minutes, with the top's
+sign-off of run K on ten jobs and the own measurements beside it. The
+commits after 085879a change only records. A rehearsal on commit e10b0e0
+with an empty ``HOME`` passed in 24 min 32 s, over the aim of 20 minutes,
+with a sign-off run of the top on ten jobs beside it. A rehearsal on a clean clone of commit
 241563a with an empty ``HOME`` and no other work on the machine passed in
 18 min 55 s. One on
 commit dc4e302 passed in 29 min 17 s, over the aim of 20 minutes, while the
 top's sign-off of run I ran beside it on ten jobs with the own measurements
-and a partial slice sign-off on three. The commits after e10b0e0 change only
-records.
+and a partial slice sign-off on three.
 
 Two rehearsals of ``.ci/run`` ran on clean clones with an empty ``HOME``
 beside other work: on commit ab9ea96 it passed in 20 min 10 s, with the

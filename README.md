@@ -8,63 +8,61 @@ epoch table for 64 interfaces, the in-flight DMA counters, the page-table walker
 
 ![Top after routing: the die, and the spine round the monitor's keep-out](runs/hazel_atc_readme.png)
 
-The picture shows top run J's final layout: on the left the die with its four slice copies (blue) and the spine
+The picture shows top run K's final layout: on the left the die with its four slice copies (blue) and the spine
 between them, on the right a 40 um square of the spine round the thermal monitor's keep-out (red, no cells and no
 M1 to M5 routing) and its 2 um halo (orange frame), where each standard cell shows as a grey frame. It is drawn by
 `make readme-image`; the other pictures are in `runs/`.
 
-The design is **not signed off**. The latest whole run, `make signoff` on a clean clone of commit 348f3b4 brought
-forward to 06f14fe before its ECO stages (slice run H and top run J, `runs/closure.rst`, section 13), gave
-**SIGNOFF PASS at the slice** in the run itself. At the top every check of the sign-off passed (setup +10.3 ps at
-SS, hold +2.6 ps at FF, electrical at every corner, `levels`, `ir`, DRC and LVS) but `record`, which had no top
-figures yet, and two rows of `signoff/pending` that had listed setup and electrical as open. With those rows
-removed, `signoff run signoff/hazel_atc.toml --record` on the same final database gave **SIGNOFF PASS at the top**
-(28 passed, `record` not applicable in the run that writes the figures), and the top's figures now stand in
-`runs/signoff.csv`. The design is still not signed off, since own checks fail: of the own checks, scan shift,
-floorplan, targets, clock skew and the summed static drop (1.137%) pass; clock slew fails at the top's
-`clkbuf_leaf_6_clk/A` (105.2 ps at SS) and at both levels at TT, and flat timing fails on hold at FF
-(-5.0 ps from `u_slice2` into the spine's walk queue of that copy) and on 41 crossings under their budget's hold
-minimum. The open items stand in `signoff/pending`. The RTL is frozen at commit 124d0eb (section 12 of the
-specification); later RTL changes need a reason from a report, a review or a failing test.
+The design is **not signed off**. The latest whole run, `make signoff` on a clean clone of commit ede0aef brought
+forward to 3ae9b64 before its ECO stages (slice run I and top run K, `runs/closure.rst`, section 14), gave
+**SIGNOFF PASS at the slice** in the run itself. The top's ECO then failed on 8 router violations round the clock
+repeaters that its new clock slew repair had placed; with the repair off (commit 085879a), the rest of the run ran by
+hand in the same clone and gave **SIGNOFF PASS at the top** (29 passed, `record` comparing its figures). Of the own
+checks, flat timing now passes in both modes at both corners with every crossing inside its budget, as do scan
+shift, floorplan, targets, clock skew and the summed static drop (1.137%). Clock slew still fails at the top
+(102.8 ps at SS and 92.8 ps at TT at the clock gates of the spine's walk queue for `u_slice2`); the slice now passes
+it (57.8 ps at TT). The open item stands in `signoff/pending`. The RTL is frozen at commit 124d0eb (section 12 of
+the specification); later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Each figure below names the run that gave it and its commit; runs are listed in `runs/index.rst`. Slice run H and
-top run J are `make signoff` on a clean clone of commit 348f3b4, brought forward to 06f14fe (the top's ECO script and
-the ECO library only) before either ECO stage started (`runs/closure.rst`, section 13); slice run H's final database
-equals slice runs F and G byte for byte. Their sign-off figures come from the run's `signoff run` on each level, and
-the own checks' from its third part. Timing that rests on the SRAMs uses their typical-only views with a 10% derate.
+Each figure below names the run that gave it and its commit; runs are listed in `runs/index.rst`. Slice run I and
+top run K are `make signoff` on a clean clone of commit ede0aef, brought forward to 3ae9b64 before either ECO stage
+started, and for the top's ECO and what follows it to 085879a, run by hand in the same clone with the top's clock
+slew repair off (`runs/closure.rst`, section 14). Their sign-off figures come from the run's `signoff run` on each
+level, and the own checks' from its third part. Timing that rests on the SRAMs uses their typical-only views with a
+10% derate.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Lookups per cycle, spread addresses | 2.0 | 2.000 | slice sign-off of run H, bench `+test=workload` |
-| Hit latency without contention | at most 11 cycles | 9 cycles | slice sign-off of run H, bench `+test=latency` |
-| Invalidation done under full traffic | at most 600 cycles | 522 cycles | slice sign-off of run H, bench `+test=invalidation` |
-| Done after the old epoch's last completion | at most 10 cycles | 5 cycles | slice sign-off of run H, bench `+test=invalidation` |
-| Line and branch coverage | at least 90% at each level | 100% at both levels, one listed exclusion | sign-offs of runs H and J |
-| Slice cells (estimate 22,000) | ceiling 44,000 in the limits | 30,518 synthesized; 30,883 placed with tree and hold buffers | slice run H |
-| Top cells of its own (estimate 17,000) | ceiling 34,000 in the limits | 38,600 synthesized; 50,259 in the final database | top run J |
-| Hold buffers | as few as the tree allows | slice 742 at the tree, 114 at global routing, 3 in the ECO; top 303 and 136, none in the ECO (run F: 9,213 and 340) | runs H and J |
-| SLVT share per level | at most 35% | 2.39% slice, 11.20% top | `make target-slvt` on runs H and J |
-| Starting slice utilization | 54% | 54.00% | slice run H, floorplan |
-| Die outline | slice 16,050 to 16,380 um2; top 86,200 to 88,000 um2 at 1.55 to 1.65 | slice 16,351 um2; top 87,071 um2 at 1.60 | sign-offs of runs H and J (`goals`) |
-| Channels between slices and to the die edge | at most 12 um | 8.616 um widest | `make target-channels`, top run J |
-| Setup slack at SS, slice | at least 0 | +15.8 ps | slice sign-off of run H |
-| Hold slack, slice | at least 0 | +6.7 ps at FF | slice sign-off of run H |
-| Setup slack at SS, top (slices by their Liberty) | at least 0 | +10.3 ps (run I -3.2 ps) | top sign-off of run J |
-| Hold slack, top (slices by their Liberty) | at least 0 | +2.6 ps at FF, in both modes | top sign-off of run J |
-| Flat timing across both levels | closes in both modes and corners, every crossing in its budget | setup +10.3 ps at SS; **hold -5.0 ps at FF** (`u_slice2/miss_entry[2]` into the spine's walk queue of that copy); no crossing over its setup budget; 41 crossings of `u_slice2` at SS under their budget's hold minimum | `make flat-timing` on runs H and J |
-| Static IR drop, slice's share | at most 1.0% per rail | 0.40% on its worst rail (2.8 mV) | slice sign-off of run H |
-| Static IR drop, top's share | at most 1.0% per rail | 0.736% on its worst rail (5.1 mV) with each slice copy's 56.74 mW | top sign-off of run J |
-| Static IR drop, both levels | at most 2% per rail | 1.137% VSS, 1.112% VDD | `make target-ir` on runs H and J |
-| Slice clock pins against each other | at most 10 ps | 2.5 ps at SS, 1.3 ps at FF (run I 5.3 ps) | `make target-clock-skew` on runs H and J |
-| Spine registers against the slice copy they exchange data with | at most 30 ps | 19.5 ps at SS, 26.2 ps at FF | `make target-clock-skew` on runs H and J |
-| Clock slew at every pin of the clock network | 85 ps at SS (constraints), 60 ps at TT (sign-off) | **105.2 ps at SS, 98.2 ps at TT** at the top's `clkbuf_leaf_6_clk/A` (run I 95.0 and 87.9 ps); slice 77.0 ps at SS, 64.9 ps at TT | `make target-clock-slew` on runs H and J |
-| Clock slew, port skew, clock skew (slice) | sign-off's limits | 36.3 ps, 19.9 ps, 44.6 ps; `clocks` passed | slice sign-off of run H |
-| Clock slew, port skew, clock skew (top) | sign-off's limits | 43.6 ps, 19.4 ps, 35.0 ps; `clocks` passed | top sign-off of run J |
-| Power on the workload | reported | 56.74 mW a slice; 239.64 mW for the top with its four slices | sign-offs of runs H and J |
-| Scan shift through every chain | every chain flushes | slice 4 chains of 1,292 to 1,295 flip-flops; top 20 chains, 19 on `core_clk` of 1,615 to 1,618 and one of 60, 3,252 shift cycles | `make scan-shift-slice` and `make scan-shift-top` on runs H and J |
-| SIGNOFF PASS at slice and top | one clean run | slice PASS in the whole run; top PASS in the recording run on run J's final database (the whole run's own top sign-off failed only on two stale pending rows, with `record` open) | sign-offs of runs H and J |
+| Lookups per cycle, spread addresses | 2.0 | 2.000 | slice sign-off of run I, bench `+test=workload` |
+| Hit latency without contention | at most 11 cycles | 9 cycles | slice sign-off of run I, bench `+test=latency` |
+| Invalidation done under full traffic | at most 600 cycles | 522 cycles | slice sign-off of run I, bench `+test=invalidation` |
+| Done after the old epoch's last completion | at most 10 cycles | 5 cycles | slice sign-off of run I, bench `+test=invalidation` |
+| Line and branch coverage | at least 90% at each level | 100% at both levels, one listed exclusion | sign-offs of runs I and K |
+| Slice cells (estimate 22,000) | ceiling 44,000 in the limits | 30,518 synthesized; 31,037 placed with tree and hold buffers | slice run I |
+| Top cells of its own (estimate 17,000) | ceiling 34,000 in the limits | 38,600 synthesized; 50,736 in the final database | top run K |
+| Hold buffers | as few as the tree allows | slice 915 at the tree, 83 at global routing, 13 in the ECO; top 340 and 289, 15 in the ECO (run F: 9,213 and 340) | runs I and K |
+| SLVT share per level | at most 35% | 2.43% slice, 10.73% top | `make target-slvt` on runs I and K |
+| Starting slice utilization | 54% | 54.00% | slice run I, floorplan |
+| Die outline | slice 16,050 to 16,380 um2; top 86,200 to 88,000 um2 at 1.55 to 1.65 | slice 16,351 um2; top 87,071 um2 at 1.60 | sign-offs of runs I and K (`goals`) |
+| Channels between slices and to the die edge | at most 12 um | 8.616 um widest | `make target-channels`, top run K |
+| Setup slack at SS, slice | at least 0 | +11.4 ps | slice sign-off of run I |
+| Hold slack, slice | at least 0 | +0.1 ps at FF, at an output's 0.5 fF minimum load (run H +6.7 ps) | slice sign-off of run I |
+| Setup slack at SS, top (slices by their Liberty) | at least 0 | +10.4 ps | top sign-off of run K |
+| Hold slack, top (slices by their Liberty) | at least 0 | +4.3 ps at FF, in both modes | top sign-off of run K |
+| Flat timing across both levels | closes in both modes and corners, every crossing in its budget | setup +10.3 ps at SS, hold +4.3 ps at FF (run J -5.0 ps); no crossing over its setup budget or under its hold minimum | `make flat-timing` on runs I and K |
+| Static IR drop, slice's share | at most 1.0% per rail | 0.401% on its worst rail (2.8 mV) | slice sign-off of run I |
+| Static IR drop, top's share | at most 1.0% per rail | 0.736% on its worst rail (5.15 mV) with each slice copy's current | top sign-off of run K |
+| Static IR drop, both levels | at most 2% per rail | 1.137% VSS, 1.112% VDD | `make target-ir` on runs I and K |
+| Slice clock pins against each other | at most 10 ps | 1.7 ps at SS, 4.2 ps at FF | `make target-clock-skew` on runs I and K |
+| Spine registers against the slice copy they exchange data with | at most 30 ps | 21.9 ps at SS, 28.0 ps at FF | `make target-clock-skew` on runs I and K |
+| Clock slew at every pin of the clock network | 85 ps at SS (constraints), 60 ps at TT (sign-off) | **102.8 ps at SS, 92.8 ps at TT** at the top's walk-queue clock gates of `u_slice2`'s station (run J 105.2 and 98.2 ps); slice 76.4 ps at SS, 57.8 ps at TT (run H 64.9 ps) | `make target-clock-slew` on runs I and K |
+| Clock slew, port skew, clock skew (slice) | sign-off's limits | 36.8 ps, 21.2 ps, 54.0 ps; `clocks` passed | slice sign-off of run I |
+| Clock slew, port skew, clock skew (top) | sign-off's limits | 47.5 ps, 12.9 ps, 41.4 ps; `clocks` passed | top sign-off of run K |
+| Power on the workload | reported | 56.76 mW a slice; 239.74 mW for the top with its four slices | sign-offs of runs I and K |
+| Scan shift through every chain | every chain flushes | slice 4 chains of 1,292 to 1,295 flip-flops; top 20 chains, 19 on `core_clk` of 1,615 to 1,618 and one of 60, 3,252 shift cycles | `make scan-shift-slice` and `make scan-shift-top` on runs I and K |
+| SIGNOFF PASS at slice and top | one clean run | both PASS with `record` comparing: the slice in the whole run, the top in its part run by hand after the failed ECO | sign-offs of runs I and K |
 
 ## Test command
 
@@ -82,8 +80,9 @@ review finding that it covers, are listed in the Hazel-ATC test plan (`doc/test_
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff` on each (the slice first, since
 the top's `levels` check reads its run) and then the project's own checks. It takes several hours and runs outside
-CI; its failures stand in `signoff/pending`. Its latest whole run, on a clean clone of commit 348f3b4 brought
-forward to 06f14fe before its ECO stages, took 4 h 11 min (`runs/closure.rst`, section 13); the one on commit
+CI; its failures stand in `signoff/pending`. Its latest run, on a clean clone of commit ede0aef, reached the top's
+ECO in 2 h 22 min, where that stage failed; the rest ran by hand (`runs/closure.rst`, section 14). The one on a
+clean clone of commit 348f3b4 brought forward to 06f14fe before its ECO stages took 4 h 11 min (section 13); the one on commit
 41865e5, run whole with nothing changed, took 4 h 32 min (section 12), and the one on commit 1426635 took 3 h 56 min
 and repeated the first pass's stages byte for byte (`runs/release_run.rst`). It pins the slice's flow to eight threads
 and the top's to twelve, and overlaps the two levels where their inputs allow.
@@ -142,23 +141,26 @@ CI.
 The design is not signed off. `signoff/pending` lists the failing checks of both levels and of the own checks
 with their figures. The items below are open as well.
 
-- Flat timing at FF: the spine's walk queue of `u_slice2` captures the copy's miss outputs with a clock 51 ps
-  after the launching register's, and misses hold by 5.0 ps, where the top's own sign-off on the slices' views
-  reads +2.6 ps (`runs/closure.rst`, section 13.2). The top's flow times the slices by their views and budgets
-  and does not see it.
-- The top's ECO runs in passes and re-times on extracted parasitics (section 13.1). In run J its first pass sized
-  nothing and the second changed nothing. Its move of a TDISP port load to its pin has acted on run I's routed
-  database only; in run J no TDISP input missed its slew limit, so the west inputs' margin rests on their routes
-  (run I 0.3715 ns, run J under 0.2971 ns at SS).
+- Clock slew at the top: the routed-database ECO's clock net repair (any clock pin over 64 ps at SS, derived from
+  the sign-off's 60 ps at TT by the least SS/TT ratio measured on wire-driven pins) mended the slice in run I, but at
+  the top its first pass left 8 router violations round the new repeaters, and run K's top ECO ran with it off
+  (`runs/closure.rst`, section 14.2). The ECO library now routes the nets that the router names again, up to twice;
+  that path has not run. The constraints' clock-path limit stays at 85 ps at SS.
+- The slice's hold at FF is +0.1 ps in run I, at an output's 0.5 fF minimum load against its budget's minimum,
+  after the ECO's larger clock drivers moved that branch's launch earlier.
+- The top's ECO runs in passes and re-times on extracted parasitics. In run K its first pass moved the load of
+  `tdisp_iface[4]` (382 ps at SS after routing) to the row site nearest its pin; the second pass changed nothing.
 - The TDISP inputs cross the rowless channel between the west slices unbuffered, about 157 um. Rows in the
   channel, or the pins on an edge where the spine has rows, would end the class.
 - The clock slew limit at SS (85 ps) was derived from the sign-off's 60 ps at TT by a cell's SS/TT ratio, where a
-  wire-driven slew has a ratio of about 1.08; both trees miss 60 ps at TT. A tree stage repaired to 68 ps at SS
-  was tried and left out, since it delayed the slices' trunk and tripled the top's balance stages.
+  wire-driven slew has a ratio of 1.07 to 1.17. A tree stage repaired to 68 ps at SS was tried and left out, since
+  it delayed the slices' trunk and tripled the top's balance stages.
+- The slice outputs' early arcs that the top's repair now reads raised the top's hold buffers to 340 at the tree
+  and 289 at global routing (run J 303 and 136).
 - A minimum input delay of -10 ps at the slice made its tree stage's hold repair stop at once (RSZ-0064); the
   inputs keep 0 ps and the top holds its side.
 - The top's tree aims the spine 22 ps before the slices for the shift that routing brings. That allowance rests on
-  top runs H, I and J.
+  top runs H to K.
 - Flat timing reads one SPEF that joins both levels. Coupling between a top wire and a slice wire is left out,
   since each level is extracted alone.
 - The top's own logic is 38,600 cells at synthesis against the 17,000 estimate (the limits' ceiling is 34,000, the
