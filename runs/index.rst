@@ -90,7 +90,7 @@ G's byte for byte.
 commit ede0aef, brought forward to 3ae9b64 before either ECO stage started.
 The top's ECO failed on 8 router violations round its new clock repeaters;
 the clone was brought forward to 085879a and the rest of the run, from the
-top's ECO on, ran by hand in it with the same commands and thread counts and
+top's ECO on, ran in it as separate make commands with the same thread counts and
 the top's clock slew repair off (``closure.rst``, section 14).
 
 2 Records

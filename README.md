@@ -16,8 +16,8 @@ M1 to M5 routing) and its 2 um halo (orange frame), where each standard cell sho
 The design is **not signed off**. The latest whole run, `make signoff` on a clean clone of commit ede0aef brought
 forward to 3ae9b64 before its ECO stages (slice run I and top run K, `runs/closure.rst`, section 14), gave
 **SIGNOFF PASS at the slice** in the run itself. The top's ECO then failed on 8 router violations round the clock
-repeaters that its new clock slew repair had placed; with the repair off (commit 085879a), the rest of the run ran by
-hand in the same clone and gave **SIGNOFF PASS at the top** (29 passed, `record` comparing its figures). Of the own
+repeaters that its new clock slew repair had placed; with the repair off (commit 085879a), the rest of the run ran as
+separate make commands in the same clone and gave **SIGNOFF PASS at the top** (29 passed, `record` comparing its figures). Of the own
 checks, flat timing now passes in both modes at both corners with every crossing inside its budget, as do scan
 shift, floorplan, targets, clock skew and the summed static drop (1.137%). Clock slew still fails at the top
 (102.8 ps at SS and 92.8 ps at TT at the clock gates of the spine's walk queue for `u_slice2`); the slice now passes
@@ -28,7 +28,7 @@ the specification); later RTL changes need a reason from a report, a review or a
 
 Each figure below names the run that gave it and its commit; runs are listed in `runs/index.rst`. Slice run I and
 top run K are `make signoff` on a clean clone of commit ede0aef, brought forward to 3ae9b64 before either ECO stage
-started, and for the top's ECO and what follows it to 085879a, run by hand in the same clone with the top's clock
+started, and for the top's ECO and what follows it to 085879a, run as separate make commands in the same clone with the top's clock
 slew repair off (`runs/closure.rst`, section 14). Their sign-off figures come from the run's `signoff run` on each
 level, and the own checks' from its third part. Timing that rests on the SRAMs uses their typical-only views with a
 10% derate.
@@ -62,7 +62,7 @@ level, and the own checks' from its third part. Timing that rests on the SRAMs u
 | Clock slew, port skew, clock skew (top) | sign-off's limits | 47.5 ps, 12.9 ps, 41.4 ps; `clocks` passed | top sign-off of run K |
 | Power on the workload | reported | 56.76 mW a slice; 239.74 mW for the top with its four slices | sign-offs of runs I and K |
 | Scan shift through every chain | every chain flushes | slice 4 chains of 1,292 to 1,295 flip-flops; top 20 chains, 19 on `core_clk` of 1,615 to 1,618 and one of 60, 3,252 shift cycles | `make scan-shift-slice` and `make scan-shift-top` on runs I and K |
-| SIGNOFF PASS at slice and top | one clean run | both PASS with `record` comparing: the slice in the whole run, the top in its part run by hand after the failed ECO | sign-offs of runs I and K |
+| SIGNOFF PASS at slice and top | one clean run | both PASS with `record` comparing: the slice in the whole run, the top in the run's remainder, run as separate make commands after the failed ECO | sign-offs of runs I and K |
 
 ## Test command
 
@@ -81,7 +81,7 @@ review finding that it covers, are listed in the Hazel-ATC test plan (`doc/test_
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff` on each (the slice first, since
 the top's `levels` check reads its run) and then the project's own checks. It takes several hours and runs outside
 CI; its failures stand in `signoff/pending`. Its latest run, on a clean clone of commit ede0aef, reached the top's
-ECO in 2 h 22 min, where that stage failed; the rest ran by hand (`runs/closure.rst`, section 14). The one on a
+ECO in 2 h 22 min, where that stage failed; the rest ran as separate make commands (`runs/closure.rst`, section 14). The one on a
 clean clone of commit 348f3b4 brought forward to 06f14fe before its ECO stages took 4 h 11 min (section 13); the one on commit
 41865e5, run whole with nothing changed, took 4 h 32 min (section 12), and the one on commit 1426635 took 3 h 56 min
 and repeated the first pass's stages byte for byte (`runs/release_run.rst`). It pins the slice's flow to eight threads
