@@ -71,7 +71,7 @@ on global-route parasitics.
 commit 7fbb8aa, brought forward to e3b2b4a before either ECO stage and to
 1a3e9e1 before the slice's ECO stage ran again. The top's detailed routing
 ran again after the machine's memory ran out beside a trial, and the run's
-later parts were run by hand in the clone with the same commands
+later parts ran as separate make commands in the clone with the same commands
 (``closure.rst``, section 10).
 
 [8] Slice run G and top run I are ``make signoff`` on a clean clone of
