@@ -1033,6 +1033,16 @@ over 45 um, with one of the tree builder's dummy loads beside the driver). A
 clock gate's own output net is left to its tree. The constraints' limit of
 85 ps is unchanged.
 
+At the top the repair is off unless ``TOP_ECO_CLOCK_SLEW=1`` is set. In top
+run K's first ECO attempt it placed four repeaters and two ``BUFx16f``
+drivers, and the detailed route left 8 violations after 64 iterations (M2
+and M3 shorts, two of them with VDD, near the new cells, and two V4 cut
+spacings on ``clknet_leaf_6_clk``). A trial on run K's routed database came
+to the same 8; the second route of the 10 nets that the router named, with
+their wires taken off, began at 116 violations, and the trial was stopped
+there, out of memory beside a whole run. The top's clock slew stays open
+(run record Closure, second pass, section 16).
+
 10 Budgets
 ==========
 

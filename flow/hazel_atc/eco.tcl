@@ -109,12 +109,16 @@ set setup_start [eco_worst_slack max]
 set hold_start  [eco_worst_slack min]
 set slew_start  [eco_slew_violations]
 set clock_slew_limit 64.0
-# TOP_ECO_CLOCK_SLEW=0 leaves the clock nets alone (top run K's first ECO
-# attempt with the repair left 8 router violations round the new repeaters)
-set clock_slew_repair [expr {![info exists ::env(TOP_ECO_CLOCK_SLEW)] || $::env(TOP_ECO_CLOCK_SLEW)}]
+# The clock slew repair is off at the top unless TOP_ECO_CLOCK_SLEW=1. Top
+# run K's first ECO attempt with it left 8 router violations round the new
+# repeaters after 64 iterations, and a trial on run K's routed database came
+# to the same 8; the second route of the 10 nets that the router named began
+# at 116 violations (the trial stopped there, out of memory beside a whole
+# run). Specification, section 9.8.
+set clock_slew_repair [expr {[info exists ::env(TOP_ECO_CLOCK_SLEW)] && $::env(TOP_ECO_CLOCK_SLEW)}]
 set clock_slew_nets  [expr {$clock_slew_repair ? [eco_clock_slew_nets $clock_slew_limit] : [dict create]}]
 if {!$clock_slew_repair} {
-  puts "eco pass $eco_pass: clock slew repair off (TOP_ECO_CLOCK_SLEW=0)"
+  puts "eco pass $eco_pass: clock slew repair off (on with TOP_ECO_CLOCK_SLEW=1)"
 }
 puts [format "eco pass %d: setup at ss %.1f ps, hold at ff %.1f ps, %d pins over their slew limit" \
         $eco_pass $setup_start $hold_start $slew_start]
