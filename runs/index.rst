@@ -36,6 +36,8 @@ slice_route H  2026-12-26  see [9]    atc_slice  whole run [9]   +15.8     0.0  
 top_route J    2026-12-26  see [9]    hazel_atc  whole run [9]   +10.3     0.0        +2.6 (FF)       none         0            see [3]       85.98% [3]
 slice_route I  2026-12-26  see [10]   atc_slice  whole run [10]  +11.4     0.0        +0.1 (FF)       none         0            4,625 um2     55.86% [3]
 top_route K    2026-12-27  see [10]   hazel_atc  whole run [10]  +10.4     0.0        +4.3 (FF)       none         0            see [3]       86.02% [3]
+slice_route J  2026-12-27  see [11]   atc_slice  whole run [11]  +11.4     0.0        +0.1 (FF)       none         0            4,625 um2     55.86% [3]
+top_route L    2026-12-27  see [11]   hazel_atc  whole run [11]  +10.0     0.0        +4.3 (FF)       none         0            see [3]       86.02% [3]
 =============  ==========  =========  =========  ==============  ========  =========  ==============  ===========  ===========  ============  ===========
 
 [1] Run A of the slice used a netlist synthesized at 01:23 from the working
@@ -93,6 +95,12 @@ the clone was brought forward to 085879a and the rest of the run, from the
 top's ECO on, ran in it as separate make commands with the same thread counts and
 the top's clock slew repair off (``closure.rst``, section 14).
 
+[11] Slice run J and top run L are the run of release 1.0: ``make signoff``
+on a clean clone of commit 654ddb5, brought forward to 3d5b1cf before the
+top's ECO stage, the only stage that reads the file that commit changes; no
+stage ran twice (``release_1_0.rst``). Slice run J's databases and views
+equal slice run I's byte for byte.
+
 2 Records
 =========
 
@@ -113,12 +121,15 @@ that followed.
 - ``release_run.rst``: the whole run of ``make signoff`` (slice run D and
   top run F), its stage times, sign-off runs and own checks, and flat
   timing on the parasitics joined across the slice boundary
+- ``release_1_0.rst``: release 1.0, its run (slice run J, top run L), the
+  release sign-off runs, the own checks and the hand-off
 - ``closure.rst``: the second pass, by class: static drop, slice run E,
   hold buffers and chains by clock-tree leaf, scan ports and chain balance,
   the top's clock tree, boundary budgets, the ECO stage and top trial G;
   the whole runs F and H; the third pass (slice run G, top run I), the hold
   minimums of the budgets, the slice clock pins and clock slew; the fourth
-  pass (slice run H, top run J) and the ECO in passes
+  pass (slice run H, top run J) and the ECO in passes; the fifth (slice run I,
+  top run K) and the trial of the top's clock repair
 
 ``signoff.csv`` is a generated file, written by ``signoff run
 signoff/atc_slice.toml --record`` on slice run F's final database and by
@@ -126,10 +137,10 @@ signoff/atc_slice.toml --record`` on slice run F's final database and by
 sign-off's ``record`` check compares later runs with it.
 
 ``hazel_atc_readme.png`` is written by ``make readme-image`` from top run
-J's final DEF. The pictures ``atc_slice_place.png``, ``atc_slice_final.png``
+L's final DEF. The pictures ``atc_slice_place.png``, ``atc_slice_final.png``
 and ``hazel_atc_final.png`` are generated files, written by ``make
 slice-image`` and ``make top-image`` from the placed and final databases
-of slice run F (equal to runs G and H) and the final database of top run J. ``hazel_atc_place.png``
+of slice run J (equal to run I) and the final database of top run L. ``hazel_atc_place.png``
 is the placed top of run E of the first pass, from ``make top-image``; the
 placed picture of run H drew the blocks and the keep-out but no cell, and
 was not taken.

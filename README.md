@@ -8,61 +8,76 @@ epoch table for 64 interfaces, the in-flight DMA counters, the page-table walker
 
 ![Top after routing: the die, and the spine round the monitor's keep-out](runs/hazel_atc_readme.png)
 
-The picture shows top run K's final layout: on the left the die with its four slice copies (blue) and the spine
+The picture shows top run L's final layout: on the left the die with its four slice copies (blue) and the spine
 between them, on the right a 40 um square of the spine round the thermal monitor's keep-out (red, no cells and no
 M1 to M5 routing) and its 2 um halo (orange frame), where each standard cell shows as a grey frame. It is drawn by
 `make readme-image`; the other pictures are in `runs/`.
 
-The design is **not signed off**. The latest whole run, `make signoff` on a clean clone of commit ede0aef brought
-forward to 3ae9b64 before its ECO stages (slice run I and top run K, `runs/closure.rst`, section 14), gave
-**SIGNOFF PASS at the slice** in the run itself. The top's ECO then failed on 8 router violations round the clock
-repeaters that its new clock slew repair had placed; with the repair off (commit 085879a), the rest of the run ran as
-separate make commands in the same clone and gave **SIGNOFF PASS at the top** (29 passed, `record` comparing its figures). Of the own
-checks, flat timing now passes in both modes at both corners with every crossing inside its budget, as do scan
-shift, floorplan, targets, clock skew and the summed static drop (1.137%). Clock slew still fails at the top
-(102.8 ps at SS and 92.8 ps at TT at the clock gates of the spine's walk queue for `u_slice2`); the slice now passes
-it (57.8 ps at TT). The open item stands in `signoff/pending`. The RTL is frozen at commit 124d0eb (section 12 of
-the specification); later RTL changes need a reason from a report, a review or a failing test.
+The design is **not signed off**. Release 1.0 is commit 3d5b1cf, and its run is `make signoff` on a clean clone
+(slice run J and top run L, `runs/release_1_0.rst`): **SIGNOFF PASS at the slice and at the top** in the run itself,
+with `record` comparing both levels' figures, and SIGNOFF PASS at the slice with `signoff run --release`; the top's
+`--release` run had not finished when this record was written. Two own checks fail at the
+top and stand in `signoff/pending`: clock slew (103.1 ps at SS and 93.2 ps at TT at the clock gates of the spine's
+walk queue for `u_slice2`; the slice passes at 57.8 ps at TT) and clock skew (the spine's response-merge registers
+for `u_slice3` 32.2 ps at SS before that copy's mean, against 30 ps). Flat timing passes in both modes at both
+corners with every crossing inside its budget, as do scan shift, floorplan, targets and the summed static drop
+(1.137%). The RTL is frozen at commit 124d0eb (section 12 of the specification); later RTL changes need a reason
+from a report, a review or a failing test.
+
+## Release 1.0
+
+Release 1.0 is commit 3d5b1cf. From a clean clone, `make signoff` ran once (started on commit 654ddb5 and brought
+forward to 3d5b1cf before the top's ECO, the only stage that reads the file that commit changes), then `signoff run
+--release` at both levels with output folders of their own, then `make handoff` (`runs/release_1_0.rst`).
+
+| Check | Slice (run J) | Top (run L) |
+|---|---|---|
+| `signoff run` in `make signoff` | SIGNOFF PASS, 28 passed, `record` 23 of 23 | SIGNOFF PASS, 29 passed, `record` 25 of 25, `levels` passed |
+| `signoff run --release` | SIGNOFF PASS, 28 passed | not finished when this record was written: the 24 checks that had ended passed (all up to `rtl`), `drc`, `mutants`, `levels`, `goals` and `record` still to come; no verdict |
+| own checks | scan shift, floorplan, SLVT share, utilization pass | flat timing, scan shift, floorplan, channels, SLVT share, summed IR drop, TDISP path, four-state, bench bounds pass; **clock slew and clock skew fail** |
+| `make handoff` | PASS: 59 files, 734,521,340 bytes, checkout 3d5b1cf (clean) | |
+
+The release is not signed off: the two failing own checks are open, as `signoff/pending` lists them, and the top's
+`--release` run has no verdict on record.
 
 ## Targets and results
 
-Each figure below names the run that gave it and its commit; runs are listed in `runs/index.rst`. Slice run I and
-top run K are `make signoff` on a clean clone of commit ede0aef, brought forward to 3ae9b64 before either ECO stage
-started, and for the top's ECO and what follows it to 085879a, run as separate make commands in the same clone with the top's clock
-slew repair off (`runs/closure.rst`, section 14). Their sign-off figures come from the run's `signoff run` on each
-level, and the own checks' from its third part. Timing that rests on the SRAMs uses their typical-only views with a
-10% derate.
+Each figure below names the run that gave it and its commit; runs are listed in `runs/index.rst`. Slice run J and
+top run L are the release run: `make signoff` on a clean clone of commit 654ddb5, brought forward to 3d5b1cf before
+the top's ECO stage (`runs/release_1_0.rst`). Slice run J's databases and views equal slice run I's byte for byte.
+The sign-off figures come from the run's `signoff run` on each level, and the own checks' from its third part.
+Timing that rests on the SRAMs uses their typical-only views with a 10% derate.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| Lookups per cycle, spread addresses | 2.0 | 2.000 | slice sign-off of run I, bench `+test=workload` |
-| Hit latency without contention | at most 11 cycles | 9 cycles | slice sign-off of run I, bench `+test=latency` |
-| Invalidation done under full traffic | at most 600 cycles | 522 cycles | slice sign-off of run I, bench `+test=invalidation` |
-| Done after the old epoch's last completion | at most 10 cycles | 5 cycles | slice sign-off of run I, bench `+test=invalidation` |
-| Line and branch coverage | at least 90% at each level | 100% at both levels, one listed exclusion | sign-offs of runs I and K |
-| Slice cells (estimate 22,000) | ceiling 44,000 in the limits | 30,518 synthesized; 31,037 placed with tree and hold buffers | slice run I |
-| Top cells of its own (estimate 17,000) | ceiling 34,000 in the limits | 38,600 synthesized; 50,736 in the final database | top run K |
-| Hold buffers | as few as the tree allows | slice 915 at the tree, 83 at global routing, 13 in the ECO; top 340 and 289, 15 in the ECO (run F: 9,213 and 340) | runs I and K |
-| SLVT share per level | at most 35% | 2.43% slice, 10.73% top | `make target-slvt` on runs I and K |
-| Starting slice utilization | 54% | 54.00% | slice run I, floorplan |
-| Die outline | slice 16,050 to 16,380 um2; top 86,200 to 88,000 um2 at 1.55 to 1.65 | slice 16,351 um2; top 87,071 um2 at 1.60 | sign-offs of runs I and K (`goals`) |
-| Channels between slices and to the die edge | at most 12 um | 8.616 um widest | `make target-channels`, top run K |
-| Setup slack at SS, slice | at least 0 | +11.4 ps | slice sign-off of run I |
-| Hold slack, slice | at least 0 | +0.1 ps at FF, at an output's 0.5 fF minimum load (run H +6.7 ps) | slice sign-off of run I |
-| Setup slack at SS, top (slices by their Liberty) | at least 0 | +10.4 ps | top sign-off of run K |
-| Hold slack, top (slices by their Liberty) | at least 0 | +4.3 ps at FF, in both modes | top sign-off of run K |
-| Flat timing across both levels | closes in both modes and corners, every crossing in its budget | setup +10.3 ps at SS, hold +4.3 ps at FF (run J -5.0 ps); no crossing over its setup budget or under its hold minimum | `make flat-timing` on runs I and K |
-| Static IR drop, slice's share | at most 1.0% per rail | 0.401% on its worst rail (2.8 mV) | slice sign-off of run I |
-| Static IR drop, top's share | at most 1.0% per rail | 0.736% on its worst rail (5.15 mV) with each slice copy's current | top sign-off of run K |
-| Static IR drop, both levels | at most 2% per rail | 1.137% VSS, 1.112% VDD | `make target-ir` on runs I and K |
-| Slice clock pins against each other | at most 10 ps | 1.7 ps at SS, 4.2 ps at FF | `make target-clock-skew` on runs I and K |
-| Spine registers against the slice copy they exchange data with | at most 30 ps | 21.9 ps at SS, 28.0 ps at FF | `make target-clock-skew` on runs I and K |
-| Clock slew at every pin of the clock network | 85 ps at SS (constraints), 60 ps at TT (sign-off) | **102.8 ps at SS, 92.8 ps at TT** at the top's walk-queue clock gates of `u_slice2`'s station (run J 105.2 and 98.2 ps); slice 76.4 ps at SS, 57.8 ps at TT (run H 64.9 ps) | `make target-clock-slew` on runs I and K |
-| Clock slew, port skew, clock skew (slice) | sign-off's limits | 36.8 ps, 21.2 ps, 54.0 ps; `clocks` passed | slice sign-off of run I |
-| Clock slew, port skew, clock skew (top) | sign-off's limits | 47.5 ps, 12.9 ps, 41.4 ps; `clocks` passed | top sign-off of run K |
-| Power on the workload | reported | 56.76 mW a slice; 239.74 mW for the top with its four slices | sign-offs of runs I and K |
-| Scan shift through every chain | every chain flushes | slice 4 chains of 1,292 to 1,295 flip-flops; top 20 chains, 19 on `core_clk` of 1,615 to 1,618 and one of 60, 3,252 shift cycles | `make scan-shift-slice` and `make scan-shift-top` on runs I and K |
-| SIGNOFF PASS at slice and top | one clean run | both PASS with `record` comparing: the slice in the whole run, the top in the run's remainder, run as separate make commands after the failed ECO | sign-offs of runs I and K |
+| Lookups per cycle, spread addresses | 2.0 | 2.000 | slice sign-off of run J, bench `+test=workload` |
+| Hit latency without contention | at most 11 cycles | 9 cycles | slice sign-off of run J, bench `+test=latency` |
+| Invalidation done under full traffic | at most 600 cycles | 522 cycles | slice sign-off of run J, bench `+test=invalidation` |
+| Done after the old epoch's last completion | at most 10 cycles | 5 cycles | slice sign-off of run J, bench `+test=invalidation` |
+| Line and branch coverage | at least 90% at each level | 100% at both levels, one listed exclusion | sign-offs of runs J and L |
+| Slice cells (estimate 22,000) | ceiling 44,000 in the limits | 30,518 synthesized; 31,037 placed with tree and hold buffers | slice run J |
+| Top cells of its own (estimate 17,000) | ceiling 34,000 in the limits | 38,600 synthesized; 50,721 in the final database | top run L |
+| Hold buffers | as few as the tree allows | slice 915 at the tree, 83 at global routing, 13 in the ECO; top 340 and 289, none in the ECO (run F: 9,213 and 340) | runs J and L |
+| SLVT share per level | at most 35% | 2.43% slice, 10.56% top | `make target-slvt` on runs J and L |
+| Starting slice utilization | 54% | 54.00% | slice run J, floorplan |
+| Die outline | slice 16,050 to 16,380 um2; top 86,200 to 88,000 um2 at 1.55 to 1.65 | slice 16,351 um2; top 87,071 um2 at 1.60 | sign-offs of runs J and L (`goals`) |
+| Channels between slices and to the die edge | at most 12 um | 8.616 um widest | `make target-channels`, top run L |
+| Setup slack at SS, slice | at least 0 | +11.4 ps | slice sign-off of run J |
+| Hold slack, slice | at least 0 | +0.1 ps at FF, at an output's 0.5 fF minimum load (run H +6.7 ps) | slice sign-off of run J |
+| Setup slack at SS, top (slices by their Liberty) | at least 0 | +10.0 ps | top sign-off of run L |
+| Hold slack, top (slices by their Liberty) | at least 0 | +4.3 ps at FF, in both modes | top sign-off of run L |
+| Flat timing across both levels | closes in both modes and corners, every crossing in its budget | setup +10.0 ps at SS, hold +4.3 ps at FF and +16.6 ps at SS; no crossing over its setup budget or under its hold minimum | `make flat-timing` on runs J and L |
+| Static IR drop, slice's share | at most 1.0% per rail | 0.401% on its worst rail (2.8 mV) | slice sign-off of run J |
+| Static IR drop, top's share | at most 1.0% per rail | 0.736% on its worst rail (5.15 mV) with each slice copy's current | top sign-off of run L |
+| Static IR drop, both levels | at most 2% per rail | 1.137% VSS, 1.112% VDD | `make target-ir` on runs J and L |
+| Slice clock pins against each other | at most 10 ps | 2.5 ps at SS, 2.6 ps at FF | `make target-clock-skew` on runs J and L |
+| Spine registers against the slice copy they exchange data with | at most 30 ps | **32.2 ps at SS, 30.3 ps at FF**, the response-merge registers for `u_slice3` (run K 21.9 and 28.0 ps) | `make target-clock-skew` on runs J and L |
+| Clock slew at every pin of the clock network | 85 ps at SS (constraints), 60 ps at TT (sign-off) | **103.1 ps at SS, 93.2 ps at TT** at the top's walk-queue clock gates of `u_slice2`'s station (run K 102.8 and 92.8 ps); slice 76.4 ps at SS, 57.8 ps at TT (run H 64.9 ps) | `make target-clock-slew` on runs J and L |
+| Clock slew, port skew, clock skew (slice) | sign-off's limits | 36.8 ps, 21.2 ps, 54.0 ps; `clocks` passed | slice sign-off of run J |
+| Clock slew, port skew, clock skew (top) | sign-off's limits | 46.6 ps, 13.2 ps, 41.9 ps; `clocks` passed | top sign-off of run L |
+| Power on the workload | reported | 56.76 mW a slice; 239.74 mW for the top with its four slices | sign-offs of runs J and L |
+| Scan shift through every chain | every chain flushes | slice 4 chains of 1,292 to 1,295 flip-flops; top 20 chains, 19 on `core_clk` of 1,615 to 1,618 and one of 60, 3,252 shift cycles | `make scan-shift-slice` and `make scan-shift-top` on runs J and L |
+| SIGNOFF PASS at slice and top | one clean run | both PASS in the run itself with `record` comparing; the slice's `--release` run PASS, the top's unfinished | sign-offs of runs J and L |
 
 ## Test command
 
@@ -141,12 +156,18 @@ CI.
 The design is not signed off. `signoff/pending` lists the failing checks of both levels and of the own checks
 with their figures. The items below are open as well.
 
-- Clock slew at the top: the routed-database ECO's clock net repair (any clock pin over 64 ps at SS, derived from
-  the sign-off's 60 ps at TT by the least SS/TT ratio measured on wire-driven pins) mended the slice in run I, but at
-  the top its first pass left 8 router violations round the new repeaters, and run K's top ECO ran with it off
-  (`runs/closure.rst`, section 14.2). The ECO library now routes the nets that the router names again, up to twice;
-  that path has not run. The constraints' clock-path limit stays at 85 ps at SS.
-- The slice's hold at FF is +0.1 ps in run I, at an output's 0.5 fF minimum load against its budget's minimum,
+- Clock slew at the top (103.1 ps at SS, 93.2 ps at TT in run L): the routed-database ECO's clock net repair (any
+  clock pin over 64 ps at SS) mends the slice, but at the top it left 8 router violations round its new repeaters in
+  run K and again in a trial on run K's routed database, where the second route of the named nets began at 116; it
+  is off at the top by default since commit 3d5b1cf (`runs/closure.rst`, section 16). The constraints' clock-path
+  limit stays at 85 ps at SS.
+- Clock skew at the top's boundary (run L): the spine's response-merge registers for `u_slice3` are clocked 32.2 ps
+  at SS and 30.3 ps at FF before that copy's mean, against 30 ps (run K 21.9 and 28.0 ps, from the same placement;
+  the top's clock-tree database differs from run K's in 739 bytes, and its routing from there on). Flat timing on
+  the same database passes.
+- With the clock repair off, the top ECO's log line of pass 2 reads "0 clock nets with a pin over 64.0 ps", which
+  is no measurement; the release commit prints it so, and a later commit says that the nets were not read.
+- The slice's hold at FF is +0.1 ps in runs I and J, at an output's 0.5 fF minimum load against its budget's minimum,
   after the ECO's larger clock drivers moved that branch's launch earlier.
 - The top's ECO runs in passes and re-times on extracted parasitics. In run K its first pass moved the load of
   `tdisp_iface[4]` (382 ps at SS after routing) to the row site nearest its pin; the second pass changed nothing.
