@@ -122,7 +122,11 @@ if {!$clock_slew_repair} {
 }
 puts [format "eco pass %d: setup at ss %.1f ps, hold at ff %.1f ps, %d pins over their slew limit" \
         $eco_pass $setup_start $hold_start $slew_start]
-puts "eco pass $eco_pass: [dict size $clock_slew_nets] clock nets with a pin over $clock_slew_limit ps at ss"
+if {$clock_slew_repair} {
+  puts "eco pass $eco_pass: [dict size $clock_slew_nets] clock nets with a pin over $clock_slew_limit ps at ss"
+} else {
+  puts "eco pass $eco_pass: clock nets not read, since the clock slew repair is off"
+}
 set act [expr {$eco_pass == 1 || $setup_start < $eco_recheck_floor || $hold_start < 0 || $slew_start > 0 ||
                [dict size $clock_slew_nets] > 0}]
 
@@ -132,7 +136,8 @@ proc eco_write_status {saved routed} {
   set channel [open $::env(TOP_ECO_STATUS) w]
   puts $channel [list pass $::eco_pass saved $saved routed $routed \
                    read_setup_ps [format "%.1f" $::setup_start] read_hold_ps [format "%.1f" $::hold_start] \
-                   read_slew_pins $::slew_start read_clock_slew_nets [dict size $::clock_slew_nets]]
+                   read_slew_pins $::slew_start \
+                   read_clock_slew_nets [expr {$::clock_slew_repair ? [dict size $::clock_slew_nets] : "off"}]]
   close $channel
 }
 
