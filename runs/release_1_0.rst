@@ -19,14 +19,17 @@ changed. The slice's flow ran on eight threads and the top's on twelve, as
 
    git clone <repository> && cd <clone> && make signoff
    signoff run signoff/atc_slice.toml --release -j 3 --out build/signoff-release/atc_slice
-   signoff run signoff/hazel_atc.toml --release -j 5 --out build/signoff-release/hazel_atc
+   signoff run signoff/hazel_atc.toml --release -j 8 --out build/signoff-release/hazel_atc
    make handoff
 
 The two release runs read the same final databases as the run's own
 sign-off runs, each with an output folder of its own. The slice's started at
-05:25 beside the slice's own sign-off and the top's ECO; the top's at 06:09,
-beside the run's second part (the top's own sign-off on ten jobs and the own
-measurements).
+05:25 beside the slice's own sign-off and the top's ECO. The top's first
+started at 06:09 on five jobs beside the run's second part and was stopped
+unfinished at 07:48, in its drc and mutants checks; it was run again whole
+on eight jobs in the same clone, on the same databases and at the same
+commit, from 08:14 to 09:31 the next morning, beside the trials of run
+record Closure, second pass, section 17.
 
 Until 03:25 a trial of the top's ECO with the clock repair on ran beside the
 run on twelve threads (run record Closure, second pass, section 16), and the
@@ -73,12 +76,18 @@ at 20,244 violations against run K's 20,294 and ended at 0 in both.
    PASS  record       25 of 25 items passed, 0 s
    SIGNOFF PASS hazel_atc: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
      (in make signoff, -j 10)
-   signoff run --release, -j 5, build/signoff-release/hazel_atc: not finished at 07:37,
-     24 checks passed (placement to rtl), none failed; drc, mutants, levels, goals and record running or to come
+   PASS  drc          3 of 3 items passed, 4665 s
+   PASS  mutants      2 of 2 items passed, 4700 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS hazel_atc: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+     (signoff run --release, -j 8, build/signoff-release/hazel_atc)
 
-The top's release run, on five jobs beside the run's second part, had not
-finished when this record was written: its drc and mutants checks were
-running and its verdict is not recorded. It is not a release sign-off.
+The first top release run, on five jobs beside the run's second part, was
+stopped unfinished (24 checks passed, from placement to rtl, none failed);
+its second, whole, gives the verdict above. Both levels therefore pass
+``signoff run --release`` on the release databases.
 
 ``lock`` is not applicable in the clone, where the tool finds no reference
 to compare the limit files with; ``signoff lock`` passes in the checkout.
@@ -196,6 +205,7 @@ The worst boundary hold path at FF in the functional mode, from the hand-off's
 6 Open
 ======
 
-The release is not signed off. ``signoff/pending`` lists the top's clock
-slew and clock skew with their figures. The other open items and known
+Both levels pass ``signoff run --release``, but the release is not called
+signed off: two own checks fail at the top, and ``signoff/pending`` lists
+the top's clock slew and clock skew with their figures. The other open items and known
 weaknesses are those of the README.

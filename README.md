@@ -15,8 +15,8 @@ M1 to M5 routing) and its 2 um halo (orange frame), where each standard cell sho
 
 The design is **not signed off**. Release 1.0 is commit 3d5b1cf, and its run is `make signoff` on a clean clone
 (slice run J and top run L, `runs/release_1_0.rst`): **SIGNOFF PASS at the slice and at the top** in the run itself,
-with `record` comparing both levels' figures, and SIGNOFF PASS at the slice with `signoff run --release`; the top's
-`--release` run had not finished when this record was written. Two own checks fail at the
+with `record` comparing both levels' figures, and SIGNOFF PASS at both levels with `signoff run --release` on the
+release databases. Two own checks fail at the
 top and stand in `signoff/pending`: clock slew (103.1 ps at SS and 93.2 ps at TT at the clock gates of the spine's
 walk queue for `u_slice2`; the slice passes at 57.8 ps at TT) and clock skew (the spine's response-merge registers
 for `u_slice3` 32.2 ps at SS before that copy's mean, against 30 ps). Flat timing passes in both modes at both
@@ -33,12 +33,11 @@ forward to 3d5b1cf before the top's ECO, the only stage that reads the file that
 | Check | Slice (run J) | Top (run L) |
 |---|---|---|
 | `signoff run` in `make signoff` | SIGNOFF PASS, 28 passed, `record` 23 of 23 | SIGNOFF PASS, 29 passed, `record` 25 of 25, `levels` passed |
-| `signoff run --release` | SIGNOFF PASS, 28 passed | not finished when this record was written: the 24 checks that had ended passed (all up to `rtl`), `drc`, `mutants`, `levels`, `goals` and `record` still to come; no verdict |
+| `signoff run --release` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed, `record` 25 of 25 (a second, whole run on the same databases; the first was stopped unfinished) |
 | own checks | scan shift, floorplan, SLVT share, utilization pass | flat timing, scan shift, floorplan, channels, SLVT share, summed IR drop, TDISP path, four-state, bench bounds pass; **clock slew and clock skew fail** |
 | `make handoff` | PASS: 59 files, 734,521,340 bytes, checkout 3d5b1cf (clean) | |
 
-The release is not signed off: the two failing own checks are open, as `signoff/pending` lists them, and the top's
-`--release` run has no verdict on record.
+The release is not called signed off: the two failing own checks are open, as `signoff/pending` lists them.
 
 ## Targets and results
 
@@ -77,7 +76,7 @@ Timing that rests on the SRAMs uses their typical-only views with a 10% derate.
 | Clock slew, port skew, clock skew (top) | sign-off's limits | 46.6 ps, 13.2 ps, 41.9 ps; `clocks` passed | top sign-off of run L |
 | Power on the workload | reported | 56.76 mW a slice; 239.74 mW for the top with its four slices | sign-offs of runs J and L |
 | Scan shift through every chain | every chain flushes | slice 4 chains of 1,292 to 1,295 flip-flops; top 20 chains, 19 on `core_clk` of 1,615 to 1,618 and one of 60, 3,252 shift cycles | `make scan-shift-slice` and `make scan-shift-top` on runs J and L |
-| SIGNOFF PASS at slice and top | one clean run | both PASS in the run itself with `record` comparing; the slice's `--release` run PASS, the top's unfinished | sign-offs of runs J and L |
+| SIGNOFF PASS at slice and top | one clean run | both PASS in the run itself with `record` comparing, and both PASS with `--release` | sign-offs of runs J and L |
 
 ## Test command
 
