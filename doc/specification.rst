@@ -1353,6 +1353,15 @@ the copy's pins, in either direction. There are about 1,230 such registers for
 each copy, most of them in ``rsp_merge`` (south), ``walk_arb`` (north) and the
 spine stations.
 
+The routed-database ECO of both levels changes cell flavours for setup and
+hold, but never those of flip-flops, latches and clock gates, whose delays are
+part of the balanced tree. In top run L it had moved two clock gates to SLVT,
+each the endpoint of a failing enable path. One of them clocks 60 registers of
+``rsp_merge`` that take data from ``u_slice3``; they came 12 ps sooner at SS,
+32.2 ps before that copy's mean, over the 30-ps target. Without the gate
+swaps the ECO reached the same setup (+10.0 ps at SS) on run L's routed
+database, by 1,119 swaps of other cells against 1,121.
+
 10.5 Other targets
 ------------------
 

@@ -370,19 +370,20 @@ proc eco_worst_slack {kind} {
   return $worst
 }
 
-# The SLVT master of a cell that may change flavour, or "". Flops and
-# latches keep the flavour that the tree was balanced with. A clock gate
-# changes only where its enable is the failing endpoint, and the caller's
-# hold check judges its registers' earlier clock.
+# The SLVT master of a cell that may change flavour, or "". Flops, latches
+# and clock gates keep the flavour that the tree was balanced with. A clock
+# gate is a stage of the tree: in top run L a gate swapped for its enable's
+# setup (is_end) clocked its 60 registers 12 ps sooner at SS, and those
+# registers, which take data from a slice, came 32.2 ps before the slice's
+# mean against the 30 ps of the specification's clock skew targets. The
+# enable's path mends by its other cells, as any other path. is_end, whether
+# the cell is the path's endpoint, no longer changes the answer.
 proc eco_slvt_master {inst is_end} {
   set master [[$inst getMaster] getName]
   if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base vt]} {
     return ""
   }
-  if {[regexp {^(DFF|SDF|DHL|DLL|ASYNC)} $master]} {
-    return ""
-  }
-  if {[regexp {^ICG} $master] && !$is_end} {
+  if {[regexp {^(DFF|SDF|DHL|DLL|ASYNC|ICG)} $master]} {
     return ""
   }
   set new [odb::dbDatabase_findMaster [ord::get_db] ${base}SL]
