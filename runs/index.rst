@@ -38,6 +38,7 @@ slice_route I  2026-12-26  see [10]   atc_slice  whole run [10]  +11.4     0.0  
 top_route K    2026-12-27  see [10]   hazel_atc  whole run [10]  +10.4     0.0        +4.3 (FF)       none         0            see [3]       86.02% [3]
 slice_route J  2026-12-27  see [11]   atc_slice  whole run [11]  +11.4     0.0        +0.1 (FF)       none         0            4,625 um2     55.86% [3]
 top_route L    2026-12-27  see [11]   hazel_atc  whole run [11]  +10.0     0.0        +4.3 (FF)       none         0            see [3]       86.02% [3]
+top_route M    2026-12-27  see [12]   hazel_atc  ECO, run [12]   +10.0     0.0        +4.3 (FF)       none         0            see [3]       86.02% [3]
 =============  ==========  =========  =========  ==============  ========  =========  ==============  ===========  ===========  ============  ===========
 
 [1] Run A of the slice used a netlist synthesized at 01:23 from the working
@@ -100,6 +101,11 @@ on a clean clone of commit 654ddb5, brought forward to 3d5b1cf before the
 top's ECO stage, the only stage that reads the file that commit changes; no
 stage ran twice (``release_1_0.rst``). Slice run J's databases and views
 equal slice run I's byte for byte.
+
+[12] Top run M is top run L again from its routed database and parasitics
+(run L's ``5_route.odb`` and ``5_route.spef``, slice run J's views), with
+the ECO, final stage and GDS of commit 1bb10d5, whose ECO leaves clock gates
+out of its flavour swaps (``closure.rst``, section 17.2).
 
 2 Records
 =========

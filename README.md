@@ -19,7 +19,10 @@ with `record` comparing both levels' figures, and SIGNOFF PASS at both levels wi
 release databases. Two own checks fail at the
 top and stand in `signoff/pending`: clock slew (103.1 ps at SS and 93.2 ps at TT at the clock gates of the spine's
 walk queue for `u_slice2`; the slice passes at 57.8 ps at TT) and clock skew (the spine's response-merge registers
-for `u_slice3` 32.2 ps at SS before that copy's mean, against 30 ps). Flat timing passes in both modes at both
+for `u_slice3` 32.2 ps at SS before that copy's mean, against 30 ps). The skew's cause, the ECO's SLVT swap of
+those registers' clock gate, is removed in commit 1bb10d5: top run M, run L's routed database with that ECO, passes
+at 16.2 ps at SS and 27.5 ps at FF with the same timing (`runs/closure.rst`, section 17.2); a whole run has not yet
+confirmed it. Flat timing passes in both modes at both
 corners with every crossing inside its budget, as do scan shift, floorplan, targets and the summed static drop
 (1.137%). The RTL is frozen at commit 124d0eb (section 12 of the specification); later RTL changes need a reason
 from a report, a review or a failing test.
@@ -70,7 +73,7 @@ Timing that rests on the SRAMs uses their typical-only views with a 10% derate.
 | Static IR drop, top's share | at most 1.0% per rail | 0.736% on its worst rail (5.15 mV) with each slice copy's current | top sign-off of run L |
 | Static IR drop, both levels | at most 2% per rail | 1.137% VSS, 1.112% VDD | `make target-ir` on runs J and L |
 | Slice clock pins against each other | at most 10 ps | 2.5 ps at SS, 2.6 ps at FF | `make target-clock-skew` on runs J and L |
-| Spine registers against the slice copy they exchange data with | at most 30 ps | **32.2 ps at SS, 30.3 ps at FF**, the response-merge registers for `u_slice3` (run K 21.9 and 28.0 ps) | `make target-clock-skew` on runs J and L |
+| Spine registers against the slice copy they exchange data with | at most 30 ps | **32.2 ps at SS, 30.3 ps at FF**, the response-merge registers for `u_slice3` (run K 21.9 and 28.0 ps); 16.2 ps at SS and 27.5 ps at FF in top run M, run L's route with the ECO of 1bb10d5 | `make target-clock-skew` on runs J and L; run M |
 | Clock slew at every pin of the clock network | 85 ps at SS (constraints), 60 ps at TT (sign-off) | **103.1 ps at SS, 93.2 ps at TT** at the top's walk-queue clock gates of `u_slice2`'s station (run K 102.8 and 92.8 ps); slice 76.4 ps at SS, 57.8 ps at TT (run H 64.9 ps) | `make target-clock-slew` on runs J and L |
 | Clock slew, port skew, clock skew (slice) | sign-off's limits | 36.8 ps, 21.2 ps, 54.0 ps; `clocks` passed | slice sign-off of run J |
 | Clock slew, port skew, clock skew (top) | sign-off's limits | 46.6 ps, 13.2 ps, 41.9 ps; `clocks` passed | top sign-off of run L |
@@ -161,9 +164,10 @@ with their figures. The items below are open as well.
   is off at the top by default since commit 3d5b1cf (`runs/closure.rst`, section 16). The constraints' clock-path
   limit stays at 85 ps at SS.
 - Clock skew at the top's boundary (run L): the spine's response-merge registers for `u_slice3` are clocked 32.2 ps
-  at SS and 30.3 ps at FF before that copy's mean, against 30 ps (run K 21.9 and 28.0 ps, from the same placement;
-  the top's clock-tree database differs from run K's in 739 bytes, and its routing from there on). Flat timing on
-  the same database passes.
+  at SS and 30.3 ps at FF before that copy's mean, against 30 ps. The ECO had moved their clock gate to SLVT for its
+  enable's setup (run K had moved another gate of the same copy: 21.9 and 28.0 ps). Since commit 1bb10d5 the ECO
+  leaves clock gates alone; top run M (run L's routed database, that ECO) passes at 16.2 ps at SS and 27.5 ps at FF,
+  where the spine's boundary registers all come before their copy's mean. A whole run is still to confirm it.
 - With the clock repair off, the top ECO's log line of pass 2 reads "0 clock nets with a pin over 64.0 ps", which
   is no measurement; the release commit prints it so, and a later commit says that the nets were not read.
 - The slice's hold at FF is +0.1 ps in runs I and J, at an output's 0.5 fF minimum load against its budget's minimum,
