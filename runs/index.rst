@@ -39,6 +39,7 @@ top_route K    2026-12-27  see [10]   hazel_atc  whole run [10]  +10.4     0.0  
 slice_route J  2026-12-27  see [11]   atc_slice  whole run [11]  +11.4     0.0        +0.1 (FF)       none         0            4,625 um2     55.86% [3]
 top_route L    2026-12-27  see [11]   hazel_atc  whole run [11]  +10.0     0.0        +4.3 (FF)       none         0            see [3]       86.02% [3]
 top_route M    2026-12-27  see [12]   hazel_atc  ECO, run [12]   +10.0     0.0        +4.3 (FF)       none         0            see [3]       86.02% [3]
+top trial N    2026-12-27  see [13]   hazel_atc  routed [13]     -29.3     -1,520.0   +23.7 (SS)      none         0            not recorded  86%
 =============  ==========  =========  =========  ==============  ========  =========  ==============  ===========  ===========  ============  ===========
 
 [1] Run A of the slice used a netlist synthesized at 01:23 from the working
@@ -106,6 +107,11 @@ equal slice run I's byte for byte.
 (run L's ``5_route.odb`` and ``5_route.spef``, slice run J's views), with
 the ECO, final stage and GDS of commit 1bb10d5, whose ECO leaves clock gates
 out of its flavour swaps (``closure.rst``, section 17.2).
+
+[13] Top trial N is a change of the tree stage that was not committed,
+run from top run L's placed database through detailed routing and the
+final stage without the ECO; its figures are those of the final stage's
+report at SS alone (``closure.rst``, sections 17.3 and 17.4).
 
 2 Records
 =========

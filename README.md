@@ -162,7 +162,11 @@ with their figures. The items below are open as well.
   clock pin over 64 ps at SS) mends the slice, but at the top it left 8 router violations round its new repeaters in
   run K and again in a trial on run K's routed database, where the second route of the named nets began at 116; it
   is off at the top by default since commit 3d5b1cf (`runs/closure.rst`, section 16). The constraints' clock-path
-  limit stays at 85 ps at SS.
+  limit stays at 85 ps at SS. A repair at the tree stage instead (every clock net over 50 ps at SS on the placement
+  estimate, a feed of two `BUFx16f` for the tree's roots, the spine aimed 14 ps before the slices) was tried from
+  run L's placement and routed once (top trial N): 83.9 ps at SS and 80.7 ps at TT, but the boundary skew rose to
+  43.2 ps at SS, and the tree session's own slew readings went wrong after many edits. It is not committed
+  (`runs/closure.rst`, sections 17.3 and 17.4).
 - Clock skew at the top's boundary (run L): the spine's response-merge registers for `u_slice3` are clocked 32.2 ps
   at SS and 30.3 ps at FF before that copy's mean, against 30 ps. The ECO had moved their clock gate to SLVT for its
   enable's setup (run K had moved another gate of the same copy: 21.9 and 28.0 ps). Since commit 1bb10d5 the ECO
