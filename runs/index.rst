@@ -160,6 +160,11 @@ was not taken.
 3 Continuous integration
 ========================
 
+A rehearsal of ``.ci/run`` on a clean clone of commit ec4d436 with an empty
+``HOME`` and no other work on the machine passed in 21 min 5 s (1,265 s),
+65 s over the aim of 20 minutes. The commits after ec4d436 change only
+records.
+
 A rehearsal of ``.ci/run`` on a clean clone of commit 085879a with an empty
 ``HOME`` passed in 33 min 43 s, over the aim of 20 minutes, with the top's
 sign-off of run K on ten jobs and the own measurements beside it. The
