@@ -169,7 +169,7 @@ with their figures. The items below are open as well.
   (`runs/closure.rst`, sections 17.3 and 17.4).
 - Clock skew at the top's boundary (run L): the spine's response-merge registers for `u_slice3` are clocked 32.2 ps
   at SS and 30.3 ps at FF before that copy's mean, against 30 ps. The ECO had moved their clock gate to SLVT for its
-  enable's setup (run K had moved another gate of the same copy: 21.9 and 28.0 ps). Since commit 1bb10d5 the ECO
+  enable's setup (run K had moved another gate of the same copy, and its worst register at SS, 21.9 ps, sat behind it). Since commit 1bb10d5 the ECO
   leaves clock gates alone; top run M (run L's routed database, that ECO) passes at 16.2 ps at SS and 27.5 ps at FF,
   where the spine's boundary registers all come before their copy's mean. A whole run is still to confirm it.
 - With the clock repair off, the top ECO's log line of pass 2 reads "0 clock nets with a pin over 64.0 ps", which
