@@ -332,3 +332,132 @@ expected property fails. The findings are listed below.
        ``DONE_AFTER_LAST=false``. +test=inval_models fills lines of one
        interface in all sets of a slice and moves it to ERROR, once with the
        walker idle and once during another interface's walk.
+
+4 Revision 2
+============
+
+Revision 2 refuses a request whose routing could take its interface's
+in-flight count past 4,095 (Hazel-ATC specification, section 13). Its plan was
+reviewed against the requirements, the interface specification and the
+released top RTL, and was fixed for each finding. The findings are listed
+below with the test or run that covers each. The bench cases named here are
+cases of the testbench of revision 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - The count of an interface reads 4,094, and neither port routed a
+       request of it in the previous cycle. Both ports check a request of it
+       in the same cycle, each finds room for one more, and both are sent.
+       The count would reach 4,096.
+     - high
+     - Each port's check counts the other port's request of the same
+       interface in the same cycle whenever that request is not BLOCKED,
+       whatever its own outcome. At the limit both are refused. The
+       threshold is derived from the check in the Hazel-ATC interface
+       specification, section 5.1.
+     - A revision 2 bench case sends a request of one interface on both
+       ports in one cycle at the limit. The count reads back exact, and done
+       does not come early.
+   * - R2
+     - Removing the counters' saturation adds nothing and widens the change
+       into the top's worst paths. A routing that got past the refusal would
+       wrap the count to 0 with no flag, and the 128 counters and their
+       overflow gather, with +17 to +20 ps of placed slack, would be rebuilt.
+     - high
+     - The counters are left as released, saturation included. The two
+       refusal events are registered at the south station and ORed into the
+       existing overflow event.
+     - The sign-off's frozen check of the revision 2 database, with no
+       counter or overflow gather cell among the changed cells. A revision 2
+       bench case reads ``ERR_FLAGS[0]`` after a refusal.
+   * - R3
+     - Each entry of the local answer queue has its own gated clock. A new
+       status bit of entry 0 connected to entry 1's clock, the nearest leaf,
+       turns a RETRY answer for an interface in RUN into BLOCKED when the
+       next request is a BLOCKED one.
+     - high
+     - Each new register takes the clock of the register that it widens. A
+       queue entry's bit is on that entry's own gated clock, and the bits of
+       the held verdicts are on the plain clock.
+     - The sign-off's equiv check of the revision 2 database, which compares
+       each register's clock. A revision 2 bench case queues a RETRY answer
+       behind held slice responses and follows it with a BLOCKED one.
+   * - R4
+     - A count of 4,092 in flight is within the engines' limit of revision
+       1, yet the derived threshold can refuse the next request and set
+       ``ERR_FLAGS[0]``.
+     - low
+     - The specification and the integration notes give the derived figure
+       of 4,091 as the engines' limit. ``ERR_FLAGS[0]`` reads as a refusal
+       at the in-flight limit or a counter that saturated at its limit.
+     - A revision 2 bench case around the derived figure. Every request
+       checked at a count of 4,091 or less is taken, and one checked at
+       4,095 is refused.
+
+The change itself, as RTL, was then reviewed against the requirements, the
+plan and the released RTL, with a bounded formal check of a reduced copy (4-bit
+counters, 8 interfaces and a limit of 15, over 28 cycles) that found no count
+past the limit and no refused request counted. Its findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - C1
+     - The refusal lay on the router's take path. Port 1's table read and
+       BLOCKED verdict, the other-port term, the 64-to-1 near-limit select
+       and the sum fed ``lookup_take`` and so the clock gate enables of the
+       queue entries. In the synthesized netlist the local answer queue's
+       gate enable fell from +159.9 ps to +20.0 ps of setup slack at SS
+       before placement, and a route queue's from +130.5 ps to +14.6 ps.
+     - high
+     - A request checked at a count of 4,092 or more is offered to the
+       router one cycle after its check, with its registered verdict
+       (specification, section 13.2). Requests below 4,092 keep their
+       latency.
+     - The sign-off's setup and gating checks of the revision 2 database.
+       The revision 2 bench's limit cases run through the later offer.
+   * - C2
+     - The near-limit read puts a load on the output of every counter
+       flip-flop, so all 1,536 counter output nets change, although the
+       counter cells stay as released.
+     - medium
+     - None needed in the logic, since any read of the count loads it. The
+       nets are routed again and counted under the ECO's nets rerouted
+       goal, and the counters' setup is read in the ECO's timing reports.
+     - The revision 2 change list and the sign-off's goals and slack checks.
+   * - C3
+     - The epoch parity compare of the pending routings never changes an
+       outcome, since a routing of the former epoch can only be pending when
+       the new current count is 0. A mutant that drops it cannot be killed.
+     - low
+     - The compare is left out, and the interface specification counts the
+       pending routings of the interface whatever their epoch.
+     - The bounded formal check of the reduced copy, with free epoch
+       advances.
+   * - C4
+     - ``ERR_FLAGS[0]`` described as "a counter reached its limit" is wrong,
+       since a count may now reach 4,095 without any flag.
+     - low
+     - The field reads "a request was refused at the in-flight limit, or a
+       counter saturated at its limit".
+     - A revision 2 bench case reads the flag after a refusal and not after
+       requests taken below the limit.
+   * - C5
+     - RTL comments named the revision, which the source style keeps out.
+     - low
+     - Replaced by short labels.
+     - None. Style is not checked.

@@ -674,11 +674,15 @@ specified in the Hazel-ATC interface specification, in the section given.
   ``dmaN_rsp_ready`` is low (section 4.7).
 * An engine does not reuse a tag on one port while a request with that tag
   is outstanding (section 3).
-* An engine requests again after RETRY (section 4.6).
+* An engine requests again after RETRY (section 4.6). RETRY is an ordinary
+  answer, also given to a request at the in-flight limit, and the engine
+  requests again later.
 * An engine reports a completion only for a response that left with OK,
   with the interface and epoch of that response (section 5.2).
-* The engines keep at most 4,095 requests and DMAs of one interface and
-  epoch in flight (section 5.1).
+* The engines keep at most 4,091 requests and DMAs of one interface and
+  epoch in flight (section 5.1). The block's check at the limit allows for
+  the routings that the counter has not yet taken and for the other port's
+  request, so a request can be refused from a count of 4,092 on.
 * An engine that holds a response with ready low across a transition of its
   interface holds back that interface's done report, and the security
   manager sees a relock or an exit from ERROR refused meanwhile
@@ -751,7 +755,12 @@ connected to the engine's load enable for the response fields.
 
 The APB registers, their offsets, fields, reset values and access rules are
 given in the Hazel-ATC interface specification, section 7 (the register map
-in section 7.2). The ID register reads 0x4841_5A01.
+in section 7.2). The ID register reads 0x4841_5A02 in revision 2 and
+0x4841_5A01 in release 1.1. In revision 2, ``ERR_FLAGS[0]`` is set when a
+request was refused at the in-flight limit or when a counter saturated at its
+limit of 4,095. A refusal shows that the engines went past their limit of
+4,091. In release 1.1 the flag was set only when a routing found a counter at
+its limit.
 
 11 Slice pin order
 ==================

@@ -25,6 +25,10 @@ reports on the same port when the invalidation is done. The APB port gives
 configuration, status and error registers.
 
 This document specifies everything that is seen at the ports and registers.
+It describes revision 2 of the block. Revision 1 is the design of releases 1.0
+and 1.1. The two revisions differ only in the in-flight limit (section 5.1),
+in the meaning of ``ERR_FLAGS[0]`` and in the value of the ID register
+(section 7.2).
 
 2 Ports
 =======
@@ -434,6 +438,9 @@ interface's entry in the TDISP table. The outcomes are listed below.
      - Answered by the top with BLOCKED.
    * - Not RUN, trusted request
      - Answered by the top with BLOCKED.
+   * - Any other case in which the routing could take the interface's
+       current-epoch count past 4,095 (section 5.1)
+     - Answered by the top with RETRY.
    * - Any other case
      - Sent to its slice with the interface's current epoch and the locked
        bit, which is 1 when the state is CONFIG_LOCKED or RUN, and counted
@@ -539,7 +546,8 @@ a PPN of 0.
        current.
    * - 0x05
      - RETRY
-     - No miss-tracker entry or waiter slot was free. The engine requests
+     - No miss-tracker entry or waiter slot was free, or the request was
+       refused at the in-flight limit (section 5.1). The engine requests
        again.
    * - 0x06
      - UNCORRECTABLE
@@ -603,6 +611,8 @@ listed below.
        (section 5.2).
    * - A request is answered with BLOCKED at routing.
      - No counter changes, since the request was never counted.
+   * - A request is refused at the in-flight limit.
+     - No counter changes.
 
 A request is counted from routing and not at its handshake, because a
 translation held at a response port with ready low, or a lookup held inside the
@@ -612,11 +622,61 @@ round to the held response's epoch, which would leave as a translation of a
 former lock.
 
 Each counter takes up to two routings, two non-translation handshakes and two
-completions in each cycle and changes by their sum. The DMA engines keep at
-most 4,095 requests and DMAs of one interface and epoch in flight together. A
-routing that would take a counter past 4,095 leaves it at 4,095 and sets
-``ERR_FLAGS[0]``. The count is then no longer exact, and a later done report
-for that interface can come early.
+completions in each cycle and changes by their sum.
+
+A counter holds at most 4,095, and the state check refuses a request whose
+routing could take the count past that limit. The terms of the rule are
+listed below, for a request checked in a given cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 82
+
+   * - Term
+     - Meaning
+   * - C
+     - The current-epoch count of the request's interface in the cycle of
+       the check, the value that ``IFACE_INFLIGHT[11:0]`` reads.
+   * - P
+     - The routings of the same interface made by either port's check in
+       the previous cycle, 0 to 2. The counter has not yet taken them.
+   * - O
+     - 1 when the other port checks a request of the same interface in the
+       same cycle and that request is not BLOCKED, whatever its own outcome.
+       Otherwise 0.
+
+A request that is not BLOCKED is refused with RETRY when C + P + O + 1 is more
+than 4,095. BLOCKED takes precedence, so a request that the table blocks is
+answered with BLOCKED whatever the count. A refused request is not sent to its
+slice and is never counted. The top answers it through the same path as a
+BLOCKED request, with status RETRY, PPN 0, its tag and interface, and the
+epoch read at its check. The last check leaves the RETRY as it is
+(section 4.7). Because each port counts the other port's request without
+waiting for that request's outcome, two requests of one interface checked in
+one cycle at the limit can both be refused.
+
+P counts a routing whatever its epoch. An epoch advance needs the
+previous-epoch count at 0, so a routing of the former epoch is pending only
+when the new current count is 0, where it changes no outcome.
+
+A request checked at a count of 4,092 or more is offered to its slice queue,
+or to the local answer queue, one cycle after its check, with its verdict
+registered. This keeps the limit test off the queue write path, and such a
+request takes one cycle more than its hit latency.
+
+P + O is at most 3. A request checked at a visible count of 4,091 or less is
+therefore always taken, because 4,091 + 3 + 1 is 4,095. A request checked at
+4,092 to 4,094 can be refused, depending on the previous cycle's routings and
+on the other port, and every request checked at 4,095 is refused. The DMA
+engines keep at most 4,091 requests and DMAs of one interface and epoch in
+flight together. A RETRY at the limit is an ordinary answer, and the engine
+requests again later.
+
+The counters still saturate at 4,095 as a guard. An update that would take a
+counter past 4,095 leaves it at 4,095 and sets ``ERR_FLAGS[0]``. In revision
+1 a routing past 4,095 left the counter at 4,095 and set ``ERR_FLAGS[0]``, and
+the count was then no longer exact, so a later done report for that interface
+could come early.
 
 5.2 Completions
 ---------------
@@ -800,8 +860,8 @@ The registers are listed below.
    * - 0x000
      - ID
      - RO
-     - 0x4841_5A01
-     - Block identifier.
+     - 0x4841_5A02
+     - Block identifier. Revision 1 reads 0x4841_5A01.
    * - 0x004
      - ERR_INJECT
      - RW
@@ -878,7 +938,9 @@ The fields of each register are listed below.
      - Tag parity errors, saturating at 255.
    * - ERR_FLAGS
      - [0]
-     - A routing found an in-flight counter at its limit of 4,095.
+     - A request was refused at the in-flight limit, or a counter
+       saturated at its limit of 4,095 (section 5.1). In revision 1 it was
+       set only when a routing found an in-flight counter at its limit.
    * - ERR_FLAGS
      - [1]
      - A completion matched no DMA in flight.

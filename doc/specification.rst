@@ -1516,4 +1516,144 @@ The RTL is frozen at commit 124d0eb. The first full pass (slice run C and
 top run E, each to a routed database, GDS and a sign-off run) called for no
 RTL change, and the testbench reaches 100% of the lines and branches at
 both levels with one listed exclusion. A later RTL change needs a reason from
-a report, a review or a failing test, and is listed here with it.
+a report, a review or a failing test, and is listed here with it. Revision 2
+leaves the frozen RTL as it is and changes a copy of it, for the reason given
+in section 13.
+
+13 Revision 2
+=============
+
+13.1 Change
+-----------
+
+Revision 2 closes a weakness of the in-flight count in revision 1, the design
+of releases 1.0 and 1.1. In revision 1 a routing that took a counter past
+4,095 left it at 4,095 and set ``ERR_FLAGS[0]``. The count was then no longer
+exact, and a later done report for that interface could come early. A DMA made
+with a translation of a former lock could therefore still be in flight after
+the invalidation was reported done, which is the case that the epoch and the
+done report exist to prevent. In revision 2 no routing takes a counter past
+4,095.
+
+The state check refuses a request whose routing could take its interface's
+current-epoch count past 4,095. The refused request is answered by the top
+with RETRY, is not sent to its slice and is never counted. The rule, its
+threshold and the engines' limit of 4,091 requests and DMAs of one interface
+and epoch in flight are given in the Hazel-ATC interface specification,
+section 5.1. The changes seen at the ports and registers are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 30
+
+   * - Item
+     - Revision 1
+     - Revision 2
+   * - Routing at a count near 4,095
+     - Sent and counted, the counter saturating at 4,095
+     - Refused with RETRY when it could take the count past 4,095
+   * - Engines' limit per interface and epoch
+     - 4,095 requests and DMAs in flight
+     - 4,091 requests and DMAs in flight
+   * - ``ERR_FLAGS[0]``
+     - A routing found a counter at its limit
+     - A request was refused at the in-flight limit, or a counter saturated
+       at its limit
+   * - ID register
+     - 0x4841_5A01
+     - 0x4841_5A02
+
+BLOCKED keeps precedence at the state check, and the last check at the
+response leaves a RETRY as it is, as it does any status other than OK.
+Completions and non-translation handshakes are counted as in revision 1.
+
+13.2 Check at the limit
+-----------------------
+
+The rule is computed at the state check in each ``dma_port``, in the cycle
+after the request handshake, beside the table verdict. Only counts of 4,092
+and above can lead to a refusal, so ``inflight_ctr`` gives each interface's
+current-epoch counter to the check as three bits, ``{count >= 4,092,
+count[1:0]}``. Each port selects the three bits of the interface that it
+checks with a 64-to-1 select. The routings that the counter has not yet taken
+are those of the previous cycle, held in both ports' ``route_valid``
+registers with their interface. Their epoch is not compared, since a routing
+of the former epoch can only be pending when the new current count is 0
+(interface specification, section 5.1). Each port also
+takes the other port's request of the same cycle when it has the same
+interface and is not BLOCKED. The request is refused when the count is at
+least 4,092 and its two low bits plus these routings and the other port's
+request come to 3 or more.
+
+Each port counts the other port's request whatever the outcome of that
+request, so the two checks run in parallel and neither waits for the other.
+At the limit both requests of one interface in one cycle can be refused.
+
+The refusal reaches the router only through the held verdict. A request
+checked at a count of 4,092 or more is offered to the router one cycle after
+its check, when its verdict is registered, so the limit test never lies on
+the path from the check to the queues' write enables and clock gates. Without
+this, the test of the other port's table verdict, the 64-to-1 select and the
+sum added about 140 ps to that path in the synthesized netlist, where the
+local answer queue's clock gate enable kept 20 ps at SS before placement. A
+request checked below 4,092 is offered in its check cycle as in revision 1.
+
+A refused request takes the local answer path of a BLOCKED one. In revision 1
+the response merge gave every local answer the status BLOCKED. In revision 2
+one status bit travels with the held verdict and with each entry of the local
+answer queue in ``req_router``, and the response merge gives a local answer
+RETRY when the bit is set and BLOCKED otherwise. The answer carries PPN 0, the
+request's tag and interface, and the epoch read at its check.
+
+13.3 New registers
+------------------
+
+The registers that revision 2 adds are listed below. Each takes the clock of
+the register that it widens or sits beside, and each is a scan flip-flop
+stitched into the chain of that register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 12 34
+
+   * - Register
+     - Unit
+     - Count
+     - Clock
+   * - Status bit of the held verdicts ``entry_held`` and ``skid_held``
+     - ``dma_port``
+     - 2 per port
+     - Plain core clock, as the verdicts
+   * - Status bit of each entry of the local answer queue
+     - ``req_router``
+     - 2 per port
+     - The entry's own gated clock
+   * - Refusal event, set in the cycle after a refusal
+     - ``dma_port``
+     - 1 per port
+     - Plain core clock
+
+A queue entry's status bit connected to the nearest leaf of the clock tree
+would be written at another entry's pushes, and a RETRY answer could then
+leave as BLOCKED. Each bit is therefore kept on its own entry's gated clock.
+
+The two refusal events are registered at the south station and ORed with the
+counters' overflow event into ``ERR_FLAGS[0]``. The OR drives the existing net
+to ``apb_regs``, so no new signal runs past the keep-out. The 128 counters,
+including their saturation, and the gathering of their overflow event are left
+as released, because they hold the top's worst setup paths. The saturation
+stays as a guard, so a count that passed the limit in any way would still
+stick and flag rather than wrap.
+
+13.4 Build
+----------
+
+Revision 2 is built as an ECO on the routed top database of release 1.1, and
+the slice is unchanged. The frozen RTL, flow and constraints stay as released,
+so release 1.1 still rebuilds exactly. The RTL and testbench changes are
+patches that the build applies to a copy. The ECO has its own sign-off
+configuration, with the top's limits unchanged and a frozen table. The frozen
+table keeps the pins, the pin order, the outline, the clock tree and the
+placement, except for the cells that the change adds, removes or replaces,
+each listed with its reason. Its own goals bound the cells added, removed and
+moved and the nets rerouted. The ECO's figures are given in the run records.
