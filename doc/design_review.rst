@@ -341,7 +341,8 @@ in-flight count past 4,095 (Hazel-ATC specification, section 13). Its plan was
 reviewed against the requirements, the interface specification and the
 released top RTL, and was fixed for each finding. The findings are listed
 below with the test or run that covers each. The bench cases named here are
-cases of the testbench of revision 2.
+cases of the testbench of revision 2, which run after the held run's own cases
+(``+test=held +limits``).
 
 .. list-table::
    :header-rows: 1
@@ -363,7 +364,8 @@ cases of the testbench of revision 2.
        whatever its own outcome. At the limit both are refused. The
        threshold is derived from the check in the Hazel-ATC interface
        specification, section 5.1.
-     - A revision 2 bench case sends a request of one interface on both
+     - The bench cases ``review_r1_both_ports`` and
+       ``review_r1_done_not_early`` send a request of one interface on both
        ports in one cycle at the limit. The count reads back exact, and done
        does not come early.
    * - R2
@@ -376,8 +378,8 @@ cases of the testbench of revision 2.
        refusal events are registered at the south station and ORed into the
        existing overflow event.
      - The sign-off's frozen check of the revision 2 database, with no
-       counter or overflow gather cell among the changed cells. A revision 2
-       bench case reads ``ERR_FLAGS[0]`` after a refusal.
+       counter or overflow gather cell among the changed cells. The bench
+       case ``limit_error_flag`` reads ``ERR_FLAGS[0]`` after a refusal.
    * - R3
      - Each entry of the local answer queue has its own gated clock. A new
        status bit of entry 0 connected to entry 1's clock, the nearest leaf,
@@ -388,19 +390,21 @@ cases of the testbench of revision 2.
        queue entry's bit is on that entry's own gated clock, and the bits of
        the held verdicts are on the plain clock.
      - The sign-off's equiv check of the revision 2 database, which compares
-       each register's clock. A revision 2 bench case queues a RETRY answer
-       behind held slice responses and follows it with a BLOCKED one.
+       each register's clock. The bench case ``review_r3_queued_status``
+       queues RETRY answers behind held slice responses and follows them with
+       BLOCKED ones, in ten orders.
    * - R4
      - A count of 4,092 in flight is within the engines' limit of revision
        1, yet the derived threshold can refuse the next request and set
        ``ERR_FLAGS[0]``.
      - low
      - The specification and the integration notes give the derived figure
-       of 4,091 as the engines' limit. ``ERR_FLAGS[0]`` reads as a refusal
+       of 4,089 as the engines' limit. ``ERR_FLAGS[0]`` reads as a refusal
        at the in-flight limit or a counter that saturated at its limit.
-     - A revision 2 bench case around the derived figure. Every request
-       checked at a count of 4,091 or less is taken, and one checked at
-       4,095 is refused.
+     - The bench cases ``limit_last_taken`` and ``limit_derived_count``
+       around the derived figure: every request checked at a count of 4,091
+       or less is taken, and one checked at 4,095 is refused. The case
+       ``limit_engine_view`` checks the engines' limit by their own count.
 
 The change itself, as RTL, was then reviewed against the requirements, the
 plan and the released RTL, with a bounded formal check of a reduced copy (4-bit
@@ -461,3 +465,16 @@ past the limit and no refused request counted. Its findings are listed below.
      - low
      - Replaced by short labels.
      - None. Style is not checked.
+   * - C6
+     - The engines' limit was first given as 4,091, the visible count at
+       which a request is always taken. The counter takes a non-translation
+       answer one cycle and a completion two cycles after its handshake, so
+       an engine counting by its own handshakes can be six below the count
+       that the check reads, and at an engines' count of 4,090 a pair of
+       requests was refused. This was found by the bench case
+       ``limit_engine_view``.
+     - medium
+     - The engines' limit is 4,089, derived in the interface specification,
+       section 5.1, with the counter's latencies stated.
+     - The bench case ``limit_engine_view``: no request is refused within
+       4,089 by the engines' count, and a pair at 4,090 is.

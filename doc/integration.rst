@@ -679,10 +679,13 @@ specified in the Hazel-ATC interface specification, in the section given.
   requests again later.
 * An engine reports a completion only for a response that left with OK,
   with the interface and epoch of that response (section 5.2).
-* The engines keep at most 4,091 requests and DMAs of one interface and
-  epoch in flight (section 5.1). The block's check at the limit allows for
-  the routings that the counter has not yet taken and for the other port's
-  request, so a request can be refused from a count of 4,092 on.
+* The engines keep at most 4,089 requests and DMAs of one interface and
+  epoch in flight (section 5.1), counting a request until its
+  non-translation answer and a DMA until its completion. The block's check
+  allows for the routings that the counter has not yet taken and for the
+  other port's request, so it can refuse from a count of 4,092 on, and the
+  counter takes answers and completions one and two cycles late, which costs
+  two more.
 * An engine that holds a response with ready low across a transition of its
   interface holds back that interface's done report, and the security
   manager sees a relock or an exit from ERROR refused meanwhile
@@ -759,7 +762,7 @@ in section 7.2). The ID register reads 0x4841_5A02 in revision 2 and
 0x4841_5A01 in release 1.1. In revision 2, ``ERR_FLAGS[0]`` is set when a
 request was refused at the in-flight limit or when a counter saturated at its
 limit of 4,095. A refusal shows that the engines went past their limit of
-4,091. In release 1.1 the flag was set only when a routing found a counter at
+4,089. In release 1.1 the flag was set only when a routing found a counter at
 its limit.
 
 11 Slice pin order

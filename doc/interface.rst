@@ -667,10 +667,19 @@ request takes one cycle more than its hit latency.
 P + O is at most 3. A request checked at a visible count of 4,091 or less is
 therefore always taken, because 4,091 + 3 + 1 is 4,095. A request checked at
 4,092 to 4,094 can be refused, depending on the previous cycle's routings and
-on the other port, and every request checked at 4,095 is refused. The DMA
-engines keep at most 4,091 requests and DMAs of one interface and epoch in
-flight together. A RETRY at the limit is an ordinary answer, and the engine
-requests again later.
+on the other port, and every request checked at 4,095 is refused.
+
+The count that the check reads takes a non-translation handshake one cycle
+after it and a completion two cycles after its beat. An engine that counts a
+request as ended at its non-translation handshake and a DMA as ended at its
+completion can therefore be up to six below that count: two completions at
+each of the two edges before the check, and two non-translation handshakes at
+its edge. The DMA engines keep at most 4,089 requests and DMAs of one
+interface and epoch in flight together, counted so and including the new
+request. A request within that limit is always taken, because C + P is at most
+the engines' count before it plus 6, and that count plus O plus 1 is at most
+4,089. A RETRY at the limit is an ordinary answer, and the engine requests
+again later.
 
 The counters still saturate at 4,095 as a guard. An update that would take a
 counter past 4,095 leaves it at 4,095 and sets ``ERR_FLAGS[0]``. In revision

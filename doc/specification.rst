@@ -1538,7 +1538,7 @@ done report exist to prevent. In revision 2 no routing takes a counter past
 The state check refuses a request whose routing could take its interface's
 current-epoch count past 4,095. The refused request is answered by the top
 with RETRY, is not sent to its slice and is never counted. The rule, its
-threshold and the engines' limit of 4,091 requests and DMAs of one interface
+threshold and the engines' limit of 4,089 requests and DMAs of one interface
 and epoch in flight are given in the Hazel-ATC interface specification,
 section 5.1. The changes seen at the ports and registers are listed below.
 
@@ -1554,7 +1554,7 @@ section 5.1. The changes seen at the ports and registers are listed below.
      - Refused with RETRY when it could take the count past 4,095
    * - Engines' limit per interface and epoch
      - 4,095 requests and DMAs in flight
-     - 4,091 requests and DMAs in flight
+     - 4,089 requests and DMAs in flight
    * - ``ERR_FLAGS[0]``
      - A routing found a counter at its limit
      - A request was refused at the in-flight limit, or a counter saturated

@@ -493,6 +493,168 @@ The cases of the random run are listed below.
      - random
      - Interface 4 to 7, 10, 11
 
+3.6 In-flight limit
+-------------------
+
+Revision 2 refuses a request with RETRY at its state check when its routing
+could take its interface's current-epoch count past 4,095 (Specification 13,
+Interface 5.1). Its bench is the release's, changed by the revision's
+testbench patch. The reference model predicts each refusal from the count that
+the counters show in the check cycle, the routings of the previous cycle that
+the counters have not yet taken and the other port's request of the same
+interface in the same cycle, unless that one is BLOCKED. The scoreboard then
+expects RETRY with PPN 0, the request's tag and interface and the epoch of its
+check, never counts a refused request, and fails any routing that takes a
+count past 4,095. These checks hold in every run.
+
+The bench holds at most twelve runs, so the release's twelve stay, and the
+limit tests below run in the held run after its own cases when ``+limits`` is
+given (``+test=held +limits``), each starting with the error flags cleared.
+Each can also run alone with ``+test=NAME``. Each test except id_register
+fills one interface to near the limit with hits two a cycle while its
+completions are held, and brings the count to each value that it needs with
+hits two cycles apart or with held completions released. In the last column,
+R1 to R4 and C1 to C6 are findings of the revision 2 review in the Hazel-ATC
+design review, section 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 44 20
+
+   * - Test
+     - Content
+     - Covers
+   * - ``limit_edge``
+     - The last routing taken at the derived count and the next refused,
+       then every combination of count, pending routings and the other
+       port's request around the limit.
+     - R4, Interface 5.1
+   * - ``limit_both_ports``
+     - Both ports at the limit on one interface in one cycle, and the done
+       report of that interface's invalidation.
+     - R1, Interface 5.1, 6.3
+   * - ``limit_count``
+     - ``IFACE_INFLIGHT`` read under two lookups a cycle held against the
+       limit.
+     - R1, Interface 5.1, 7.2
+   * - ``limit_invalidation``
+     - A stop transition while both ports are refused, and its done report.
+     - Specification 13.1, Interface 4.7, 6.3
+   * - ``limit_queue``
+     - RETRY and BLOCKED answers queued behind held slice responses.
+     - R3, Specification 13.3
+   * - ``limit_flag``
+     - ``ERR_FLAGS[0]`` after routings taken below the limit and after a
+       refusal on each port.
+     - R2, C4, Interface 7.2
+   * - ``id_register``
+     - The ID register of revision 2.
+     - Specification 13.1, Interface 7.2
+   * - ``limit_engine_view``
+     - The engines' limit of 4,089 counted as an engine counts, at its own
+       handshakes, against the count that the check reads.
+     - R4, Interface 5.1
+
+The cases of these tests are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 42 14 20
+
+   * - Case
+     - What it shows
+     - Test
+     - Covers
+   * - ``limit_last_taken``
+     - From a count of 4,089, pairs on four consecutive edges. The third
+       pair is checked at 4,091 with two routings pending and the other
+       port's request (4,091 + 3 + 1 = 4,095), is taken and leaves the count
+       at exactly 4,095. The fourth pair is answered RETRY with PPN 0 and the
+       epoch of its check. At 4,095 every request is refused, alone or in a
+       pair.
+     - limit_edge
+     - R4, Interface 5.1
+   * - ``limit_derived_count``
+     - Counts of 4,087 to 4,095, each with 0 to 2 routings pending and the
+       other port idle or busy, 81 checked requests. Each is refused exactly
+       when count + pending + other + 1 exceeds 4,095. None checked at 4,091
+       or less is refused, and every one checked at 4,095 is.
+     - limit_edge
+     - R4, Interface 5.1
+   * - ``review_r1_both_ports``
+     - At 4,094 a pair of one interface is refused on both ports and the
+       count reads back 4,094. At 4,093 both are taken and the count reads
+       back exactly 4,095. A BLOCKED request of the other port, or a request
+       of another interface, is not counted. BLOCKED keeps precedence at
+       4,095.
+     - limit_both_ports
+     - R1, Interface 4.2, 5.1
+   * - ``review_r1_done_not_early``
+     - ERROR at 4,095 after a refused pair. With one completion of the old
+       epoch held there is no done report for 700 cycles, and done follows
+       5 cycles after that completion.
+     - limit_both_ports
+     - R1, Interface 6.3, 9
+   * - ``limit_count_exact``
+     - Two lookups a cycle with each completion 2,100 cycles late hold the
+       count against the limit. About 75 reads of ``IFACE_INFLIGHT``, most of
+       them at 4,088 or more, each equal to the count of a cycle of its
+       access. No count passes 4,095, and the count returns to 0.
+     - limit_count
+     - R1, Interface 5.1, 7.2
+   * - ``limit_invalidation_done``
+     - RUN to CONFIG_UNLOCKED at 4,095 with refusals on both ports and port
+       0's answers held at its output. The held RETRY answers leave after the
+       transition as RETRY with the old epoch, the new epoch's requests are
+       taken, and done waits for the last of the old epoch's 4,095
+       completions.
+     - limit_invalidation
+     - Specification 13.1, Interface 4.7, 6.3
+   * - ``review_r3_queued_status``
+     - Ten orders of RETRY and BLOCKED answers on each port, each queued
+       behind four slice responses held with response ready low, so that
+       every answer passes through each entry of the local answer queue.
+       Each leaves with its own status.
+     - limit_queue
+     - R3, Specification 13.3
+   * - ``limit_error_flag``
+     - ``ERR_FLAGS[0]`` stays clear after pairs taken to 4,091 and single
+       routings to 4,095, is set by a refusal on each port and is cleared by
+       writing 1.
+     - limit_flag
+     - R2, C4, Interface 7.2
+   * - ``id_register``
+     - ID reads 0x4841_5A02 after power-up, after a write and after
+       ``rst_n``.
+     - id_register
+     - Specification 13.1, Interface 7.2
+   * - ``limit_engine_view``
+     - A pair is checked two edges after two completions and at the edge of
+       two more completions and of a DENIED answer on each port. The check
+       does not yet see these six, so it reads 4,094 while the engines' own
+       count after the pair is 4,090, and both requests are refused. With
+       the engines' count at 4,089, the engines' limit, both are taken.
+     - limit_engine_view
+     - R4, C6, Interface 5.1
+
+The case ``counter_limit`` of the held run now expects RETRY for the request
+at a count of 4,095, with the count kept at 4,095 and ``ERR_FLAGS[0]`` set.
+It brings the count to 4,095 with hits two cycles apart, so that no routing is
+pending at any of their checks.
+
+Each case above except ``limit_engine_view`` was run once on a copy of the
+revision 2 RTL with one fault put in, and failed there, while the unchanged
+RTL passed its run.
+
+The case ``limit_engine_view`` first held the engines to the limit of 4,091
+that the specification then gave, and failed on the unchanged RTL. The RTL
+followed the refusal rule and the reference model predicted both refusals.
+The count that the check reads takes a completion two edges after its
+handshake and a non-translation answer one edge after it, while a routing of
+the previous cycle is added at once, so the check can read up to six more than
+an engine's own count. The engines' limit is now 4,089 (design review, C6),
+and the case holds the engines to it.
+
 4 Tests that the requirements ask for
 =====================================
 
