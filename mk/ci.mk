@@ -5,11 +5,11 @@
 CI_DIR     := $(BUILD)/ci
 SIGNOFF    ?= signoff
 
-.PHONY: ci ci-bench ci-coverage ci-early ci-own ci-mutants-slice ci-mutants-top
+.PHONY: ci ci-bench ci-rev2-bench ci-coverage ci-early ci-own ci-mutants-slice ci-mutants-top
 
 # The mutant runs come first, since they take longest and make starts the
 # prerequisites in this order: the top's takes eight threads, the slice's four.
-ci: ci-mutants-top ci-mutants-slice ci-bench ci-coverage ci-slice ci-early ci-own
+ci: ci-mutants-top ci-mutants-slice ci-bench ci-coverage ci-slice ci-early ci-own ci-rev2-bench
 
 # ----------------------------------------------------------------------------
 # Lock, design and bench at both levels
@@ -18,6 +18,10 @@ ci: ci-mutants-top ci-mutants-slice ci-bench ci-coverage ci-slice ci-early ci-ow
 ci-bench:
 	$(SIGNOFF) run signoff/atc_slice.toml --only lock,design,bench --out $(CI_DIR)/slice_bench
 	$(SIGNOFF) run signoff/hazel_atc.toml --only lock,design,bench --out $(CI_DIR)/top_bench
+
+# Revision 2 on the patched copy of the RTL and testbench
+ci-rev2-bench: rev2-copy
+	$(SIGNOFF) run signoff/hazel_atc_rev2.toml --only lock,design,bench --out $(CI_DIR)/rev2_bench
 
 # ----------------------------------------------------------------------------
 # Line and branch coverage at both levels, from RTL freeze on

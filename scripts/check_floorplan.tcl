@@ -9,6 +9,26 @@ set stage    $::env(CHECK_STAGE)
 if {$stage ni {floorplan placed}} {
   error "CHECK_STAGE must be floorplan or placed, not $stage"
 }
+
+# Wire segments of a routed net, each {layer x_min y_min x_max y_max} in DBU.
+# This build has no odb::getWireShapes, so the path iterator reads them.
+proc wire_segments {wire} {
+  set segments {}
+  set paths  [odb::dbWirePathItr]
+  set path   [odb::dbWirePath]
+  set pshape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $pshape]} {
+      set shape [odb::dbWirePathShape_shape_get $pshape]
+      if {[$shape isVia]} {
+        continue
+      }
+      lappend segments [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $segments
+}
 read_db $::env(CHECK_DB)
 
 set block     [ord::get_db_block]
@@ -325,11 +345,8 @@ if {$level eq "atc_slice"} {
     if {[$net isSpecial] || $wire eq "NULL"} {
       continue
     }
-    foreach shape [odb::getWireShapes $wire] {
-      if {[$shape isVia]} {
-        continue
-      }
-      set layer [$shape getTechLayer]
+    foreach segment [wire_segments $wire] {
+      set layer [lindex $segment 0]
       if {[$layer getRoutingLevel] > $layer_top} {
         fail "signal net [$net getName] routed on [$layer getName]"
         break
@@ -475,9 +492,13 @@ if {$level eq "hazel_atc"} {
     if {[$net isSpecial] || $wire eq "NULL"} {
       continue
     }
-    foreach shape [odb::getWireShapes $wire] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] <= $level_limit && [overlaps $shape $ko]} {
-        fail "signal net [$net getName] routed on [[$shape getTechLayer] getName] in the keep-out"
+    foreach segment [wire_segments $wire] {
+      lassign $segment layer x_min y_min x_max y_max
+      lassign $ko k_x0 k_y0 k_x1 k_y1
+      if {[$layer getRoutingLevel] <= $level_limit
+          && [um $x_max] > $k_x0 + 0.001 && [um $x_min] < $k_x1 - 0.001
+          && [um $y_max] > $k_y0 + 0.001 && [um $y_min] < $k_y1 - 0.001} {
+        fail "signal net [$net getName] routed on [$layer getName] in the keep-out"
         break
       }
     }
@@ -552,9 +573,10 @@ if {$level eq "hazel_atc"} {
     if {[$net isSpecial] || $wire eq "NULL"} {
       continue
     }
-    foreach shape [odb::getWireShapes $wire] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-        fail "signal net [$net getName] routed on [[$shape getTechLayer] getName]"
+    foreach segment [wire_segments $wire] {
+      set layer [lindex $segment 0]
+      if {[$layer getRoutingLevel] > $top_level} {
+        fail "signal net [$net getName] routed on [$layer getName]"
         break
       }
     }
