@@ -100,8 +100,10 @@ $(REV2_RESULTS)/1_patch.tcl: $(TOP_RESULTS)/6_final.v $(REV2_SYN_NETLIST) $(REV2
 
 # The patch on the release's final database, placed and routed
 $(REV2_RESULTS)/5_route.odb: $(TOP_RESULTS)/6_final.odb $(REV2_RESULTS)/1_patch.tcl $(REV2_FLOW_DIR)/patch.tcl \
-                             flow/lib/eco_route.tcl $(TOP_ECO_VIEWS)
+                             flow/lib/eco_route.tcl $(TOP_ECO_VIEWS) $(REV2_ECO_DIR)/frozen_except.py
 	$(call rev2_stage,$(REV2_FLOW_DIR)/patch.tcl,$(TOP_RESULTS)/6_final.odb,5_route,TOP_CORNERS="SS FF" REV2_PATCH=$(REV2_RESULTS)/1_patch.tcl)
+	@$(PYTHON_EXE) $(REV2_ECO_DIR)/frozen_except.py --patch $(REV2_REPORTS)/1_patch.changes.rpt \
+	  --out $(REV2_ECO_DIR)/frozen_except.toml --compare
 
 # From here on the release's scripts, unchanged
 $(REV2_RESULTS)/5_route.spef: $(REV2_RESULTS)/5_route.odb $(TOP_FLOW_DIR)/extract.tcl

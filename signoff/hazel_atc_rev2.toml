@@ -2,7 +2,7 @@
 # hazel_atc_rev2.toml : sign-off of the top level's revision 2 ECO
 # ============================================================================
 
-include = "signoff/hazel_atc_rev2.limits.toml"
+include = ["signoff/hazel_atc_rev2.limits.toml", "eco/rev2/frozen_except.toml"]
 design  = "eco/rev2/design.json"
 
 # The slice's hand-off views, one Liberty file a corner
@@ -21,11 +21,12 @@ gds   = "build/flow/hazel_atc_rev2/results/6_final.gds"
 # Frozen release
 # ----------------------------------------------------------------------------
 # The ECO starts from the release's final database. The cells that the
-# change adds, removes or replaces go in except, with a reason.
+# change removes or adds to the clock tree are listed, with the reason, in
+# eco/rev2/frozen_except.toml, which eco/rev2/frozen_except.py writes from the
+# patch stage's change list; the build fails if a run's list differs from it.
 [frozen]
 start  = "build/flow/hazel_atc/results/6_final.odb"
 keep   = ["pins", "pin_order", "outline", "clock_tree", "placement"]
-except = []
 
 # Size of the change, set from the netlist patch before the first sign-off
 # run. The patch adds 1,611 cells (10 of them registers) and removes 444
