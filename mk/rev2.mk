@@ -13,7 +13,7 @@ REV2_CONFIG       := signoff/hazel_atc_rev2.toml
 REV2_SIGNOFF      := $(BUILD)/signoff/hazel_atc_rev2
 
 .PHONY: rev2-copy rev2-synth rev2-db rev2-signoff rev2-signoff-run rev2-own rev2-own-measure rev2-own-verdicts \
-        rev2-check-floorplan rev2-check-floorplan-selftest rev2-scan-shift rev2-xcheck rev2-check-tdisp-path rev2-handoff rev2-handoff-inputs \
+        rev2-check-floorplan rev2-check-floorplan-selftest rev2-counter-cones rev2-scan-shift rev2-xcheck rev2-check-tdisp-path rev2-handoff rev2-handoff-inputs \
         rev2-handoff-views rev2-handoff-copy rev2-handoff-manifest
 
 # ----------------------------------------------------------------------------
@@ -170,6 +170,13 @@ rev2-check-floorplan:
 	CHECK_STAGE=placed CHECK_DB=$(REV2_RESULTS)/6_final.odb CHECK_REPORT_DIR=$(REV2_REPORTS) $(TOP_CHECK) \
 	  | tee $(REV2_REPORTS)/check_floorplan.final.rpt | grep -v "^\[INFO"; exit $${PIPESTATUS[0]}
 
+# No gate of the in-flight counters' or their overflow gather's cones removed
+# and no such register rewired by the patch (its failure: a list with one of
+# their gates added, recorded in the run records)
+rev2-counter-cones: $(REV2_RESULTS)/5_route.odb
+	$(PYTHON_EXE) $(REV2_ECO_DIR)/counter_cones.py --release-json $(REV2_BUILD)/patch_json/release.json \
+	  --changes $(REV2_REPORTS)/1_patch.changes.rpt | tee $(REV2_REPORTS)/counter_cones.rpt; exit $${PIPESTATUS[0]}
+
 # The check's routed rules must fail on a copy of the routed database with an
 # M3 wire across the keep-out and on one with an M8 signal wire.
 REV2_SELFTEST = $(REV2_BUILD)/selftest
@@ -199,7 +206,7 @@ rev2-xcheck: $(REV2_COPY)
 rev2-check-tdisp-path: $(REV2_SYN_NETLIST)
 	CHECK_NETLIST=$< $(STA) -no_splash -exit scripts/check_tdisp_path.tcl 2>&1 | grep "^TDISP PATH"; exit $${PIPESTATUS[0]}
 
-REV2_OWN_MEASURE = rev2-check-floorplan rev2-check-floorplan-selftest rev2-scan-shift rev2-xcheck rev2-check-tdisp-path
+REV2_OWN_MEASURE = rev2-check-floorplan rev2-check-floorplan-selftest rev2-counter-cones rev2-scan-shift rev2-xcheck rev2-check-tdisp-path
 
 rev2-own-measure:
 	@status=0; \
