@@ -12,7 +12,7 @@ REV2_LOGS         := $(REV2_BUILD)/logs
 REV2_CONFIG       := signoff/hazel_atc_rev2.toml
 REV2_SIGNOFF      := $(BUILD)/signoff/hazel_atc_rev2
 
-.PHONY: rev2-copy rev2-synth rev2-db rev2-signoff rev2-signoff-run rev2-own rev2-own-measure rev2-own-verdicts \
+.PHONY: rev2-image rev2-copy rev2-synth rev2-db rev2-signoff rev2-signoff-run rev2-own rev2-own-measure rev2-own-verdicts \
         rev2-check-floorplan rev2-check-floorplan-selftest rev2-counter-cones rev2-scan-shift rev2-xcheck rev2-check-tdisp-path rev2-handoff rev2-handoff-inputs \
         rev2-handoff-views rev2-handoff-copy rev2-handoff-manifest
 
@@ -145,6 +145,15 @@ $(REV2_RESULTS)/6_final.gds: $(REV2_RESULTS)/6_final.def $(REV2_BUILD)/klayout.l
 	@! grep "^\[ERROR" $(REV2_LOGS)/7_gds.log
 
 rev2-db: $(REV2_FINAL) $(REV2_RESULTS)/6_final.gds
+
+# Picture of the changed region, the release's beside the revision's
+REV2_IMAGE = $(REV2_REPORTS)/hazel_atc_rev2_change.png
+
+rev2-image: $(REV2_RESULTS)/6_final.def
+	REV2_DB=$(REV2_RESULTS)/6_final.odb REV2_CHANGES=$(REV2_REPORTS)/1_patch.changes.rpt \
+	  REV2_BOXES=$(REV2_REPORTS)/new_cells.txt $(OPENROAD) -no_init -no_splash -exit $(REV2_ECO_DIR)/new_cells.tcl
+	$(PYTHON_EXE) $(REV2_ECO_DIR)/change_image.py $(TOP_RESULTS)/6_final.def $(REV2_RESULTS)/6_final.def \
+	  $(REV2_REPORTS)/new_cells.txt $(REV2_IMAGE) $(TOP_LEFS)
 
 # ----------------------------------------------------------------------------
 # Sign-off run
