@@ -42,10 +42,13 @@ top_route M    2026-12-27  see [12]   hazel_atc  ECO, run [12]   +10.0     0.0  
 top trial N    2026-12-27  see [13]   hazel_atc  routed [13]     -29.3     -1,520.0   +23.7 (SS)      none         0            not recorded  86%
 top trial O    2026-12-27  see [14]   hazel_atc  tree [14]       -5.3      -9.1       +10.0 (tree)    none         not routed   not recorded  not recorded
 top trial P    2026-12-27  see [14]   hazel_atc  tree [14]       -14.1     -33.0      +10.0 (tree)    none         not routed   not recorded  not recorded
-top trial Q    2026-12-27  see [14]   hazel_atc  ECO, final [14] +10.8     0.0        +4.4 (FF)       none         0            73,726 um2    86%
+top trial Q    2026-12-27  see [14]   hazel_atc  final [14]      +10.8     0.0        +4.4 (FF)       none         0            73,726 um2    86%
 top trial R    2026-12-27  see [15]   hazel_atc  global route    -16.7     -157.9     +7.2 (grt)      none         not routed   not recorded  not recorded
 slice_route K  2026-12-27  1508f1b    atc_slice  whole run [16]  +11.4     0.0        +0.1 (FF)       none         0            4,625 um2     55.86% [3]
 top_route S    2026-12-27  1508f1b    hazel_atc  whole run [16]  +10.1     0.0        +2.6 (FF)       none         0            see [3]       86.02% [3]
+slice_route L  2026-12-28  d1b83ce    atc_slice  whole run [17]  +11.4     0.0        +0.1 (FF)       none         0            4,625 um2     55.86% [3]
+top_route T    2026-12-28  d1b83ce    hazel_atc  whole run [17]  +8.5      0.0        +1.3 (FF)       none         0            see [3]       86.02% [3]
+rev2 A         2026-12-28  7354a20    hazel_atc  routing [18]    untimed   untimed    untimed         none (grt)   6,523        not recorded  not recorded
 =============  ==========  =========  =========  ==============  ========  =========  ==============  ===========  ===========  ============  ===========
 
 [1] Run A of the slice used a netlist synthesized at 01:23 from the working
@@ -141,6 +144,18 @@ commit 1508f1b, run whole with nothing changed and nothing beside it, on a
 new machine of the same kind (``closure.rst``, section 19). Both levels
 gave SIGNOFF PASS and every own check passed.
 
+[17] Slice run L and top run T are ``make signoff`` on a clean clone of
+commit d1b83ce (release 1.1's tree with the locked limits of revision 2),
+with other work beside it (``revision_2.rst``, section 4.1). Both levels gave
+SIGNOFF PASS and every own check passed. Run L repeats run K byte for byte;
+run T differs from run S from the tree stage's object order on (section 7
+of that record).
+
+[18] Revision 2's first run: ``make rev2-db`` in run T's clone, brought
+forward to commit 7354a20 after the release's top GDS. Its patch stage's
+detailed routing was stopped at 6,523 violations after three starts
+(``revision_2.rst``, section 4.2).
+
 2 Records
 =========
 
@@ -173,6 +188,10 @@ that followed.
   run; the seventh (run M, trial N); the eighth (trials O to R, the tree
   mended by cloning); the ninth, the whole run of commit 1508f1b (slice
   run K, top run S), its release runs and hand-off
+- ``revision_2.rst``: revision 2, the in-flight limit ECO: its bench and
+  faults, the netlist patch and its change list, the rebuild of release 1.1
+  (slice run L, top run T), the first run of its patch stage (rev2 A), trial
+  B, and why the top's figures move from run to run
 
 ``signoff.csv`` is a generated file, written by ``signoff run
 signoff/atc_slice.toml --record`` on slice run F's final database and by

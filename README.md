@@ -38,9 +38,62 @@ nothing fails any more; no flow, constraint or RTL file.
 | own checks | scan shift, floorplan, SLVT share, utilization pass | flat timing, clock skew, clock slew, scan shift, floorplan, channels, SLVT share, summed IR drop, TDISP path, four-state, bench bounds pass |
 | `make handoff` | PASS: 59 files, 733,816,219 bytes, checkout 1508f1b (clean) | |
 
+Release 1.1 was rebuilt by `make signoff` on a clean clone of commit d1b83ce (the same tree with the locked limits of
+revision 2 added) on 2026-12-28, on the same machine as run S and with other work beside it (3 h 20 min). It passed
+in every part: SIGNOFF PASS at both levels with `record` comparing (23 of 23 and 25 of 25) and every own check. The
+slice repeated run K byte for byte. The top did not repeat run S: setup +8.5 ps at SS (run S +10.1), hold +1.3 ps at
+FF (+2.6), SLVT 9.94% (10.13%), boundary clock skew 17.3 and 18.7 ps (16.9 and 18.4), flat hold +4.0 ps at FF (+3.7),
+the same figures as a rebuild reported from another machine of the same kind. The top's first stage whose output
+differs is the tree stage, whose database holds the same cells, places and connections in another object order,
+and its first figures that differ are detailed routing's; the object order followed the process's memory addresses
+in three repeat runs of the tree stage on one thread. The top's figures therefore move from one whole run to the
+next, on one machine or between machines, while the slice's repeat (`runs/revision_2.rst`, section 7).
+
 Release 1.0 (commit 3d5b1cf, slice run J and top run L, `runs/release_1_0.rst`) passed the sign-off at both levels
 but failed the own clock slew (103.1 ps at SS, 93.2 ps at TT) and clock skew (32.2 ps at SS) checks at the top, and
 was not called signed off.
+
+## Revision 2
+
+Revision 2 closes the one weakness that the interface specification admitted in its in-flight count (section 5.1):
+in revision 1 a routing that would take a counter past 4,095 left it at 4,095, the count was no longer exact, and a
+later done report could come early while DMAs made with a former lock's translation were still in flight. In
+revision 2 the state check answers such a request with RETRY, never sends or counts it, and derives its threshold
+from the count, the routings that the counter has not yet taken and the other port's request of the same cycle: a
+request checked at a count of 4,091 or less is always taken, and the engines' limit is 4,089 by their own count. The
+counters, their saturation and their overflow gather are unchanged, the refusals join the overflow event on its way
+to `ERR_FLAGS[0]`, and the ID register reads 0x4841_5A02. The Hazel-ATC specification, section 13, gives the design
+and the design review, section 4, the review findings.
+
+Revision 2 is an ECO on release 1.1's routed top database, with the slice unchanged; the release's RTL, testbench,
+flow, constraints and `make signoff` stay as released (`rtl/` is held by the lock). `eco/rev2/` holds the RTL and
+testbench patches, which make applies to a copy under `build/rev2`, the netlist patch generator, and the frozen
+table's exceptions. The patch stage (`flow/hazel_atc_rev2/patch.tcl`) applies the netlist change to the release's
+final database by name, places the new cells beside their loads with every start cell locked and routes only the
+changed nets; the release's own extraction, ECO and final scripts follow on the revision's folders. The run
+record is `runs/revision_2.rst`.
+
+| Target | What it does |
+|---|---|
+| `make rev2-db` | the revision 2 database, netlist, SPEF and GDS from the release's final database (the release's stages run first where their outputs are missing) |
+| `make rev2-signoff` | on a clean checkout: `make signoff` (release 1.1), then `rev2-db`, `signoff run signoff/hazel_atc_rev2.toml` and the own checks on the revision 2 database |
+| `make rev2-handoff` | the hand-off views of revision 2 into `build/handoff_rev2` |
+| `make rev2-image` | the changed region of the release's layout beside revision 2's |
+
+Revision 2 is **not signed off**, and there is no release 1.2. Its RTL and testbench patches, the netlist patch and
+the documents are done, and its bench passes (`signoff run --only lock,design,bench` of the patched copy in CI).
+On the release database that its own run rebuilt, the patch stage added 1,611 cells (10 registers), rewired 157
+pins and removed 444 gates, with no cell of the in-flight counters' cones touched, legalized the new cells with
+every start cell locked (12.7 um of displacement at most) and routed 3,803 nets again; its detailed routing did not
+converge. The first two starts each stopped at the third iteration on a register's scan input without an access
+point (DRT-1231), and the third stalled at about 6,500 violations, mostly M2 end-of-line keep-outs and shorts, and
+was stopped. So no revision 2 database was finished, and `signoff run signoff/hazel_atc_rev2.toml` has not run
+on a layout (`runs/revision_2.rst`, sections 4 and 5).
+
+A second start of the patch stage with one site of placement padding round each new cell (trial B) routed its
+first two iterations as the first run did and stopped on the same pin without access, and the padding was not kept.
+The next step is to shorten and spread the near-limit read's wiring round the new cells, judged at global and
+detailed routing on the release database before a whole run (`runs/revision_2.rst`, sections 5 and 6).
 
 ## Targets and results
 
@@ -154,8 +207,21 @@ CI.
 
 ## Open items and known weaknesses
 
-No check of either level and no own check fails in the run of release 1.1, and `signoff/pending` is removed. The
-items below are the weaknesses and margins that remain.
+No check of either level and no own check fails in the run of release 1.1, or in its rebuild, and `signoff/pending`
+is removed. Revision 2 is open: its layout has not been finished, so none of its layout checks, its sign-off run,
+its own checks on a database, its `--release` run or its hand-off has run (section Revision 2 above). The items
+below are the weaknesses and margins that remain.
+
+- Revision 2's patch stage did not route to a clean layout in its first run (`runs/revision_2.rst`, section 4.2):
+  the near-limit read adds about 73,600 um of wire (+15.6%) round 1,611 new cells in a spine at 86%, and the
+  detailed router stalled at about 6,500 violations, mostly on M2.
+- The revision 2 bench does not check `LOOKUP_COUNT` with refused requests, the one-cycle later offer at a count of
+  4,092 or more (a latency, not a port rule), a core reset during refusals, or the limit tests on the netlists.
+- The top-level mutant draw on the patched copy has a survivor new against the release's (24, a lost reset of a
+  slice miss tracker's round-robin pointer), not yet answered; no drawn mutant lay on the new logic, which
+  hand-made faults cover instead (`runs/revision_2.rst`, section 1).
+- The top's figures move from one whole run to the next on the same machine (the tree stage's object order follows
+  the process's memory addresses); a top figure of one run is one sample.
 
 - The slice's hold at FF is +0.1 ps in runs I, J and K (0.089 ps), at an output's 0.5 fF minimum load against its
   budget's minimum, after the ECO's larger clock drivers moved that branch's launch earlier. The top's hold at FF is
