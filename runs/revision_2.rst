@@ -213,9 +213,20 @@ keep-outs and shorts; this is inferred, as the violations were not mapped.
 Ways to take, each to be judged at global and detailed routing on the
 release database before a whole run:
 
-* Find why ``pending[59]``'s scan input loses its access point, which was
-  not looked into, and clear that net's wires before the router starts;
-  one site of placement padding round the new cells did not help
+* The pins without access point are not the patch's. ``pending[59]``'s scan
+  input is on net ``_00995_``, which the patch did not touch, and its nearest
+  new cell, ``rev2_cell_1676``, stands 0.4 um away on its row after
+  legalization (read from a database legalized as the patch stage does, with
+  every start cell locked). This reads as the router moving a wire of an
+  untouched neighbour to mend a violation and finding no access point for
+  that neighbour's pin, which it computed only for the nets that it was
+  given (inferred from the logs; the router's code was not read). The flow
+  then takes that net's wires off and routes again from the first
+  iteration. Giving the
+  router the nets of every pin near the new cells from the start would avoid
+  the restarts, but routes more nets than the 4,400 that the goal allows;
+  that bound was set from the patch before any sign-off run, and none has
+  run. One site of placement padding round the new cells did not help
   (section 6).
 * Place the near-limit read where its wires are short: each interface's three
   bits beside its counters, and the two 64-to-1 selects as trees whose

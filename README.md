@@ -144,7 +144,8 @@ It runs, four jobs side by side: `signoff run --only lock,design,bench`, `--only
 both levels; synthesis and the slice's flow through global placement with the floorplan and scan check (and the
 check failing once on a moved pin); `signoff run --early` on the slice's placed database and the top's synthesized
 netlist; the Icarus four-state check of the control outputs after reset; and the check that no path runs from the
-TDISP port to the response ports (with its failure on a bad netlist). `.ci/run` calls it. The time of the latest
+TDISP port to the response ports (with its failure on a bad netlist), and `signoff run signoff/hazel_atc_rev2.toml
+--only lock,design,bench` on revision 2's patched copy. `.ci/run` calls it. The time of the latest
 rehearsal on a clean clone is given in `runs/index.rst`. The testbench's runs and cases, each with the requirement or
 review finding that it covers, are listed in the Hazel-ATC test plan (`doc/test_plan.rst`).
 
@@ -200,6 +201,7 @@ CI.
 | `tb/` | reference model, scoreboard and testbench |
 | `model/` | Murphi models |
 | `syn/`, `constraints/`, `flow/` | synthesis script, SDCs by level and mode, flow scripts by block |
+| `eco/rev2/` | revision 2: RTL and testbench patches, the patched copy's design file, the netlist patch generator, the frozen table's exceptions and their generator, the counter-cone check, the change picture |
 | `scripts/` | own checks: floorplan and scan rules, scan shift, targets, flat timing, four-state and TDISP path; the hand-off; and `doc/` (readers of the pin and keep-out figures in the integration notes) |
 | `signoff/` | sign-off configurations, the specification's limits, open items |
 | `doc/` | specification, interface specification, integration notes, test plan, design review, protocol models |
