@@ -211,6 +211,14 @@ taken.
 3 Continuous integration
 ========================
 
+A rehearsal of ``.ci/run`` on a clean clone of commit d124bd7, with the job
+that runs revision 2's bench, with an empty ``HOME`` passed in 16 min 44 s
+(1,004 s), with a mutant run of revision 2's patched copy on three jobs
+beside it for most of the time. One on commit 6e37cd6 passed in 33 min 22 s
+(2,002 s), over the aim of 20 minutes, run at the lowest priority beside
+revision 2's twelve-thread detailed routing. The commits after d124bd7 change
+only records and the README.
+
 A rehearsal of ``.ci/run`` on a clean clone of commit 5863ba6 with an
 empty ``HOME`` and no other work on the machine passed in 12 min 43 s
 (763 s), on the machine of section 19 of ``closure.rst``, whose flow

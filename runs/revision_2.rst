@@ -56,6 +56,12 @@ top draw; revision 2 does not touch the slice, so the draw or the bench's runs
 moved it. It was not looked into and has no case yet. None of the 50 drawn
 mutants lay on the new logic, which the hand-made faults above cover.
 
+``signoff run signoff/hazel_atc_rev2.toml --only
+lock,design,bench,coverage,mutants -j 3`` on the patched copy in the rebuild's
+clone, with the twelve runs (05:14 to 05:52): design 14 of 14, bench 16 of 16,
+coverage 4 of 4 and mutants 2 of 2 passed, the mutants in 2,253 s with the
+same survivors 4, 18, 24 and 91; lock was not applicable in the clone.
+
 The case ``limit_engine_view`` first failed on the unchanged RTL: the
 specification then gave the engines' limit as 4,091, and an engine at 4,090 by
 its own count had a pair refused, since the counter takes a non-translation

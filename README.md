@@ -81,7 +81,8 @@ record is `runs/revision_2.rst`.
 | `make rev2-image` | the changed region of the release's layout beside revision 2's |
 
 Revision 2 is **not signed off**, and there is no release 1.2. Its RTL and testbench patches, the netlist patch and
-the documents are done, and its bench passes (`signoff run --only lock,design,bench` of the patched copy in CI).
+the documents are done, and the patched copy passes `signoff run signoff/hazel_atc_rev2.toml --only
+lock,design,bench,coverage,mutants` (in CI the first three), with mutants at 27 of 30 and 19 of 20.
 On the release database that its own run rebuilt, the patch stage added 1,611 cells (10 registers), rewired 157
 pins and removed 444 gates, with no cell of the in-flight counters' cones touched, legalized the new cells with
 every start cell locked (12.7 um of displacement at most) and routed 3,803 nets again; its detailed routing did not
