@@ -219,7 +219,8 @@ keep-outs and shorts; this is inferred, as the violations were not mapped.
 Ways to take, each to be judged at global and detailed routing on the
 release database before a whole run:
 
-* The pins without access point are not the patch's. ``pending[59]``'s scan
+* The pins without access point are not the patch's (trial C, section 7,
+  routed without them when their nets were rerouted from the start). ``pending[59]``'s scan
   input is on net ``_00995_``, which the patch did not touch, and its nearest
   new cell, ``rev2_cell_1676``, stands 0.4 um away on its row after
   legalization (read from a database legalized as the patch stage does, with
@@ -298,3 +299,21 @@ The first two iterations gave 20,343 and 3,086 violations (first run 20,666
 and 3,223), and the third stopped on the same pin without access
 (``pending[59]``'s SI pin, DRT-1231). The trial was stopped there, and the
 padding was not kept.
+
+7 Trial C: the neighbours' wires taken off first
+================================================
+
+The patch stage was run once more from the same inputs (14 threads, nothing
+beside it) with the new cells legalized first and then the wires taken off
+every net with a pin on a start cell within 1 um of a new cell, so that the
+router would route those nets from the start rather than meet them in its
+later iterations. That was 23,513 nets (23,397 with wires), since the new
+cells spread over the whole spine, besides the patch's own 3,803. The router
+still computed access points for 4,061 pins only. Its iterations gave 26,389,
+3,420, 2,032, 606 and 304 violations with no pin without access point, where
+the first run's starts stopped at their third iteration and the third start
+stalled above 6,500. The trial was stopped at 06:33 to close this record, so
+whether it reaches 0 is not known. Routed so, the
+ECO would route some 27,000 nets again, far over the 4,400 that the goal
+allows; that bound was set from the patch before any sign-off run, and none
+has run.

@@ -93,8 +93,11 @@ on a layout (`runs/revision_2.rst`, sections 4 and 5).
 
 A second start of the patch stage with one site of placement padding round each new cell (trial B) routed its
 first two iterations as the first run did and stopped on the same pin without access, and the padding was not kept.
-The next step is to shorten and spread the near-limit read's wiring round the new cells, judged at global and
-detailed routing on the release database before a whole run (`runs/revision_2.rst`, sections 5 and 6).
+A third (trial C) took off first the wires of the 23,513 nets with a pin within 1 um of a new cell: its iterations
+fell to 304 violations by the fifth with no pin without access, and it was stopped there, but so many rerouted nets
+are far over the goal of 4,400 that was set from the patch. The next step is to shorten the near-limit read's wiring
+and keep its cells together, judged at global and detailed routing on the release database before a whole run
+(`runs/revision_2.rst`, sections 5 to 7).
 
 ## Targets and results
 
