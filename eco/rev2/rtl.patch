@@ -1,6 +1,6 @@
 diff -ruN a/rtl/top/apb_regs.sv b/rtl/top/apb_regs.sv
---- a/rtl/top/apb_regs.sv	2026-12-28 03:01:10.179831638 +0000
-+++ b/rtl/top/apb_regs.sv	2026-12-28 03:01:10.190619871 +0000
+--- a/rtl/top/apb_regs.sv	2026-12-28 21:15:58.765720120 +0000
++++ b/rtl/top/apb_regs.sv	2026-12-28 21:15:58.772774205 +0000
 @@ -57,7 +57,7 @@
    localparam logic [11:0] OFFSET_LOOKUP_COUNT   = 12'h01C;
    localparam logic [11:0] OFFSET_MISS_COUNT     = 12'h020;
@@ -11,8 +11,8 @@ diff -ruN a/rtl/top/apb_regs.sv b/rtl/top/apb_regs.sv
    // Crossing in both directions
    logic         request_toggle;
 diff -ruN a/rtl/top/dma_port.sv b/rtl/top/dma_port.sv
---- a/rtl/top/dma_port.sv	2026-12-28 03:01:10.179915304 +0000
-+++ b/rtl/top/dma_port.sv	2026-12-28 03:01:10.190708717 +0000
+--- a/rtl/top/dma_port.sv	2026-12-28 21:15:58.765907104 +0000
++++ b/rtl/top/dma_port.sv	2026-12-28 21:15:58.776418193 +0000
 @@ -30,6 +30,7 @@
    output logic                lookup_write,
    output logic                lookup_trusted,
@@ -118,8 +118,26 @@ diff -ruN a/rtl/top/dma_port.sv b/rtl/top/dma_port.sv
    end
  
 diff -ruN a/rtl/top/hazel_atc.sv b/rtl/top/hazel_atc.sv
---- a/rtl/top/hazel_atc.sv	2026-12-28 03:01:10.179979995 +0000
-+++ b/rtl/top/hazel_atc.sv	2026-12-28 03:01:10.190782526 +0000
+--- a/rtl/top/hazel_atc.sv	2026-12-28 21:15:58.765960023 +0000
++++ b/rtl/top/hazel_atc.sv	2026-12-28 21:16:46.744213953 +0000
+@@ -5,7 +5,7 @@
+ module hazel_atc
+   import atc_pkg::*;
+ #(
+-  // Extra spine stations per bus. The hit latency allows LOOKUP_STAGES plus RESPONSE_STAGES of 2 at most.
++  // Extra spine stations per bus. The hit latency allows LOOKUP_STAGES plus RESPONSE_STAGES of 1 at most.
+   parameter int LOOKUP_STAGES   = 0,
+   parameter int RESPONSE_STAGES = 0,
+   parameter int WALK_STAGES     = 0
+@@ -83,7 +83,7 @@
+   output logic [1:0]  tdisp_status,
+   output logic        tdisp_done_valid,
+   input  logic        tdisp_done_ready,
+-  output logic [5:0]  tdisp_done_iface,
++  output logic [63:0] tdisp_done_mask,
+ 
+   // APB4
+   input  logic        pclk,
 @@ -159,6 +159,7 @@
    logic [1:0]                          lookup_write;
    logic [1:0]                          lookup_trusted;
@@ -226,6 +244,15 @@ diff -ruN a/rtl/top/hazel_atc.sv b/rtl/top/hazel_atc.sv
    inval_ctrl u_inval_ctrl (
      .clk              (clk),
      .rst_n            (core_rst_n),
+@@ -572,7 +604,7 @@
+     .done_clear       (done_clear),
+     .tdisp_done_valid (tdisp_done_valid),
+     .tdisp_done_ready (tdisp_done_ready),
+-    .tdisp_done_iface (tdisp_done_iface),
++    .tdisp_done_mask  (tdisp_done_mask),
+     .read_iface       (read_iface),
+     .read_walked      (read_walked)
+   );
 @@ -635,7 +667,7 @@
      .err_uncorrectable (spine_err_uncorrectable),
      .err_parity        (spine_err_parity),
@@ -236,8 +263,8 @@ diff -ruN a/rtl/top/hazel_atc.sv b/rtl/top/hazel_atc.sv
      .cfg_inject        (spine_inject),
      .read_iface        (read_iface),
 diff -ruN a/rtl/top/inflight_ctr.sv b/rtl/top/inflight_ctr.sv
---- a/rtl/top/inflight_ctr.sv	2026-12-28 03:01:10.180051579 +0000
-+++ b/rtl/top/inflight_ctr.sv	2026-12-28 03:01:10.190858367 +0000
+--- a/rtl/top/inflight_ctr.sv	2026-12-28 21:15:58.766045895 +0000
++++ b/rtl/top/inflight_ctr.sv	2026-12-28 21:15:58.777068229 +0000
 @@ -36,6 +36,10 @@
    output logic                                overflow_event,
    output logic                                orphan_event,
@@ -279,9 +306,76 @@ diff -ruN a/rtl/top/inflight_ctr.sv b/rtl/top/inflight_ctr.sv
    always_comb begin
      read_count = '0;
      for (int i = 0; i < NUM_IFACES; i++) begin
+diff -ruN a/rtl/top/inval_ctrl.sv b/rtl/top/inval_ctrl.sv
+--- a/rtl/top/inval_ctrl.sv	2026-12-28 21:15:58.766119505 +0000
++++ b/rtl/top/inval_ctrl.sv	2026-12-28 21:16:46.743496864 +0000
+@@ -30,7 +30,7 @@
+   // Done report on the TDISP port
+   output logic                                 tdisp_done_valid,
+   input  logic                                 tdisp_done_ready,
+-  output logic [IFACE_W-1:0]                   tdisp_done_iface,
++  output logic [NUM_IFACES-1:0]                tdisp_done_mask,
+ 
+   // Register read
+   input  logic [IFACE_W-1:0]                   read_iface,
+@@ -119,42 +119,32 @@
+   // ==========================================================================
+   // Done report output register
+   // ==========================================================================
++  // A report carries every interface whose flag is set, one bit each, so the
++  // dones of one cycle leave in one report. The register loads whenever it is
++  // empty or its report is taken; a done of an interface whose bit is in the
++  // register is covered by that report.
+ 
+-  logic                valid;
+-  logic [IFACE_W-1:0]  first_iface;
++  logic  valid;
++  logic  load;
+ 
+-  always_comb begin
+-    logic found;
+-    first_iface = '0;
+-    found       = 1'b0;
+-    for (int i = 0; i < NUM_IFACES; i++) begin
+-      if (report[i] && !found) begin
+-        first_iface = IFACE_W'(i);
+-        found       = 1'b1;
+-      end
+-    end
+-  end
++  assign load = !valid || tdisp_done_ready;
+ 
+-  // One report at a time, with one flag per interface, so reports never queue up.
+-  // A done of the interface already in the output register is covered by that report.
+   for (genvar i = 0; i < NUM_IFACES; i++) begin : g_taken
+-    assign report_taken[i] = !valid && report[i] && first_iface == IFACE_W'(i);
+-    assign report_held[i]  = valid && tdisp_done_iface == IFACE_W'(i);
++    assign report_taken[i] = load && report[i];
++    assign report_held[i]  = valid && tdisp_done_mask[i];
+   end
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       valid <= 1'b0;
+-    end else if (!valid) begin
++    end else if (load) begin
+       valid <= report != '0;
+-    end else if (tdisp_done_ready) begin
+-      valid <= 1'b0;
+     end
+   end
+ 
+   always_ff @(posedge clk) begin
+-    if (!valid) begin
+-      tdisp_done_iface <= first_iface;
++    if (load) begin
++      tdisp_done_mask <= report;
+     end
+   end
+ 
 diff -ruN a/rtl/top/req_router.sv b/rtl/top/req_router.sv
---- a/rtl/top/req_router.sv	2026-12-28 03:01:10.180174089 +0000
-+++ b/rtl/top/req_router.sv	2026-12-28 03:01:10.190970578 +0000
+--- a/rtl/top/req_router.sv	2026-12-28 21:15:58.766159370 +0000
++++ b/rtl/top/req_router.sv	2026-12-28 21:15:58.777243596 +0000
 @@ -17,12 +17,14 @@
    input  logic [1:0]                          lookup_write,
    input  logic [1:0]                          lookup_trusted,
@@ -365,8 +459,8 @@ diff -ruN a/rtl/top/req_router.sv b/rtl/top/req_router.sv
      );
  
 diff -ruN a/rtl/top/rsp_merge.sv b/rtl/top/rsp_merge.sv
---- a/rtl/top/rsp_merge.sv	2026-12-28 03:01:10.180229282 +0000
-+++ b/rtl/top/rsp_merge.sv	2026-12-28 03:01:10.191023436 +0000
+--- a/rtl/top/rsp_merge.sv	2026-12-28 21:15:58.766236088 +0000
++++ b/rtl/top/rsp_merge.sv	2026-12-28 21:15:58.777406802 +0000
 @@ -24,6 +24,7 @@
    input  logic [1:0][TAG_W-1:0]                local_tag,
    input  logic [1:0][IFACE_W-1:0]              local_iface,
@@ -399,8 +493,8 @@ diff -ruN a/rtl/top/rsp_merge.sv b/rtl/top/rsp_merge.sv
      for (genvar s = 0; s < NUM_SLICES; s++) begin : g_source
        assign source[s] = buffer_head[p][s];
 diff -ruN a/rtl/top/spine_fifo.sv b/rtl/top/spine_fifo.sv
---- a/rtl/top/spine_fifo.sv	2026-12-28 03:01:10.180288844 +0000
-+++ b/rtl/top/spine_fifo.sv	2026-12-28 03:01:10.191073410 +0000
+--- a/rtl/top/spine_fifo.sv	2026-12-28 21:15:58.766308198 +0000
++++ b/rtl/top/spine_fifo.sv	2026-12-28 21:15:58.777564492 +0000
 @@ -3,8 +3,10 @@
  // ============================================================================
  
@@ -463,8 +557,8 @@ diff -ruN a/rtl/top/spine_fifo.sv b/rtl/top/spine_fifo.sv
 +
  endmodule
 diff -ruN a/rtl/top/walk_arb.sv b/rtl/top/walk_arb.sv
---- a/rtl/top/walk_arb.sv	2026-12-28 03:01:10.180499798 +0000
-+++ b/rtl/top/walk_arb.sv	2026-12-28 03:01:10.191235053 +0000
+--- a/rtl/top/walk_arb.sv	2026-12-28 21:15:58.766517195 +0000
++++ b/rtl/top/walk_arb.sv	2026-12-28 21:15:58.777713265 +0000
 @@ -70,9 +70,11 @@
        .scan_en    (scan_en),
        .push       (miss_valid[s]),
