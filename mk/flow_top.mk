@@ -47,7 +47,8 @@ endef
 
 TOP_CHECK = $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-.PHONY: top-floorplan top-ir-estimate top-global-place top-place top-cts top-grt top-route top-eco top-final top-gds top-image top-clean check-floorplan-top check-floorplan-top-selftest
+.PHONY: top-floorplan top-ir-estimate top-global-place top-place top-cts top-grt top-route top-eco top-final top-gds top-image top-clean check-floorplan-top check-floorplan-top-selftest \
+        check-floorplan-top-final check-floorplan-top-final-selftest
 
 # ----------------------------------------------------------------------------
 # Scan swap, floorplan and power grid
@@ -220,6 +221,26 @@ check-floorplan-top-selftest: $(TOP_RESULTS)/3_3_place.odb
 	  echo "selftest: the check passed a slice chain continued behind another slice"; exit 1; fi
 	grep "^FAIL" $(TOP_SELFTEST)/crossed_chain.rpt
 	@echo "selftest: the check fails on the crossed chains, as it must"
+
+# The same rules on the final database, where they also read every signal
+# wire: none on M1 to M5 over the keep-out, none above the top's layers
+check-floorplan-top-final: $(TOP_RESULTS)/6_final.odb
+	CHECK_STAGE=placed CHECK_DB=$< CHECK_REPORT_DIR=$(TOP_REPORTS) $(TOP_CHECK) \
+	  | tee $(TOP_REPORTS)/check_floorplan.final.rpt | grep -v "^\[INFO"; exit $${PIPESTATUS[0]}
+
+# The check must fail on a copy of the final top with an M3 wire across the
+# keep-out, and on one with an M8 signal wire.
+check-floorplan-top-final-selftest: $(TOP_RESULTS)/6_final.odb
+	@mkdir -p $(TOP_SELFTEST)
+	WIRE_DB=$< WIRE_OUT_KEEPOUT=$(TOP_SELFTEST)/wire_in_keepout.odb WIRE_OUT_LAYER=$(TOP_SELFTEST)/wire_on_m8.odb \
+	  $(OPENROAD) -no_init -no_splash -exit $(TOP_FLOW_DIR)/wire_in_keepout.tcl > $(TOP_SELFTEST)/wires.log 2>&1
+	@for copy in wire_in_keepout wire_on_m8; do \
+	  if CHECK_STAGE=placed CHECK_DB=$(TOP_SELFTEST)/$$copy.odb CHECK_REPORT_DIR=$(TOP_SELFTEST) $(TOP_CHECK) \
+	      > $(TOP_SELFTEST)/$$copy.rpt 2>&1; then \
+	    echo "selftest: the check passed $$copy"; exit 1; fi; \
+	  grep "^FAIL" $(TOP_SELFTEST)/$$copy.rpt; \
+	done
+	@echo "selftest: the check fails on both bad copies, as it must"
 
 top-clean:
 	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/reports $(TOP_BUILD)/logs

@@ -1,10 +1,9 @@
 # ============================================================================
-# rev2.mk : revision 2, functional ECO on the release's top
+# rev2.mk : revision 2 of the top, laid out on the release's slice
 # ============================================================================
 
 REV2_ECO_DIR      := eco/rev2
 REV2_DIR          := $(BUILD)/rev2
-REV2_FLOW_DIR     := flow/hazel_atc_rev2
 REV2_BUILD        := $(BUILD)/flow/hazel_atc_rev2
 REV2_RESULTS      := $(REV2_BUILD)/results
 REV2_REPORTS      := $(REV2_BUILD)/reports
@@ -12,8 +11,8 @@ REV2_LOGS         := $(REV2_BUILD)/logs
 REV2_CONFIG       := signoff/hazel_atc_rev2.toml
 REV2_SIGNOFF      := $(BUILD)/signoff/hazel_atc_rev2
 
-.PHONY: rev2-image rev2-copy rev2-synth rev2-db rev2-signoff rev2-signoff-run rev2-own rev2-own-measure rev2-own-verdicts \
-        rev2-check-floorplan rev2-check-floorplan-selftest rev2-counter-cones rev2-scan-shift rev2-xcheck rev2-check-tdisp-path rev2-handoff rev2-handoff-inputs \
+.PHONY: rev2-image rev2-copy rev2-synth rev2-route rev2-db rev2-signoff rev2-signoff-run rev2-own rev2-own-measure rev2-own-verdicts \
+        rev2-check-floorplan rev2-check-floorplan-selftest rev2-scan-shift rev2-xcheck rev2-check-tdisp-path rev2-handoff rev2-handoff-inputs \
         rev2-handoff-views rev2-handoff-copy rev2-handoff-manifest
 
 # ----------------------------------------------------------------------------
@@ -69,137 +68,53 @@ $(REV2_SYN_NETLIST): $(REV2_COPY) syn/synth.tcl $(REV2_SYN_DIR)/settings
 rev2-synth: $(REV2_SYN_NETLIST)
 
 # ----------------------------------------------------------------------------
-# Flow stages
+# Layout
 # ----------------------------------------------------------------------------
-# Each stage runs as the release's top stages do, on the routed slice's views,
-# with results, reports and logs in the revision's own folders. Nothing of
-# the release's build is written.
-REV2_ENV = TOP_RESULT_DIR=$(REV2_RESULTS) TOP_REPORT_DIR=$(REV2_REPORTS) TOP_SDC="$(TOP_FLOW_SDC)" \
-           TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS) TOP_VT_TAGS="$(TOP_VT_TAGS)"
+# The release's top flow, stage for stage and with its settings, on the
+# patched copy's synthesis, with results, reports and logs in the revision's
+# own folder. The slice is the release's. The top is built in two steps so
+# that it can start on the slice's early views while the slice routes: up to
+# detailed routing once the globally routed slice's views stand, then the
+# rest once the routed slice's views stand. Both steps rebuild nothing of
+# the slice, whose files this make has brought up to date first.
+REV2_FLOW = TOP_BUILD=$(REV2_BUILD) TOP_FLOW_NETLIST=$(REV2_SYN_NETLIST)
 
-# Run one stage: script, input database, log name, more settings
-define rev2_stage
-	@mkdir -p $(REV2_RESULTS) $(REV2_REPORTS) $(REV2_LOGS)
-	@echo "hazel_atc_rev2: $(3)"
-	@start=$$(date +%s); \
-	$(REV2_ENV) $(4) TOP_INPUT_DB=$(2) $(TOP_OPENROAD) $(1) > $(REV2_LOGS)/$(3).log 2>&1 \
-	  || { tail -n 30 $(REV2_LOGS)/$(3).log; exit 1; }; \
-	echo "hazel_atc_rev2: $(3) took $$(( $$(date +%s) - start )) s"
-	@scripts/stage_log.sh $(REV2_LOGS)/$(3).log
-endef
+rev2-route: $(REV2_SYN_NETLIST) $(SLICE_PLACE_VIEWS) $(SLICE_TREE_VIEWS)
+	$(MAKE) $(REV2_FLOW) $(REV2_RESULTS)/5_route.odb
 
-# Netlist patch: the release's final netlist against the patched copy's
-# synthesis, written as edits of the release's final database
-$(REV2_RESULTS)/1_patch.tcl: $(TOP_RESULTS)/6_final.v $(REV2_SYN_NETLIST) $(REV2_ECO_DIR)/netlist_patch.py
-	@mkdir -p $(REV2_RESULTS) $(REV2_REPORTS) $(REV2_LOGS)
-	@echo "hazel_atc_rev2: 1_patch"
-	@$(PYTHON_EXE) $(REV2_ECO_DIR)/netlist_patch.py --release $(TOP_RESULTS)/6_final.v --patched $(REV2_SYN_NETLIST) \
-	  --slice-lib $(TOP_SLICE_VIEWS)/atc_slice_ss.lib --work $(REV2_BUILD)/patch_json \
-	  --out $@ --report $(REV2_REPORTS)/1_patch.rpt > $(REV2_LOGS)/1_patch.log 2>&1 \
-	  || { tail -n 30 $(REV2_LOGS)/1_patch.log; rm -f $@; exit 1; }
+rev2-db: rev2-route $(SLICE_VIEWS) $(SLICE_RESULTS)/6_final.gds
+	$(MAKE) $(REV2_FLOW) top-final top-gds
 
-# The patch on the release's final database, placed and routed
-$(REV2_RESULTS)/5_route.odb: $(TOP_RESULTS)/6_final.odb $(REV2_RESULTS)/1_patch.tcl $(REV2_FLOW_DIR)/patch.tcl \
-                             flow/lib/eco_route.tcl $(TOP_ECO_VIEWS) $(REV2_ECO_DIR)/frozen_except.py
-	$(call rev2_stage,$(REV2_FLOW_DIR)/patch.tcl,$(TOP_RESULTS)/6_final.odb,5_route,TOP_CORNERS="SS FF" REV2_PATCH=$(REV2_RESULTS)/1_patch.tcl)
-	@$(PYTHON_EXE) $(REV2_ECO_DIR)/frozen_except.py --patch $(REV2_REPORTS)/1_patch.changes.rpt \
-	  --out $(REV2_ECO_DIR)/frozen_except.toml --compare
-
-# From here on the release's scripts, unchanged
-$(REV2_RESULTS)/5_route.spef: $(REV2_RESULTS)/5_route.odb $(TOP_FLOW_DIR)/extract.tcl
-	$(call rev2_stage,$(TOP_FLOW_DIR)/extract.tcl,$<,5_extract,TOP_SPEF_OUT=$@)
-
-# The release's timing repair, with the release's settings. Its edits, one a
-# line, come from the file that REV2_ECO_EDITS names, if any.
-REV2_ECO_EDITS ?=
-
-$(REV2_RESULTS)/5_eco.odb: $(REV2_RESULTS)/5_route.odb $(REV2_RESULTS)/5_route.spef $(TOP_FLOW_DIR)/eco.tcl $(TOP_ECO_VIEWS) \
-                           $(TOP_FLOW_DIR)/slice_clock_balance.tcl flow/lib/eco_route.tcl $(TOP_BUDGET_FILES) $(REV2_ECO_EDITS)
-	$(call rev2_stage,$(TOP_FLOW_DIR)/eco.tcl,$<,5_eco,TOP_CORNERS="SS FF" TOP_BUDGETS=1 TOP_ECO_SPEF=$(REV2_RESULTS)/5_route.spef TOP_ECO_EDITS=$(REV2_ECO_EDITS))
-
-REV2_FINAL = $(REV2_RESULTS)/6_final.odb $(REV2_RESULTS)/6_final.def $(REV2_RESULTS)/6_final.v \
-             $(REV2_RESULTS)/6_final.spef $(REV2_RESULTS)/6_final.sdc
-
-$(REV2_FINAL) &: $(REV2_RESULTS)/5_eco.odb $(TOP_FLOW_DIR)/final.tcl
-	$(call rev2_stage,$(TOP_FLOW_DIR)/final.tcl,$<,6_final)
-
-# ----------------------------------------------------------------------------
-# GDS
-# ----------------------------------------------------------------------------
-# As the release's, with a technology file of its own that finds the LEFs
-# from the revision's DEF folder
-$(REV2_BUILD)/klayout.lyt: $(REV2_RESULTS)/6_final.def
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
-	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $@ \
-	  --lef-files $(TOP_LEFS) --reference-dir $(REV2_RESULTS)
-
-$(REV2_RESULTS)/6_final.gds: $(REV2_RESULTS)/6_final.def $(REV2_BUILD)/klayout.lyt $(TOP_SLICE_VIEWS)/6_final.gds \
-                             $(TOP_SLICE_VIEWS)/atc_slice.lef
-	@cmp $(TOP_SLICE_LEF) $(TOP_SLICE_VIEWS)/atc_slice.lef \
-	  || { echo "the routed slice's abstract differs from the placed slice's"; exit 1; }
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=hazel_atc \
-	  -rd in_def=$(REV2_RESULTS)/6_final.def -rd in_files="$(TOP_GDS_CELLS)" \
-	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(REV2_BUILD)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(REV2_LOGS)/7_gds.log 2>&1 \
-	  || { tail -n 20 $(REV2_LOGS)/7_gds.log; rm -f $@; exit 1; }
-	@! grep "^\[ERROR" $(REV2_LOGS)/7_gds.log
-
-rev2-db: $(REV2_FINAL) $(REV2_RESULTS)/6_final.gds
-
-# Picture of the changed region, the release's beside the revision's
-REV2_IMAGE = $(REV2_REPORTS)/hazel_atc_rev2_change.png
-
-rev2-image: $(REV2_RESULTS)/6_final.def
-	REV2_DB=$(REV2_RESULTS)/6_final.odb REV2_CHANGES=$(REV2_REPORTS)/1_patch.changes.rpt \
-	  REV2_BOXES=$(REV2_REPORTS)/new_cells.txt $(OPENROAD) -no_init -no_splash -exit $(REV2_ECO_DIR)/new_cells.tcl
-	$(PYTHON_EXE) $(REV2_ECO_DIR)/change_image.py $(TOP_RESULTS)/6_final.def $(REV2_RESULTS)/6_final.def \
-	  $(REV2_REPORTS)/new_cells.txt $(REV2_IMAGE) $(TOP_LEFS)
+# Layout pictures of the floorplan, the placed and the final top
+rev2-image: rev2-db
+	$(MAKE) $(REV2_FLOW) top-image
 
 # ----------------------------------------------------------------------------
 # Sign-off run
 # ----------------------------------------------------------------------------
-# The levels check reads the slice's run of the release under build/signoff.
-rev2-signoff-run: $(REV2_COPY) $(REV2_SYN_NETLIST) $(REV2_RESULTS)/6_final.gds
+# The levels check reads the slice's sign-off run under build/signoff.
+rev2-signoff-run: $(REV2_COPY) rev2-db
 	set -o pipefail; $(SIGNOFF) run $(REV2_CONFIG) -j $(SIGNOFF_CORES) | tee $(BUILD)/signoff_hazel_atc_rev2.log
 
 # ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
-# The release's scripts on the revision's database, netlists and sign-off
-# run, with every output in the revision's folders. The targets and flat
-# timing are the release's phony rules with their inputs and folder given,
-# which rebuild nothing of the release.
+# The release's scripts on the revision's databases, netlists and sign-off
+# run, with every output in the revision's folders. The slice's are the
+# release's. The targets and flat timing are the release's phony rules with
+# their inputs and folder given.
 REV2_TARGETS = TARGETS_DIR=$(REV2_DIR)/targets TOP_DB=$(REV2_RESULTS)/6_final.odb \
                TOP_FINAL_NETLIST=$(REV2_RESULTS)/6_final.v TOP_SPEF=$(REV2_RESULTS)/6_final.spef \
                TOP_SIGNOFF_REPORT=$(REV2_SIGNOFF)/report.json 'BENCH_LOGS=$(REV2_SIGNOFF)/bench/run.*.log'
 
-# Floorplan, pin and scan rules on the final database
+# Floorplan, pin and scan rules on the power grid's, the placed and the final
+# database, the last with every routed wire, and the routed rules seen to
+# fail on bad copies of the final database
 rev2-check-floorplan:
-	@mkdir -p $(REV2_REPORTS)
-	CHECK_STAGE=placed CHECK_DB=$(REV2_RESULTS)/6_final.odb CHECK_REPORT_DIR=$(REV2_REPORTS) $(TOP_CHECK) \
-	  | tee $(REV2_REPORTS)/check_floorplan.final.rpt | grep -v "^\[INFO"; exit $${PIPESTATUS[0]}
+	$(MAKE) $(REV2_FLOW) check-floorplan-top check-floorplan-top-final
 
-# No gate of the in-flight counters' or their overflow gather's cones removed
-# and no such register rewired by the patch (its failure: a list with one of
-# their gates added, recorded in the run records)
-rev2-counter-cones: $(REV2_RESULTS)/5_route.odb
-	$(PYTHON_EXE) $(REV2_ECO_DIR)/counter_cones.py --release-json $(REV2_BUILD)/patch_json/release.json \
-	  --changes $(REV2_REPORTS)/1_patch.changes.rpt | tee $(REV2_REPORTS)/counter_cones.rpt; exit $${PIPESTATUS[0]}
-
-# The check's routed rules must fail on a copy of the routed database with an
-# M3 wire across the keep-out and on one with an M8 signal wire.
-REV2_SELFTEST = $(REV2_BUILD)/selftest
-rev2-check-floorplan-selftest: $(REV2_RESULTS)/6_final.odb
-	@mkdir -p $(REV2_SELFTEST)
-	WIRE_DB=$< WIRE_OUT_KEEPOUT=$(REV2_SELFTEST)/wire_in_keepout.odb WIRE_OUT_LAYER=$(REV2_SELFTEST)/wire_on_m8.odb \
-	  $(OPENROAD) -no_init -no_splash -exit $(REV2_ECO_DIR)/wire_in_keepout.tcl > $(REV2_SELFTEST)/wires.log 2>&1
-	@for copy in wire_in_keepout wire_on_m8; do \
-	  if CHECK_STAGE=placed CHECK_DB=$(REV2_SELFTEST)/$$copy.odb CHECK_REPORT_DIR=$(REV2_SELFTEST) $(TOP_CHECK) \
-	      > $(REV2_SELFTEST)/$$copy.rpt 2>&1; then \
-	    echo "selftest: the check passed $$copy"; exit 1; fi; \
-	  grep "^FAIL" $(REV2_SELFTEST)/$$copy.rpt; \
-	done
-	@echo "selftest: the check fails on both bad copies, as it must"
+rev2-check-floorplan-selftest:
+	$(MAKE) $(REV2_FLOW) check-floorplan-top-final-selftest
 
 # Scan shift through every chain; the chains and their lengths are traced
 # from the revision's netlist
@@ -215,7 +130,8 @@ rev2-xcheck: $(REV2_COPY)
 rev2-check-tdisp-path: $(REV2_SYN_NETLIST)
 	CHECK_NETLIST=$< $(STA) -no_splash -exit scripts/check_tdisp_path.tcl 2>&1 | grep "^TDISP PATH"; exit $${PIPESTATUS[0]}
 
-REV2_OWN_MEASURE = rev2-check-floorplan rev2-check-floorplan-selftest rev2-counter-cones rev2-scan-shift rev2-xcheck rev2-check-tdisp-path
+REV2_OWN_MEASURE = check-floorplan scan-shift-slice rev2-check-floorplan rev2-check-floorplan-selftest \
+                   rev2-scan-shift rev2-xcheck rev2-check-tdisp-path
 
 rev2-own-measure:
 	@status=0; \
@@ -226,7 +142,7 @@ rev2-own-measure:
 rev2-own-verdicts:
 	$(MAKE) -k $(REV2_TARGETS) TARGETS_MEASURE=no targets flat-timing
 
-rev2-own: $(REV2_FINAL)
+rev2-own: rev2-db
 	@status=0; \
 	$(MAKE) -k rev2-own-measure || status=1; \
 	$(MAKE) -k rev2-own-verdicts || status=1; \
@@ -235,14 +151,13 @@ rev2-own: $(REV2_FINAL)
 # ----------------------------------------------------------------------------
 # Everything
 # ----------------------------------------------------------------------------
-# The release's own make signoff first, unchanged; then the revision's
-# database from the release's, its sign-off run beside the own measurements,
-# and the own verdicts. Make goes on past a failure, and the run fails at
-# the end if any part did.
+# The slice to GDS and its sign-off beside the revision's top; then the
+# top's sign-off run beside the own measurements, and the own verdicts. Make
+# goes on past a failure, and the run fails at the end if any part did.
 rev2-signoff:
 	@status=0; \
-	$(MAKE) signoff || status=1; \
-	$(MAKE) -k $(SIGNOFF_SETTINGS) rev2-db || status=1; \
+	$(MAKE) -k -j3 $(SIGNOFF_SETTINGS) SIGNOFF_CORES=$(SIGNOFF_SLICE_JOBS) \
+	  signoff-slice rev2-db || status=1; \
 	$(MAKE) -k -j2 $(SIGNOFF_SETTINGS) SIGNOFF_CORES=$(SIGNOFF_TOP_JOBS) \
 	  rev2-signoff-run rev2-own-measure || status=1; \
 	$(MAKE) -k $(SIGNOFF_SETTINGS) rev2-own-verdicts || status=1; \
@@ -328,7 +243,7 @@ SDC | sdc/$(level).$(mode).sdc | constraints/$(level).$(mode).sdc | none/written
 SDC | sdc/source/common.sdc | constraints/common.sdc | signoff/hazel_atc_rev2/sdc + signoff/atc_slice/sdc | port drive, load and derates of both levels
 Budgets | budgets/atc_slice.budgets.csv | signoff/atc_slice.toml | signoff/atc_slice/sdc + signoff/atc_slice/slack | functional and shift mode
 Pin order | pins/atc_slice.pins | $(SLICE_DB) | report/check-floorplan/$(SLICE_REPORTS)/check_floorplan.placed.rpt | the check ran on the placed database
-Pin order | pins/hazel_atc.pins | $(REV2_RESULTS)/6_final.odb | report/rev2-check-floorplan/$(REV2_REPORTS)/check_floorplan.final.rpt + signoff/hazel_atc_rev2/frozen | the check ran on the final database
+Pin order | pins/hazel_atc.pins | $(REV2_RESULTS)/6_final.odb | report/rev2-check-floorplan/$(REV2_REPORTS)/check_floorplan.final.rpt | the check ran on the final database
 Flat timing | flat_timing/flat_timing.rpt | $(REV2_FLAT_REPORT) | report/flat-timing/$(REV2_FLAT_REPORT) | boundary paths against their budgets; $(HANDOFF_SRAM_NOTE)
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(foreach kind,setup_paths hold_paths setup_ends hold_ends boundary_setup boundary_hold annotation,
 Flat timing | flat_timing/flat_$(mode)_$(corner).$(kind).rpt | $(REV2_TARGETS_DIR)/flat_$(mode)_$(corner).$(kind).rpt | report/flat-timing/$(REV2_FLAT_REPORT)#$(mode)/$(corner) | $(mode) mode at $(corner))))

@@ -35,12 +35,13 @@ signoff-top: $(TOP_RESULTS)/6_final.gds
 # ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
-# What the sign-off command doesn't measure: floorplan and scan rules, the
-# scan shift through every chain, the four-state check, the TDISP path,
-# the targets and flat timing. The measurements need only the final
-# databases; the verdicts of IR drop, the bench bounds and flat timing read
-# the top's sign-off run as well.
-OWN_MEASURE = check-floorplan check-floorplan-top scan-shift-slice scan-shift-top xcheck check-tdisp-path \
+# What the sign-off command doesn't measure: floorplan and scan rules (the
+# top's also on its routed wires), the scan shift through every chain, the
+# four-state check, the TDISP path, the targets and flat timing. The
+# measurements need only the final databases; the verdicts of IR drop, the
+# bench bounds and flat timing read the top's sign-off run as well.
+OWN_MEASURE = check-floorplan check-floorplan-top check-floorplan-top-final check-floorplan-top-final-selftest \
+              scan-shift-slice scan-shift-top xcheck check-tdisp-path \
               target-slvt target-utilization target-channels targets-measure-clock targets-measure-flat
 
 signoff-own: $(SLICE_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.gds

@@ -1,8 +1,8 @@
 # ============================================================================
-# hazel_atc_rev2.toml : sign-off of the top level's revision 2 ECO
+# hazel_atc_rev2.toml : sign-off of the top level's revision 2
 # ============================================================================
 
-include = ["signoff/hazel_atc_rev2.limits.toml", "eco/rev2/frozen_except.toml"]
+include = "signoff/hazel_atc_rev2.limits.toml"
 design  = "eco/rev2/design.json"
 
 # The slice's hand-off views, one Liberty file a corner
@@ -16,38 +16,6 @@ slice_report = "build/signoff/atc_slice/report.json"
 synth = "build/rev2/syn/hazel_atc.v"
 odb   = "build/flow/hazel_atc_rev2/results/6_final.odb"
 gds   = "build/flow/hazel_atc_rev2/results/6_final.gds"
-
-# ----------------------------------------------------------------------------
-# Frozen release
-# ----------------------------------------------------------------------------
-# The ECO starts from the release's final database. The cells that the
-# change removes or adds to the clock tree are listed, with the reason, in
-# eco/rev2/frozen_except.toml, which eco/rev2/frozen_except.py writes from the
-# patch stage's change list; the build fails if a run's list differs from it.
-[frozen]
-start  = "build/flow/hazel_atc/results/6_final.odb"
-keep   = ["pins", "pin_order", "outline", "clock_tree", "placement"]
-
-# Size of the change, set from the netlist patch before the first sign-off
-# run. The patch adds 1,611 cells (10 of them registers) and removes 444
-# gates left without a load, and its stage routes 3,803 nets again. The
-# bounds leave the ECO's timing repair about a tenth more: hold buffers and
-# net splits (added cells), a few sized cells that move, and their nets.
-[[goal]]
-figure = "cells_added"
-max    = 1800
-
-[[goal]]
-figure = "cells_removed"
-max    = 480
-
-[[goal]]
-figure = "cells_moved"
-max    = 50
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 4400
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -4,7 +4,8 @@
 # Sourced by floorplan.tcl after the slices are placed. Each edge takes its
 # interfaces in the order of the spine stations behind it. Pins stand four
 # tracks apart (0.192 um), on M5 at the north and south edges and on M4 at
-# the west edge, each group centred on its anchor.
+# the west edge, each group centred on its anchor. A west group that would
+# reach past the channel between the west slices stands two tracks apart.
 
 set pin_pitch_tracks 4
 set pin_length       0.240
@@ -37,7 +38,10 @@ proc port_bits {patterns} {
 }
 
 # Pins of one edge, centred on an anchor and spaced on the layer's tracks
-proc place_edge_pins {edge layer bits anchor} {
+proc place_edge_pins {edge layer bits anchor {tracks ""}} {
+  if {$tracks eq ""} {
+    set tracks $::pin_pitch_tracks
+  }
   set grid [$::block findTrackGrid [$::tech findLayer $layer]]
   if {$edge eq "west"} {
     lassign [$grid getGridPatternY 0] origin count pitch
@@ -48,7 +52,7 @@ proc place_edge_pins {edge layer bits anchor} {
   }
   set origin [um $origin]
   set pitch  [um $pitch]
-  set step   [expr {$::pin_pitch_tracks * $pitch}]
+  set step   [expr {$tracks * $pitch}]
   set first  [expr {$anchor - ([llength $bits] - 1) * $step / 2.0}]
   set first  [expr {$origin + round(($first - $origin) / $pitch) * $pitch}]
   set position $first
@@ -93,8 +97,13 @@ place_edge_pins north M5 $north_bits $die_center_x
 # West edge
 # ----------------------------------------------------------------------------
 # The TDISP port sits in the channel between the two west slices
-set west_bits [port_bits {tdisp_*}]
-place_edge_pins west M4 $west_bits $die_center_y
+set west_bits   [port_bits {tdisp_*}]
+set west_pitch  [um [lindex [[$block findTrackGrid [$tech findLayer M4]] getGridPatternY 0] 2]]
+set west_tracks $pin_pitch_tracks
+if {[llength $west_bits] * $west_tracks * $west_pitch > $channel - 1.0} {
+  set west_tracks 2
+}
+place_edge_pins west M4 $west_bits $die_center_y $west_tracks
 
 # ----------------------------------------------------------------------------
 # Completeness
