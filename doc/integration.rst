@@ -106,8 +106,11 @@ handed over as part of the abstracts.
 -----------
 
 Every signal pin of the block lies on the south, north or west edge, as
-listed below. Positions are measured from the block's south-west corner, along
-x on the south and north edges and along y on the west edge.
+listed below, 544 pins in all (486 in revision 1). The south and north figures
+are those of top run F. The west figures are those of revision 2's layout,
+read from the floorplan of its top flow, which places the pins for good.
+Positions are measured from the block's south-west corner, along x on the
+south and north edges and along y on the west edge.
 
 .. list-table::
    :header-rows: 1
@@ -129,9 +132,9 @@ x on the south and north edges and along y on the west edge.
      - x = 165.132 to 208.140
      - Walker request and fill ports, APB and scan
    * - West
-     - 20
+     - 78
      - M4
-     - y = 114.828 to 118.476
+     - y = 112.956 to 120.348
      - TDISP port
    * - East
      - 0
@@ -139,16 +142,18 @@ x on the south and north edges and along y on the west edge.
      -
      -
 
-The pins stand every 0.192 um (four M5 or M4 tracks). The south and north
-pins lie within the spine's width. The west pins lie in the channel between
-the two west slices, whose edges are at y = 112.344 and 120.960 um. Within a
-bus, bit 0 has the lowest position.
+The south and north pins stand every 0.192 um (four M5 tracks), and the west
+pins every 0.096 um (two M4 tracks). The south and north pins lie within the
+spine's width. The west pins lie in the channel between the two west slices,
+whose edges are at y = 112.344 and 120.960 um. In revision 1 the 20 west pins
+stood every 0.192 um (four M4 tracks), from y = 114.828 to 118.476 um in top
+run F. Within a bus, bit 0 has the lowest position.
 
 3.2 South edge
 --------------
 
-The south edge carries the ports below, west to east. ``clk`` lies at
-x = 186.636 um, 12 nm from the block's vertical centre line.
+The south edge carries the ports below, west to east, in top run F. ``clk``
+lies at x = 186.636 um, 12 nm from the block's vertical centre line.
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +203,7 @@ x = 186.636 um, 12 nm from the block's vertical centre line.
 3.3 North edge
 --------------
 
-The north edge carries the ports below, west to east.
+The north edge carries the ports below, west to east, in top run F.
 
 .. list-table::
    :header-rows: 1
@@ -241,7 +246,8 @@ The north edge carries the ports below, west to east.
 3.4 West edge
 -------------
 
-The west edge carries the TDISP port, south to north, as listed below.
+The west edge carries the TDISP port, south to north, as listed below in
+revision 2's floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -251,15 +257,19 @@ The west edge carries the TDISP port, south to north, as listed below.
      - Pins
      - Count
      - y (um)
-   * - 1 to 8
-     - ``tdisp_done_iface``, ``tdisp_done_ready``, ``tdisp_done_valid``
-     - 8
-     - 114.828 to 116.172
-   * - 9 to 20
+   * - 1 to 66
+     - ``tdisp_done_mask``, ``tdisp_done_ready``, ``tdisp_done_valid``
+     - 66
+     - 112.956 to 119.196
+   * - 67 to 78
      - ``tdisp_iface``, ``tdisp_ready``, ``tdisp_state``,
        ``tdisp_status``, ``tdisp_valid``
      - 12
-     - 116.364 to 118.476
+     - 119.292 to 120.348
+
+In revision 1 (top run F) positions 1 to 8 held ``tdisp_done_iface``,
+``tdisp_done_ready`` and ``tdisp_done_valid`` (y = 114.828 to 116.172 um),
+and positions 9 to 20 the request pins (y = 116.364 to 118.476 um).
 
 4 Clocks
 ========
@@ -672,6 +682,8 @@ specified in the Hazel-ATC interface specification, in the section given.
 * A DMA engine samples a response only at its handshake, because the PPN
   and status may change while ``dmaN_rsp_valid`` is high and
   ``dmaN_rsp_ready`` is low (section 4.7).
+* An engine does not make taking its own responses wait for answers on the
+  other port (section 11).
 * An engine does not reuse a tag on one port while a request with that tag
   is outstanding (section 3).
 * An engine requests again after RETRY (section 4.6). RETRY is an ordinary
@@ -690,6 +702,11 @@ specified in the Hazel-ATC interface specification, in the section given.
   interface holds back that interface's done report, and the security
   manager sees a relock or an exit from ERROR refused meanwhile
   (section 6.3).
+* At each done report handshake, the security manager takes every
+  interface whose bit is set in ``tdisp_done_mask``, in no order. A report
+  can name several interfaces, and names an interface once even when a
+  second invalidation of it finished while the report waited (section 6.3).
+  In revision 1 ``tdisp_done_iface`` named one interface per handshake.
 * The walker answers each walker request exactly once, with the request's
   ID (section 4.4).
 * The walker ends every walk, and the engines every DMA, before ``rst_n`` is

@@ -28,7 +28,7 @@ This document specifies everything that is seen at the ports and registers.
 It describes revision 2 of the block. Revision 1 is the design of releases 1.0
 and 1.1. The two revisions differ only in the in-flight limit (section 5.1),
 in the meaning of ``ERR_FLAGS[0]`` and in the value of the ID register
-(section 7.2).
+(section 7.2), and in the done report (sections 2.6 and 6.3).
 
 2 Ports
 =======
@@ -295,10 +295,13 @@ reports finished invalidations. Its ports are listed below.
      - in
      - 1
      - Done report ready.
-   * - ``tdisp_done_iface``
+   * - ``tdisp_done_mask``
      - out
-     - 6
-     - Interface whose invalidation is done.
+     - 64
+     - Bit i is set when the invalidation of interface i is done. At least
+       one bit is set while ``tdisp_done_valid`` is high. Revision 1 had
+       ``tdisp_done_iface`` [5:0] in its place, one interface per
+       handshake.
 
 2.7 APB port
 ------------
@@ -512,7 +515,10 @@ The errors are handled as listed below.
        retry misses and refills.
    * - Tag parity error
      - The way does not hit and is invalidated, and ``ERR_COUNT[23:16]``
-       counts it. The lookup is handled as if that way were empty.
+       counts it. The lookup is handled as if that way were empty. Found by
+       any lookup that reads the set, whatever its page.
+
+An invalidation walk does not check tag parity and counts nothing.
 
 4.6 Response status
 -------------------
@@ -724,7 +730,8 @@ A transition request is taken in three cycles. Let edge k be the first rising
 edge of ``clk`` at which ``tdisp_valid`` is high and ``tdisp_ready`` is low,
 after the previous handshake. The request is registered at the port at edge k
 before any decode, because the table select does not fit the port's input
-budget. The steps are listed below.
+budget. After a core reset, edge k is at the earliest the edge at which the
+ready outputs of section 8.1 rise. The steps are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -821,13 +828,22 @@ The invalidation is done when all four slices have walked the interface and
 the interface's previous-epoch in-flight count is zero. A response held at a
 port with ready low is still counted, so it keeps the invalidation from being
 done, and a relock or an exit from ERROR is refused with status 1 until it has
-left. When the invalidation is done, the pending flag clears and the interface
-is reported on the done port. Each interface has one done flag, so reports do
-not queue. When several interfaces are done, they are reported one per
-handshake, lowest interface number first. The block keeps
-``tdisp_done_valid`` and ``tdisp_done_iface`` stable until the handshake. If
-``tdisp_done_ready`` is held low while a second invalidation of the same
-interface finishes, the two are reported once.
+left. When the invalidation is done, the pending flag clears and the
+interface's done flag is set. Each interface has one done flag, so reports do
+not queue. The done report register loads all set flags whenever it is empty
+or its report is taken in that cycle. With ``tdisp_done_ready`` high, every
+done therefore reaches ``tdisp_done_mask`` at the second rising edge of
+``clk`` after the cycle of its done condition, however many interfaces are
+done together, and there is no order among interfaces. The block keeps
+``tdisp_done_valid`` and ``tdisp_done_mask`` stable until the handshake. A
+second invalidation of an interface that finishes while the interface's bit
+waits in an offered report is covered by that report, so the two are reported
+once.
+
+In revision 1 the done interfaces were reported on ``tdisp_done_iface``, one
+per handshake, lowest interface number first, and the report register loaded
+only while ``tdisp_done_valid`` was low, so one report left every second cycle
+at most.
 
 7 APB registers
 ===============
@@ -1018,9 +1034,14 @@ walks, responses and done reports in flight are dropped, and a request
 accepted before the reset gets no response. An APB access that meets the core
 in reset ends with ``pslverr``.
 
-The ready outputs rise at the third or fourth rising edge of ``clk`` after
-``rst_n`` rises. A transfer is accepted from the first cycle in which ready is
+The ready outputs other than ``tdisp_ready`` rise at the third or fourth
+rising edge of ``clk`` after ``rst_n`` rises, and ``tdisp_ready`` follows
+section 6.1. A transfer is accepted from the first cycle in which ready is
 high, and the first lookup of any page misses.
+
+The APB port sees the core out of reset from the third or fourth rising edge
+of ``pclk`` after ``rst_n`` rises. An access that reaches its access phase
+before then ends with ``pslverr``.
 
 8.2 APB reset alone
 -------------------
@@ -1099,9 +1120,12 @@ The bounds below are measured at the ports. A cycle is one period of ``clk``.
      - 600 cycles, or 10 cycles after the later of the handshake of the old
        epoch's last completion and the handshake of its last non-translation
        response, if that is later
-     - ``tdisp_done_ready`` high.
+     - ``tdisp_done_ready`` high, however many interfaces are done together.
+       Revision 1 misses this bound when several interfaces are done within a
+       few cycles, since its reports leave one every second cycle (section
+       6.3).
    * - TDISP transitions
-     - 1 every 2 cycles
+     - 1 every 3 cycles
      -
 
 10 Rules for returning a translation
@@ -1199,7 +1223,8 @@ below. Where the order is free, the outcome holds for either order.
      - The status decided at capture holds, so the request is refused with
        status 1. The manager sends it again.
    * - Invalidations of two interfaces finish in one cycle.
-     - Both are reported, one per handshake, lowest interface number first.
+     - Both are reported in one report, with both bits set. In revision 1
+       they are reported one per handshake, lowest interface number first.
    * - An APB read of IFACE_STATUS or IFACE_INFLIGHT meets a transition of
        the selected interface.
      - A read sampled at the handshake edge returns the values before the
@@ -1219,6 +1244,10 @@ below. Where the order is free, the outcome holds for either order.
        done and a relock or an exit from ERROR is refused while it is held.
    * - Several answers are ready for one response port in one cycle.
      - One leaves per cycle. The order is free.
+   * - One response port is held with ready low while the other takes its
+       responses.
+     - Once the held port's lookups fill the slice queues, the other port's
+       lookups wait too, until the held port takes responses again.
    * - A DMA request meets the falling edge of ``rst_n``.
      - It is not taken, because ready falls at once. The engine presents it
        again after the reset.

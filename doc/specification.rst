@@ -133,7 +133,7 @@ interface specification.
    * - TDISP state and done report
      - ``tdisp_``
      - in and out
-     - 8 in, 2 and 6 out
+     - 8 in, 2 and 64 out (2 and 6 in revision 1)
      - west
    * - APB4
      - ``p*``
@@ -186,7 +186,7 @@ The top is split into stations along the spine. Each unit below is one module.
    * - ``inval_ctrl``
      - south
      - Invalidate broadcast to the four slices, done gathering and the done
-       report.
+       report, one bit per interface.
    * - ``walk_arb``
      - north
      - Four miss streams onto the walker request port. Fills are routed back
@@ -197,7 +197,8 @@ The top is split into stations along the spine. Each unit below is one module.
    * - ``spine_stage``
      - beside the keep-out
      - Pipeline register stations for the long buses, zero to two on each bus
-       as placement calls for them.
+       as placement calls for them, and at most one on the lookup and
+       response buses together.
 
 The boundary between spine and slice uses credits in both directions, so that
 no ready signal crosses the die. The spine starts with 8 lookup credits for
@@ -308,7 +309,10 @@ which the request handshake completes.
      - Response handshake, with the last state and epoch check.
 
 A hit therefore takes 9 cycles from request handshake to response handshake,
-against the limit of 11. The two spare cycles are held for spine stations. The
+against the limit of 11. One spare cycle is held for a spine station on the
+lookup or response bus, and the other for a request checked at a count of
+4,092 or more, which is offered one cycle later (interface specification,
+section 5.1). In revision 1 both are held for spine stations. The
 lookup and response buses run about 80 um between the south station and a
 slice, an estimated flight of 140 ps (section 10.2), so no station is expected
 on them. The testbench's latency run measures 9 cycles on the RTL, as this
@@ -403,6 +407,16 @@ the counting from routing and the bound are given in the Hazel-ATC interface
 specification, sections 5.1, 6.3 and 9. The walk takes at most 512 cycles, and
 the broadcast, the done pulses and the gathering add a few register stages, so
 the bound of 600 cycles leaves about 80 cycles for those stages.
+
+Each interface has one done flag in ``inval_ctrl``, set at the edge at which
+its pending flag clears. The done report register loads every flag that is set
+whenever it is empty or its report is taken in that cycle, and those flags
+clear as they load. With ``tdisp_done_ready`` high a report can thus leave in
+every cycle, and each done reaches ``tdisp_done_mask`` at the second edge after
+the cycle of its done condition, however many interfaces are done together. A
+done of an interface whose bit waits in the register sets no flag, because the
+offered report covers it. The done report is given in the Hazel-ATC interface
+specification, section 6.3.
 
 A transition into ERROR is always accepted. A transition out of ERROR, or from
 CONFIG_UNLOCKED to CONFIG_LOCKED, is refused while the interface's
@@ -917,8 +931,12 @@ about 47% of it after the swap, an estimate until the top is placed.
 The top's pins are placed as follows. The DMA request, response and completion
 ports, ``clk`` and ``rst_n`` (241 pins) lie on the south edge within the
 spine's width. The walker ports, APB and scan (225 pins) lie on the north edge
-within the spine's width. The TDISP port (20 pins) lies on the west edge in the
-channel between the two west slices.
+within the spine's width. The TDISP port (78 pins) lies on the west edge in the
+channel between the two west slices. The south and north pins stand every
+four M5 tracks (0.192 um). At that pitch the 78 TDISP pins would take about
+15 um, more than the channel's 8.6 um, so the west pins stand every two M4
+tracks (0.096 um). In revision 1 the TDISP port had 20 pins, every four M4
+tracks.
 
 Slice pins use only the spine-facing edge, on M4 only, in one order for all
 four placements. M4 and M6 tracks cannot both stay on their grids when a slice
@@ -1523,24 +1541,36 @@ in section 13.
 13 Revision 2
 =============
 
-13.1 Change
------------
+13.1 Changes
+------------
 
-Revision 2 closes a weakness of the in-flight count in revision 1, the design
-of releases 1.0 and 1.1. In revision 1 a routing that took a counter past
-4,095 left it at 4,095 and set ``ERR_FLAGS[0]``. The count was then no longer
-exact, and a later done report for that interface could come early. A DMA made
-with a translation of a former lock could therefore still be in flight after
-the invalidation was reported done, which is the case that the epoch and the
-done report exist to prevent. In revision 2 no routing takes a counter past
-4,095.
+Revision 2 changes the in-flight limit and the done report of revision 1, the
+design of releases 1.0 and 1.1.
+
+The in-flight limit closes a weakness of the in-flight count. In revision 1 a
+routing that took a counter past 4,095 left it at 4,095 and set
+``ERR_FLAGS[0]``. The count was then no longer exact, and a later done report
+for that interface could come early. A DMA made with a translation of a former
+lock could therefore still be in flight after the invalidation was reported
+done, which is the case that the epoch and the done report exist to prevent.
+In revision 2 no routing takes a counter past 4,095.
 
 The state check refuses a request whose routing could take its interface's
 current-epoch count past 4,095. The refused request is answered by the top
 with RETRY, is not sent to its slice and is never counted. The rule, its
 threshold and the engines' limit of 4,089 requests and DMAs of one interface
 and epoch in flight are given in the Hazel-ATC interface specification,
-section 5.1. The changes seen at the ports and registers are listed below.
+section 5.1.
+
+The done report of revision 1 named one interface per handshake, the lowest
+first, and its register loaded only while empty, so one report left every
+second cycle at most. The completion port can bring two previous-epoch counts
+to zero in a cycle and the response ports two more, so reports could fall
+behind the bound of 10 cycles after the old epoch's last completion (interface
+specification, section 9). In revision 2 the done report carries one bit per
+interface and takes every done interface at once (section 6.4).
+
+The changes seen at the ports and registers are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1562,6 +1592,16 @@ section 5.1. The changes seen at the ports and registers are listed below.
    * - ID register
      - 0x4841_5A01
      - 0x4841_5A02
+   * - Done report port
+     - ``tdisp_done_iface`` [5:0], one interface per handshake, lowest
+       interface number first
+     - ``tdisp_done_mask`` [63:0], every interface done in one report
+   * - Done reports with ``tdisp_done_ready`` high
+     - One every second cycle at most
+     - One every cycle
+   * - TDISP pins on the west edge
+     - 20, every four M4 tracks (0.192 um)
+     - 78, every two M4 tracks (0.096 um)
 
 BLOCKED keeps precedence at the state check, and the last check at the
 response leaves a RETRY as it is, as it does any status other than OK.
@@ -1608,9 +1648,9 @@ request's tag and interface, and the epoch read at its check.
 13.3 New registers
 ------------------
 
-The registers that revision 2 adds are listed below. Each takes the clock of
-the register that it widens or sits beside, and each is a scan flip-flop
-stitched into the chain of that register.
+The registers that revision 2 adds are listed below. Each register of the
+in-flight limit takes the clock of the register that it widens or sits
+beside. Each is a scan flip-flop on the chains, as section 8.3 gives.
 
 .. list-table::
    :header-rows: 1
@@ -1632,6 +1672,11 @@ stitched into the chain of that register.
      - ``dma_port``
      - 1 per port
      - Plain core clock
+   * - Done report register, ``tdisp_done_mask`` [63:0] in place of
+       ``tdisp_done_iface`` [5:0]
+     - ``inval_ctrl``
+     - 58 more
+     - A clock gate from synthesis, enabled by the register's load
 
 A queue entry's status bit connected to the nearest leaf of the clock tree
 would be written at another entry's pushes, and a RETRY answer could then
@@ -1648,12 +1693,10 @@ stick and flag rather than wrap.
 13.4 Build
 ----------
 
-Revision 2 is built as an ECO on the routed top database of release 1.1, and
-the slice is unchanged. The frozen RTL, flow and constraints stay as released,
-so release 1.1 still rebuilds exactly. The RTL and testbench changes are
-patches that the build applies to a copy. The ECO has its own sign-off
-configuration, with the top's limits unchanged and a frozen table. The frozen
-table keeps the pins, the pin order, the outline, the clock tree and the
-placement, except for the cells that the change adds, removes or replaces,
-each listed with its reason. Its own goals bound the cells added, removed and
-moved and the nets rerouted. The ECO's figures are given in the run records.
+Revision 2 is laid out anew from its RTL by the release's top flow, on the
+release's slice. It is not an ECO on release 1.1's database, because the done
+port adds 58 pins and the ECO's detailed routing on that database did not
+converge (run record Revision 2: in-flight limit ECO on release 1.1). The
+release's RTL stays as released, and the RTL and testbench changes are patches
+that the build applies to a copy. Revision 2 has its own sign-off
+configuration, with the top's limits unchanged.
