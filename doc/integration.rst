@@ -364,11 +364,13 @@ At power-up the chip's reset controller takes the steps below.
 1. Start ``clk`` and ``pclk``, with ``scan_mode`` and ``scan_en`` low and
    both resets low.
 2. Hold each reset low for at least its minimum length.
-3. Release the resets, in either order. The core's ready outputs rise at the
-   third or fourth rising edge of ``clk`` after ``rst_n`` rises, and a
-   transfer is accepted from the first cycle in which ready is high.
-4. Start APB accesses after ``presetn`` has risen. An access made while the
-   core is still in reset ends with ``pslverr``.
+3. Release the resets, in either order. The core's ready outputs other than
+   ``tdisp_ready`` rise at the third or fourth rising edge of ``clk`` after
+   ``rst_n`` rises, and a transfer is accepted from the first cycle in which
+   ready is high.
+4. Start APB accesses after ``presetn`` has risen. An access that reaches its
+   access phase before the third or fourth rising edge of ``pclk`` after
+   ``rst_n`` rises still meets the core in reset and ends with ``pslverr``.
 
 After a core reset every interface is in CONFIG_UNLOCKED with epoch 0 and no
 translation is cached, so the security manager sets up its interfaces again.

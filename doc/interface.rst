@@ -1022,7 +1022,7 @@ APB side, and it reads the register again when it needs the new values.
 
 When ``rst_n`` falls, the ready outputs of the core domain (``dmaN_req_ready``,
 ``cpl_ready``, ``walk_fill_ready``, ``tdisp_ready``) and the valid outputs
-(``dmaN_rsp_valid``, ``walk_req_valid``, ``tdisp_done_valid``) goes low at
+(``dmaN_rsp_valid``, ``walk_req_valid``, ``tdisp_done_valid``) go low at
 once, without waiting for a clock edge. They stay low until the reset has been
 released through the synchronizer. A transfer that meets the falling edge is
 not taken.
