@@ -80,14 +80,18 @@ top-ir-estimate: $(TOP_RESULTS)/2_2_pdn.odb
 # port budgets (budgets.tcl), the routed top against the views alone.
 TOP_BUDGET_FILES = $(TOP_FLOW_DIR)/budgets.tcl
 
+# The clock gates' lead over their registers once the tree is built, given
+# to the placement stages (budgets.tcl); the release's flow gives none.
+TOP_GATE_LEAD_PS ?= 0
+
 $(TOP_RESULTS)/3_1_global_place.odb: $(TOP_RESULTS)/2_2_pdn.odb $(TOP_FLOW_DIR)/place_global.tcl \
                                      $(TOP_FLOW_DIR)/scan_chains.tcl $(TOP_BUDGET_FILES)
-	$(call top_stage,$(TOP_FLOW_DIR)/place_global.tcl,$<,3_1_global_place,TOP_BUDGETS=1)
+	$(call top_stage,$(TOP_FLOW_DIR)/place_global.tcl,$<,3_1_global_place,TOP_BUDGETS=1 TOP_GATE_LEAD_PS=$(TOP_GATE_LEAD_PS))
 
 # Repair in a session of its own, as the global placement's session left
 # scan_en unbuffered
 $(TOP_RESULTS)/3_3_place.odb: $(TOP_RESULTS)/3_1_global_place.odb $(TOP_FLOW_DIR)/place_repair.tcl $(TOP_BUDGET_FILES)
-	$(call top_stage,$(TOP_FLOW_DIR)/place_repair.tcl,$<,3_3_place,TOP_BUDGETS=1)
+	$(call top_stage,$(TOP_FLOW_DIR)/place_repair.tcl,$<,3_3_place,TOP_BUDGETS=1 TOP_GATE_LEAD_PS=$(TOP_GATE_LEAD_PS))
 
 top-global-place: $(TOP_RESULTS)/3_1_global_place.odb
 top-place: $(TOP_RESULTS)/3_3_place.odb

@@ -185,3 +185,22 @@ dict for {name offsets} $budget_offsets {
             $name $corner {*}$pair]
   }
 }
+
+# ----------------------------------------------------------------------------
+# Clock gates' lead with ideal clocks
+# ----------------------------------------------------------------------------
+# A clock gate hangs on a leaf of the top's tree, while its registers are
+# brought to the slices' mean arrival behind the gate's own subtree and delay
+# stages. Once the tree is built, a gate's clock pin therefore leads the
+# registers, by 172 ps at SS on average in revision 2's first tree (gates
+# 73 to 343 ps, registers 451.8 ps). With ideal clocks the gates' enable
+# paths showed that much more slack than they have, and in that run
+# placement spread one response buffer's enable cone over 130 um, which
+# failed by 174 ps once the tree stood. TOP_GATE_LEAD_PS gives the placement
+# stages that lead, on the gates' clock pins and not on their registers.
+if {!$propagated && [info exists ::env(TOP_GATE_LEAD_PS)] && $::env(TOP_GATE_LEAD_PS) > 0} {
+  set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+  set_clock_latency -$::env(TOP_GATE_LEAD_PS) [get_pins -of_objects $gates -filter "lib_pin_name == CLK"]
+  set_clock_latency 0 [get_pins -of_objects $gates -filter "lib_pin_name == GCLK"]
+  puts "clock gates: [llength $gates] clock pins lead their registers by $::env(TOP_GATE_LEAD_PS) ps"
+}
