@@ -86,12 +86,12 @@ TOP_GATE_LEAD_PS ?= 0
 
 $(TOP_RESULTS)/3_1_global_place.odb: $(TOP_RESULTS)/2_2_pdn.odb $(TOP_FLOW_DIR)/place_global.tcl \
                                      $(TOP_FLOW_DIR)/scan_chains.tcl $(TOP_BUDGET_FILES)
-	$(call top_stage,$(TOP_FLOW_DIR)/place_global.tcl,$<,3_1_global_place,TOP_BUDGETS=1 TOP_GATE_LEAD_PS=$(TOP_GATE_LEAD_PS))
+	$(call top_stage,$(TOP_FLOW_DIR)/place_global.tcl,$<,3_1_global_place,TOP_BUDGETS=1 TOP_PLACE_GATE_LEAD=$(TOP_GATE_LEAD_PS))
 
 # Repair in a session of its own, as the global placement's session left
 # scan_en unbuffered
 $(TOP_RESULTS)/3_3_place.odb: $(TOP_RESULTS)/3_1_global_place.odb $(TOP_FLOW_DIR)/place_repair.tcl $(TOP_BUDGET_FILES)
-	$(call top_stage,$(TOP_FLOW_DIR)/place_repair.tcl,$<,3_3_place,TOP_BUDGETS=1 TOP_GATE_LEAD_PS=$(TOP_GATE_LEAD_PS))
+	$(call top_stage,$(TOP_FLOW_DIR)/place_repair.tcl,$<,3_3_place,TOP_BUDGETS=1 TOP_PLACE_GATE_LEAD=$(TOP_GATE_LEAD_PS))
 
 top-global-place: $(TOP_RESULTS)/3_1_global_place.odb
 top-place: $(TOP_RESULTS)/3_3_place.odb

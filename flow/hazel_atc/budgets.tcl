@@ -196,11 +196,13 @@ dict for {name offsets} $budget_offsets {
 # 73 to 343 ps, registers 451.8 ps). With ideal clocks the gates' enable
 # paths showed that much more slack than they have, and in that run
 # placement spread one response buffer's enable cone over 130 um, which
-# failed by 174 ps once the tree stood. TOP_GATE_LEAD_PS gives the placement
-# stages that lead, on the gates' clock pins and not on their registers.
-if {!$propagated && [info exists ::env(TOP_GATE_LEAD_PS)] && $::env(TOP_GATE_LEAD_PS) > 0} {
+# failed by 174 ps once the tree stood. The placement stages give that lead
+# (TOP_PLACE_GATE_LEAD), on the gates' clock pins and not on their registers.
+# It is a session constraint: the tree stage must not see it, since a pin's
+# latency stays in force once the clocks are propagated.
+if {!$propagated && [info exists ::env(TOP_PLACE_GATE_LEAD)] && $::env(TOP_PLACE_GATE_LEAD) > 0} {
   set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
-  set_clock_latency -$::env(TOP_GATE_LEAD_PS) [get_pins -of_objects $gates -filter "lib_pin_name == CLK"]
+  set_clock_latency -$::env(TOP_PLACE_GATE_LEAD) [get_pins -of_objects $gates -filter "lib_pin_name == CLK"]
   set_clock_latency 0 [get_pins -of_objects $gates -filter "lib_pin_name == GCLK"]
-  puts "clock gates: [llength $gates] clock pins lead their registers by $::env(TOP_GATE_LEAD_PS) ps"
+  puts "clock gates: [llength $gates] clock pins lead their registers by $::env(TOP_PLACE_GATE_LEAD) ps"
 }
