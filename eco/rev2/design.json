@@ -81,7 +81,7 @@
       "+test=latency",
       "+test=miss",
       "+test=ecc",
-      "+test=invalidation",
+      "+test=invalidation +done_together",
       "+test=held +limits",
       "+test=core_reset",
       "+test=apb_reset",
