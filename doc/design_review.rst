@@ -264,6 +264,25 @@ run, gave the cases below.
        such a path (``make check-tdisp-path-selftest``). +test=held, case
        review2_held_response_error, sweeps the transition across the
        response's last cycles.
+   * - 6
+     - One done report per cycle cannot keep up with two last completions
+       per cycle. Interfaces whose old epochs each hold one DMA are moved to
+       ERROR, and their completions arrive two a beat on consecutive edges.
+       Revision 1 reports one interface per handshake, lowest first, and its
+       report register loads only while empty, so one report leaves every
+       second cycle. With six interfaces the last was reported 13 cycles
+       after its completion, and with all 64, 45 reports came more than 10
+       cycles after theirs, the worst 130.
+     - high
+     - Revision 2 reports every done interface at once, one bit per
+       interface on ``tdisp_done_mask``, and the report register loads in
+       the cycle in which its report is taken (interface specification,
+       section 6.3). Revision 1, the design of releases 1.0 and 1.1, keeps
+       the fault.
+     - Revision 2 bench, case done_together (``+test=invalidation
+       +done_together``), with six interfaces and with all 64 and
+       ``tdisp_done_ready`` high. It failed on revision 2's RTL before the
+       change and passes after it.
 
 3 Model findings
 ================
@@ -377,8 +396,8 @@ cases of the testbench of revision 2, which run after the held run's own cases
      - The counters are left as released, saturation included. The two
        refusal events are registered at the south station and ORed into the
        existing overflow event.
-     - The sign-off's frozen check of the revision 2 database, with no
-       counter or overflow gather cell among the changed cells. The bench
+     - The RTL change adds only the near-limit read to ``inflight_ctr``
+       and leaves its counters and overflow gather as released. The bench
        case ``limit_error_flag`` reads ``ERR_FLAGS[0]`` after a refusal.
    * - R3
      - Each entry of the local answer queue has its own gated clock. A new
@@ -439,10 +458,10 @@ past the limit and no refused request counted. Its findings are listed below.
        flip-flop, so all 1,536 counter output nets change, although the
        counter cells stay as released.
      - medium
-     - None needed in the logic, since any read of the count loads it. The
-       nets are routed again and counted under the ECO's nets rerouted
-       goal, and the counters' setup is read in the ECO's timing reports.
-     - The revision 2 change list and the sign-off's goals and slack checks.
+     - None needed in the logic, since any read of the count loads it.
+       Revision 2 is laid out anew, so these nets are placed and routed
+       with the rest.
+     - The sign-off's slack checks of the revision 2 database.
    * - C3
      - The epoch parity compare of the pending routings never changes an
        outcome, since a routing of the former epoch can only be pending when

@@ -81,8 +81,10 @@ top-ir-estimate: $(TOP_RESULTS)/2_2_pdn.odb
 TOP_BUDGET_FILES = $(TOP_FLOW_DIR)/budgets.tcl
 
 # The clock gates' lead over their registers once the tree is built, given
-# to the placement stages (budgets.tcl); the release's flow gives none.
-TOP_GATE_LEAD_PS ?= 0
+# to the placement stages (budgets.tcl), and the tree's delay stages of gated
+# registers ahead of their gate (cts.tcl); the release's flow uses neither.
+TOP_GATE_LEAD_PS     ?= 0
+TOP_TREE_GATE_STAGES ?= 0
 
 $(TOP_RESULTS)/3_1_global_place.odb: $(TOP_RESULTS)/2_2_pdn.odb $(TOP_FLOW_DIR)/place_global.tcl \
                                      $(TOP_FLOW_DIR)/scan_chains.tcl $(TOP_BUDGET_FILES)
@@ -110,7 +112,7 @@ TOP_SLICE_TREE  = $(TOP_TREE_VIEWS)/atc_slice_ss.insertion $(TOP_TREE_VIEWS)/atc
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_3_place.odb $(TOP_FLOW_DIR)/cts.tcl $(TOP_FLOW_DIR)/clock_balance.tcl $(TOP_SLICE_TREE) \
                           flow/lib/scan_reorder.tcl $(TOP_BUDGET_FILES)
-	$(call top_stage,$(TOP_FLOW_DIR)/cts.tcl,$<,4_cts,$(TOP_TWO_CORNERS))
+	$(call top_stage,$(TOP_FLOW_DIR)/cts.tcl,$<,4_cts,$(TOP_TWO_CORNERS) TOP_TREE_GATE_STAGES=$(TOP_TREE_GATE_STAGES))
 
 $(TOP_RESULTS)/5_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW_DIR)/grt.tcl $(TOP_FLOW_DIR)/clock_balance.tcl $(TOP_BUDGET_FILES)
 	$(call top_stage,$(TOP_FLOW_DIR)/grt.tcl,$<,5_grt,$(TOP_TWO_CORNERS))

@@ -111,6 +111,36 @@ estimate_parasitics -placement
 # it at FF: window midpoints of 16.7 and 1.4 ps, 9 ps late on their average,
 # which the balance below evens out.
 set routing_allowance_ps 25.0
+
+# A gated register's delay stages can go ahead of its clock gate rather than
+# of the gate's own subtree buffer (TOP_TREE_GATE_STAGES). The gate's clock
+# pin then comes as late as its registers allow, and its enable keeps the
+# time that it has with ideal clocks. In revision 2's first trees the gates
+# led their registers by 172 ps at SS on average, and the enables of one
+# response buffer failed by up to 174 ps.
+set gate_stages [expr {[info exists ::env(TOP_TREE_GATE_STAGES)] && $::env(TOP_TREE_GATE_STAGES)}]
+proc gate_of {inst} {
+  if {!$::gate_stages} {
+    return $inst
+  }
+  set current $inst
+  for {set depth 0} {$depth < 8} {incr depth} {
+    if {[string match ICG* [[$current getMaster] getName]]} {
+      return $current
+    }
+    set input [$current findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return $inst
+    }
+    set upstream [[$input getNet] getFirstOutput]
+    if {$upstream eq "NULL"} {
+      return $inst
+    }
+    set current [$upstream getInst]
+  }
+  return $inst
+}
+
 proc leaf_offsets {} {
   set slices [dict create]
   foreach corner {ss ff} {
@@ -130,7 +160,7 @@ proc leaf_offsets {} {
     foreach corner {ss ff} {
       set offset [expr {$offset + ([dict get $corners $corner] * 1e12 - [dict get $slices $corner]) / 2.0}]
     }
-    dict lappend leaves [[$driver getInst] getName] $offset
+    dict lappend leaves [[gate_of [$driver getInst]] getName] $offset
   }
   return $leaves
 }
