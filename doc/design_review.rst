@@ -270,9 +270,10 @@ run, gave the cases below.
        ERROR, and their completions arrive two a beat on consecutive edges.
        Revision 1 reports one interface per handshake, lowest first, and its
        report register loads only while empty, so one report leaves every
-       second cycle. With six interfaces the last was reported 13 cycles
-       after its completion, and with all 64, 45 reports came more than 10
-       cycles after theirs, the worst 130.
+       second cycle. In the bench case below, with six interfaces the last
+       was reported 13 cycles after its completion, and with all 64
+       completed highest first, 46 reports came more than 10 cycles after
+       theirs, the worst 131.
      - high
      - Revision 2 reports every done interface at once, one bit per
        interface on ``tdisp_done_mask``, and the report register loads in

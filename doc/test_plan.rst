@@ -66,7 +66,8 @@ final netlists, for coverage and against mutants. All runs take about 22 s of si
    * - ``+test=ecc``
      - Data and tag errors injected through ``ERR_INJECT``.
    * - ``+test=invalidation``
-     - Invalidation bounds, transitions and the done report.
+     - Invalidation bounds, transitions and the done report. In revision 2's
+       bench, ``+done_together`` adds the cases of section 3.7.
    * - ``+test=held``
      - Responses held with ready low across transitions, and the in-flight
        counters.
@@ -654,6 +655,46 @@ handshake and a non-translation answer one edge after it, while a routing of
 the previous cycle is added at once, so the check can read up to six more than
 an engine's own count. The engines' limit is now 4,089 (design review, C6),
 and the case holds the engines to it.
+
+3.7 Done reports that meet
+--------------------------
+
+Revision 2 reports finished invalidations as a mask with one bit for each
+interface, so that the dones of one cycle leave in one handshake (Interface
+2.6 and 6.3). The bench takes every set bit of a handshake as one done report
+and checks it against the reference model as before. A valid report with no
+bit set, an unknown bit or a report changed before its handshake is an error.
+The cases run in the invalidation run after its own cases when
+``+done_together`` is given (``+test=invalidation +done_together``), and alone
+with ``+test=done_together``, with ``tdisp_done_ready`` high throughout.
+
+Each case takes its interfaces to RUN and makes one read lookup of each, which
+walks and translates, with its completion held. The interfaces then go to
+ERROR three cycles apart. After 900 cycles, in which no report may come, the
+held completions are sent two a beat on consecutive edges, and each interface
+must be reported once, 1 to 10 cycles after the handshake of its own
+completion (Interface 9). The cases are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 64
+
+   * - Case
+     - Interfaces and order of completions
+   * - ``done_together_six``
+     - 8, 9, 21, 34, 47 and 60, in that order
+   * - ``done_together_all_rising``
+     - All 64, lowest first
+   * - ``done_together_all_falling``
+     - All 64, highest first
+
+On revision 2's RTL before its done report was changed, the cases failed:
+interfaces 47 and 60 were reported 11 and 13 cycles after their completions,
+and of the 64, 60 (rising) and 46 (falling) reports came late, the worst 100
+and 131 cycles. On the changed RTL no report is late and the worst is 5
+cycles. Three faults made by hand in the changed report register failed the
+cases: the register loaded only while empty, valid forced high on a load, and
+the register loaded in every cycle.
 
 4 Tests that the requirements ask for
 =====================================
