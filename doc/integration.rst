@@ -16,14 +16,18 @@ its M9 supply straps. The ports and registers, and the rules that go with
 them, are specified in the Hazel-ATC interface specification. The design is
 given in the Hazel-ATC specification.
 
-The design is not signed off. The figures in these notes are those of the
-last whole run of ``make signoff``, slice run D and top run F (run record
-Whole run of make signoff), whose databases repeat slice run C and top run E.
-Where a figure will change with the next run, the notes say so. Pin
-positions, supply straps and slice placements were read from the final
-databases of these runs with ``scripts/doc/pins_by_edge.tcl``, and the routes
-over the keep-out from the top's final DEF with
-``scripts/doc/keepout_crossings.py``.
+The delivered layout is that of release 1.1, slice run K and top run S (run
+record Closure, section 19), which is signed off: SIGNOFF PASS at both levels
+and every own check of that run passed. Its timing, clock, power, drop and
+scan figures are given here. The outline, pins, supply straps and slice
+placements come from the floorplan scripts, which run S ran unchanged from
+top run F, and were read from run F's final databases with
+``scripts/doc/pins_by_edge.tcl``. The routes over the keep-out (section 8) and
+the clock arrivals of ``apb_clk`` and of ``core_clk`` at TT (section 4) are
+run F's, read from its final DEF with ``scripts/doc/keepout_crossings.py`` and
+its reports, and were not read again for run S. The figures that follow the
+clock tree, the routing or the chain stitching change with the next run, and
+the notes say which.
 
 2 Placement and orientation
 ===========================
@@ -44,13 +48,13 @@ toward the security manager. Its outline is listed below.
      - Source
    * - Outline, width x height
      - 373.248 x 233.280 um
-     - Top run F
+     - Top runs F and S
    * - Area
      - 87,071 um²
-     - Top run F
+     - Top runs F and S
    * - Aspect ratio
      - 1.60
-     - Top run F
+     - Top runs F and S
    * - Signal layers
      - M1 to M7
      - Flow settings
@@ -66,9 +70,9 @@ layer, so the block leaves no layer for chip signals over it. The chip's grid co
 ---------------------------
 
 The four slices are copies of one hardened slice, 152.928 x 106.920 um in
-slice run D, mirrored so that each slice's pins face the spine. The spine
+slice runs D and K, mirrored so that each slice's pins face the spine. The spine
 runs north to south between x = 155.088 and 218.160 um. The placements in top
-run F are listed below, with the origin at the block's south-west corner.
+runs F and S are listed below, with the origin at the block's south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -107,7 +111,7 @@ handed over as part of the abstracts.
 
 Every signal pin of the block lies on the south, north or west edge, as
 listed below, 544 pins in all (486 in revision 1). The south and north figures
-are those of top run F. The west figures are those of revision 2's layout,
+are those of top runs F and S. The west figures are those of revision 2's layout,
 read from the floorplan of its top flow, which places the pins for good.
 Positions are measured from the block's south-west corner, along x on the
 south and north edges and along y on the west edge.
@@ -152,7 +156,7 @@ run F. Within a bus, bit 0 has the lowest position.
 3.2 South edge
 --------------
 
-The south edge carries the ports below, west to east, in top run F. ``clk``
+The south edge carries the ports below, west to east, in top runs F and S. ``clk``
 lies at x = 186.636 um, 12 nm from the block's vertical centre line.
 
 .. list-table::
@@ -203,7 +207,7 @@ lies at x = 186.636 um, 12 nm from the block's vertical centre line.
 3.3 North edge
 --------------
 
-The north edge carries the ports below, west to east, in top run F.
+The north edge carries the ports below, west to east, in top runs F and S.
 
 .. list-table::
    :header-rows: 1
@@ -305,9 +309,11 @@ take 30 ps of setup and 8 ps of hold uncertainty on both clocks.
 
 Each clock has its own tree inside the block. The chip balances its clock
 against the mean arrival at the block's port registers, which is listed
-below for top run F. The block's port registers lie within 30.8 ps of that
-mean on ``core_clk`` and within 4.8 ps on ``apb_clk``. These figures follow
-the clock tree and will change with the next run.
+below. For ``core_clk`` at SS and FF it is the mean arrival at the spine's
+registers in top run S, as its clock skew check measured it. The other
+figures are those of top run F's port registers, which lay within 30.8 ps of
+their mean on ``core_clk`` and within 4.8 ps on ``apb_clk``. These figures
+follow the clock tree and will change with the next run.
 
 .. list-table::
    :header-rows: 1
@@ -318,13 +324,13 @@ the clock tree and will change with the next run.
      - TT
      - FF
    * - ``core_clk``, port registers
-     - 410.4 ps
-     - 303.2 ps
-     - 244.1 ps
+     - 372.0 ps
+     - 303.2 ps (run F)
+     - 228.7 ps
    * - ``apb_clk``, port registers
-     - 134.2 ps
-     - 97.2 ps
-     - 77.3 ps
+     - 134.2 ps (run F)
+     - 97.2 ps (run F)
+     - 77.3 ps (run F)
 
 5 Resets
 ========
@@ -454,10 +460,9 @@ block's share. ``rst_n`` and ``presetn`` are asynchronous and have no input
 delay. Their assertion is bounded at 1.0 ns inside the block, and their
 release is retimed by the synchronizers.
 
-In top run F the block meets every budget at SS, TT and FF except one.
-``scan_in[19]`` has no port buffer and misses hold in ``shift`` by 17.2 ps at
-SS, so the tester must hold it 17.2 ps past the ``pclk`` edge until the next
-run buffers it. The walker port has the largest budget, because the walker
+In top run S the block meets every budget in both modes at SS and FF, in the
+flat timing of both levels. ``scan_in[19]`` has a port buffer and two kept
+buffers (Hazel-ATC specification, section 8.3). The walker port has the largest budget, because the walker
 lies across the die. The TDISP inputs end at registers, so no path runs from
 the TDISP port to the DMA response ports inside the block.
 
@@ -468,7 +473,7 @@ the TDISP port to the DMA response ports inside the block.
 ---------------
 
 The block has one supply, VDD and VSS, with its pins on M9. Both are listed
-below as they stand in top run F. The straps run north to south over the
+below as they stand in top runs F and S. The straps run north to south over the
 block's whole height (y = 1.071 to 232.209 um).
 
 .. list-table::
@@ -500,8 +505,8 @@ connects its bump array or its own grid to every M9 strap.
 
 The block's power on the testbench's workload, which runs two lookups per
 cycle with a completion for every translation, is listed below. It was taken
-by the top's sign-off run of top run F at TT (0.70 V) in the functional mode,
-and each slice copy counts with the 56.75 mW of its own sign-off run. The
+by the top's sign-off run of top run S at TT (0.70 V) in the functional mode,
+and each slice copy counts with the 56.76 mW of slice run K's sign-off run. The
 SRAM power within each slice is that of the analysis, 4.0 mW for each
 256x64 macro and 2.5 mW for each 256x34 macro. The activity comes from a
 simulation without cell delays, so glitch power is left out.
@@ -517,10 +522,10 @@ simulation without cell delays, so glitch power is left out.
      - 227.0 mW
      - 324 mA
    * - The top's own cells
-     - 12.1 mW
-     - 17 mA
+     - 12.7 mW
+     - 18 mA
    * - Whole block
-     - 239.1 mW
+     - 239.7 mW
      - 342 mA
 
 7.3 Static drop from the M9 pins
@@ -534,9 +539,9 @@ the chip's bumps sat on each strap. A package with fewer feed points over
 the block gives more drop, and the chip's analysis then has to be repeated
 with the chip's bump map.
 
-The present figures are listed below. They are of slice run D and top run F
-and fail the limit. The next run changes both grids, and its figures will
-replace these.
+The figures of slice run K and top run S are listed below. Each level's
+sign-off run gave the drop of its worse rail, and the own check summed both
+levels on each rail.
 
 .. list-table::
    :header-rows: 1
@@ -547,16 +552,16 @@ replace these.
      - VSS
      - Limit
    * - Top, from the M9 pins to the slice pins and the spine's cells
-     - 3.48% (24.4 mV)
-     - 3.69% (25.8 mV)
+     - 0.736% (5.15 mV) on the worse rail
+     -
      - 1.0%
    * - Slice, from its M7 pins to its cells and macros
-     - 1.03% (7.2 mV)
-     - 1.04% (7.3 mV)
+     - 0.401% (2.8 mV) on the worse rail
+     -
      - 1.0%
    * - Whole block, from the M9 pins
-     - 4.51%
-     - 4.73%
+     - 1.112%
+     - 1.137%
      - 2%
 
 The top's worst points are the slice copies' M7 supply pins, where each
@@ -637,10 +642,11 @@ budgets are those of section 6. Capture is not a timed mode of the block.
 The scan flip-flop has an inverted output only, so the data inverts at each
 flip-flop. A chain of N flip-flops returns at ``scan_out`` the bit shifted in
 N cycles earlier, inverted when N is odd. The chain lengths below are those
-of top run F, as traced by the scan shift simulation of that run's netlist.
-The longest chain sets the shift cycles of a pattern (3,343). The next run
-balances the chains, to about 1,620 flip-flops on each ``core_clk`` chain,
-and its lengths will replace these.
+of top run S, as traced by the scan shift simulation of that run's netlist.
+Each of the 16 slice chains continues through flip-flops of the spine to its
+``scan_out``. The longest chain sets the shift cycles of a pattern (3,252 in
+that simulation). The lengths follow the stitching and change with the next
+run.
 
 .. list-table::
    :header-rows: 1
@@ -650,16 +656,12 @@ and its lengths will replace these.
      - Flip-flops each
      - Clock
      - ``scan_out`` against ``scan_in``
-   * - 0, 1, 2 of each slice (``scan_in[4n]`` to ``scan_in[4n+2]``)
-     - 1,295
-     - ``clk``
-     - inverted
-   * - 3 of each slice (``scan_in[4n+3]``)
-     - 1,292
+   * - 0 to 15, chain c of slice n on ``scan_in[4n+c]``
+     - 1,618
      - ``clk``
      - not inverted
    * - 16, 17, 18
-     - 3,343
+     - 1,615 to 1,617
      - ``clk``
      - inverted
    * - 19
@@ -791,7 +793,7 @@ The slices are not seen by the chip, but their pin order is part of the
 hand-off. Each slice has its 240 pins on its spine-facing edge, on M4, in the
 order below. Position 1 is at the slice's inner end, next to the block's
 horizontal centre line, and within a bus bit 0 is nearest the inner end. In
-slice run D the pins stand every 0.384 um (eight M4 tracks) from 2.028 um to
+slice runs D and K the pins stand every 0.384 um (eight M4 tracks) from 2.028 um to
 95.340 um along the 106.920 um edge, with 0.768 um between groups.
 
 .. list-table::
@@ -897,5 +899,5 @@ an estimate.
      - Both levels with all four placements, in both modes at SS and FF.
 
 The top's abstract and timing views are written by the hand-off from the
-final database and were not part of runs D and F. The figures of sections 2
-to 9 were read from those runs' databases and reports.
+final database. The figures of sections 2 to 9 were read from the databases
+and reports of the runs that section 1 names.

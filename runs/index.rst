@@ -49,6 +49,9 @@ top_route S    2026-12-27  1508f1b    hazel_atc  whole run [16]  +10.1     0.0  
 slice_route L  2026-12-28  d1b83ce    atc_slice  whole run [17]  +11.4     0.0        +0.1 (FF)       none         0            4,625 um2     55.86% [3]
 top_route T    2026-12-28  d1b83ce    hazel_atc  whole run [17]  +8.5      0.0        +1.3 (FF)       none         0            see [3]       86.02% [3]
 rev2 A         2026-12-28  7354a20    hazel_atc  routing [18]    untimed   untimed    untimed         none (grt)   6,523        not recorded  not recorded
+slice_route M  2026-12-28  be4cd6c    atc_slice  final [19]      +11.4     0.0        +0.1 (FF)       none         0            4,625 um2     not recorded
+rev2 B         2026-12-28  f3a1e5e    hazel_atc  global route    -174.2    -2,439.6   not recorded    none         not routed   not recorded  not recorded
+rev2 C         2026-12-28  23e677c    hazel_atc  tree [20]       -129.0    not rec.   not recorded    not routed   not routed   73,147 um2    85%
 =============  ==========  =========  =========  ==============  ========  =========  ==============  ===========  ===========  ============  ===========
 
 [1] Run A of the slice used a netlist synthesized at 01:23 from the working
@@ -156,6 +159,15 @@ forward to commit 7354a20 after the release's top GDS. Its patch stage's
 detailed routing was stopped at 6,523 violations after three starts
 (``revision_2.rst``, section 4.2).
 
+[19] Slice run M is ``make signoff-slice`` on this session's machine, with the
+slice files of commit be4cd6c, beside revision 2's top runs; its sign-off run
+gave SIGNOFF PASS with ``record`` comparing, and the figures of run K.
+Revision 2's top runs B and C are its layout from the RTL
+(``revision_2_layout.rst``, section 3). Run B's WNS is its tree stage's.
+
+[20] Run C's placement is the one with the clock gates' lead (+1.6 ps placed);
+its WNS is its second tree stage's, after repair.
+
 2 Records
 =========
 
@@ -192,6 +204,9 @@ that followed.
   faults, the netlist patch and its change list, the rebuild of release 1.1
   (slice run L, top run T), the first run of its patch stage (rev2 A), trial
   B, and why the top's figures move from run to run
+- ``revision_2_layout.rst``: revision 2's done report and its bench cases,
+  the keep-out rule on routed wires, the slice run M and the top runs B and
+  C of revision 2's layout from the RTL, and the CI rehearsal
 
 ``signoff.csv`` is a generated file, written by ``signoff run
 signoff/atc_slice.toml --record`` on slice run F's final database and by

@@ -19,6 +19,9 @@ both levels' figures and `levels` reading the slice's passing run, and every own
 modes at both corners with every crossing inside its budget, clock skew (16.9 ps at SS, 18.4 ps at FF at the
 boundary, against 30 ps), clock slew (the top's own tree under 60 ps at every corner; the worst of the flat design
 the slice's 57.8 ps at TT), the summed static drop (1.137%), scan shift through every chain, floorplan and targets.
+The floorplan check of that run read only the power grid's and placed databases, which hold no signal wire, so the
+rule that keeps M1 to M5 routing off the monitor's keep-out was never checked on the routed top. Release 1.1 also
+misses the done report's bound when several invalidations finish within a few cycles (section Revision 2).
 `signoff/pending` is removed, since nothing under its rows fails. Release 1.1 is that commit (below). The RTL is
 frozen at commit 124d0eb (section 12 of the specification); later RTL changes need a reason from a report, a review
 or a failing test.
@@ -55,49 +58,43 @@ was not called signed off.
 
 ## Revision 2
 
-Revision 2 closes the one weakness that the interface specification admitted in its in-flight count (section 5.1):
-in revision 1 a routing that would take a counter past 4,095 left it at 4,095, the count was no longer exact, and a
-later done report could come early while DMAs made with a former lock's translation were still in flight. In
-revision 2 the state check answers such a request with RETRY, never sends or counts it, and derives its threshold
-from the count, the routings that the counter has not yet taken and the other port's request of the same cycle: a
-request checked at a count of 4,091 or less is always taken, and the engines' limit is 4,089 by their own count. The
-counters, their saturation and their overflow gather are unchanged, the refusals join the overflow event on its way
-to `ERR_FLAGS[0]`, and the ID register reads 0x4841_5A02. The Hazel-ATC specification, section 13, gives the design
-and the design review, section 4, the review findings.
+Revision 2 changes two things of revision 1, the design of releases 1.0 and 1.1. The Hazel-ATC specification,
+section 13, gives the design, and the design review, section 4 and section 2 (case 6), the review findings.
 
-Revision 2 is an ECO on release 1.1's routed top database, with the slice unchanged; the release's RTL, testbench,
-flow, constraints and `make signoff` stay as released (`rtl/` is held by the lock). `eco/rev2/` holds the RTL and
-testbench patches, which make applies to a copy under `build/rev2`, the netlist patch generator, and the frozen
-table's exceptions. The patch stage (`flow/hazel_atc_rev2/patch.tcl`) applies the netlist change to the release's
-final database by name, places the new cells beside their loads with every start cell locked and routes only the
-changed nets; the release's own extraction, ECO and final scripts follow on the revision's folders. The run
-record is `runs/revision_2.rst`.
+- In-flight limit. In revision 1 a routing that would take a counter past 4,095 left it at 4,095, and a later done
+  report could come early. In revision 2 the state check answers such a request with RETRY, never sends or counts
+  it, and a request checked at a count of 4,091 or less is always taken; the engines' limit is 4,089 by their own
+  count. The refusals join the overflow event of `ERR_FLAGS[0]`, and the ID register reads 0x4841_5A02.
+- Done report. Revision 1 reports one interface per handshake, lowest first, and one report every second cycle at
+  most, while the completion port can finish two invalidations a cycle. Its reports then fall behind the bound of
+  10 cycles after the old epoch's last completion: in the revision 2 bench's case `done_together_all_falling`, run
+  on the RTL before the change, 46 of 64 reports came late, the worst 131 cycles. Revision 2 reports every done
+  interface at once on `tdisp_done_mask` [63:0] (in place of `tdisp_done_iface` [5:0]), each at the second edge
+  after its done condition with `tdisp_done_ready` high (interface specification, sections 2.6 and 6.3). The west
+  edge holds 78 TDISP pins, two M4 tracks apart (integration notes, section 3).
+
+The release's `rtl/` is held by the lock, so `eco/rev2/` holds the RTL and testbench patches, which make applies
+to a copy under `build/rev2`. Revision 2 is laid out anew from that copy by the release's top flow, on the
+release's slice, with two settings of its own: the clock gates' lead over their registers given to placement, and
+a gated register's delay stages put ahead of its gate in the tree (`runs/revision_2_layout.rst`, section 3). The
+first attempt, an ECO on release 1.1's routed database, could not add the done port's pins, and its routing had
+not converged (`runs/revision_2.rst`). Its netlist patch generator, patch stage (`flow/hazel_atc_rev2/patch.tcl`),
+frozen table and counter-cone check stay in `eco/rev2/` outside the build and CI; `make rev2-db` runs them at
+commit be4cd6c.
 
 | Target | What it does |
 |---|---|
-| `make rev2-db` | the revision 2 database, netlist, SPEF and GDS from the release's final database (the release's stages run first where their outputs are missing) |
-| `make rev2-signoff` | on a clean checkout: `make signoff` (release 1.1), then `rev2-db`, `signoff run signoff/hazel_atc_rev2.toml` and the own checks on the revision 2 database |
+| `make rev2-route`, `make rev2-db` | revision 2's top through detailed routing, then its ECO, final outputs and GDS, in `build/flow/hazel_atc_rev2` (the slice's stages run first where their outputs are missing) |
+| `make rev2-signoff` | on a clean checkout: the slice to GDS and its sign-off, revision 2's top, `signoff run signoff/hazel_atc_rev2.toml` and the own checks |
 | `make rev2-handoff` | the hand-off views of revision 2 into `build/handoff_rev2` |
-| `make rev2-image` | the changed region of the release's layout beside revision 2's |
+| `make rev2-image` | the layout pictures of revision 2's top |
 
-Revision 2 is **not signed off**, and there is no release 1.2. Its RTL and testbench patches, the netlist patch and
-the documents are done, and the patched copy passes `signoff run signoff/hazel_atc_rev2.toml --only
-lock,design,bench,coverage,mutants` (in CI the first three), with mutants at 27 of 30 and 19 of 20.
-On the release database that its own run rebuilt, the patch stage added 1,611 cells (10 registers), rewired 157
-pins and removed 444 gates, with no cell of the in-flight counters' cones touched, legalized the new cells with
-every start cell locked (12.7 um of displacement at most) and routed 3,803 nets again; its detailed routing did not
-converge. The first two starts each stopped at the third iteration on a register's scan input without an access
-point (DRT-1231), and the third stalled at about 6,500 violations, mostly M2 end-of-line keep-outs and shorts, and
-was stopped. So no revision 2 database was finished, and `signoff run signoff/hazel_atc_rev2.toml` has not run
-on a layout (`runs/revision_2.rst`, sections 4 and 5).
-
-A second start of the patch stage with one site of placement padding round each new cell (trial B) routed its
-first two iterations as the first run did and stopped on the same pin without access, and the padding was not kept.
-A third (trial C) took off first the wires of the 23,513 nets with a pin within 1 um of a new cell: its iterations
-fell to 304 violations by the fifth with no pin without access, and it was stopped there, but so many rerouted nets
-are far over the goal of 4,400 that was set from the patch. The next step is to shorten the near-limit read's wiring
-and keep its cells together, judged at global and detailed routing on the release database before a whole run
-(`runs/revision_2.rst`, sections 5 to 7).
+Revision 2 is **not signed off**. Its RTL, bench and documents are done: `signoff run signoff/hazel_atc_rev2.toml
+--only design,bench` passes all twelve runs with no late done report, and `--only coverage,mutants` passes (99.8% of
+lines, mutants 28 of 30 and 19 of 20); CI runs the first. Its layout is not finished. The first run's tree stage
+failed the response buffers' clock gate enables by 174 ps, the second, with the gates' lead at placement, by
+129 ps, and the third, with the tree's stages ahead of the gates, was not finished in the session
+(`runs/revision_2_layout.rst`, section 3). So neither its sign-off run nor its own checks have run on a layout.
 
 ## Targets and results
 
@@ -113,6 +110,7 @@ typical-only views with a 10% derate.
 | Hit latency without contention | at most 11 cycles | 9 cycles | slice sign-off of run K, bench `+test=latency` |
 | Invalidation done under full traffic | at most 600 cycles | 522 cycles | slice sign-off of run K, bench `+test=invalidation` |
 | Done after the old epoch's last completion | at most 10 cycles | 5 cycles | slice sign-off of run K, bench `+test=invalidation` |
+| Done after the last completion, 64 invalidations ending two a cycle | at most 10 cycles | release 1.1: 131 cycles (46 of 64 late); revision 2: 5 cycles | revision 2 bench, case `done_together_all_falling`, on the RTL before and after the change |
 | Line and branch coverage | at least 90% at each level | 100% at both levels, one listed exclusion | sign-offs of runs K and S |
 | Slice cells (estimate 22,000) | ceiling 44,000 in the limits | 30,518 synthesized; 31,037 placed with tree and hold buffers | slice run K |
 | Top cells of its own (estimate 17,000) | ceiling 34,000 in the limits | 38,600 synthesized; 50,634 placed in the final database | top run S |
@@ -154,7 +152,8 @@ rehearsal on a clean clone is given in `runs/index.rst`. The testbench's runs an
 review finding that it covers, are listed in the Hazel-ATC test plan (`doc/test_plan.rst`).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs `signoff` on each (the slice first, since
-the top's `levels` check reads its run) and then the project's own checks. It takes hours and runs outside
+the top's `levels` check reads its run) and then the project's own checks, the floorplan check also on the top's
+final database with its routed wires (added after release 1.1, and not yet run on a routed top). It takes hours and runs outside
 CI; a check that fails and is not yet met stands in `signoff/pending`, with its figure. Its latest run, on a clean
 clone of commit 1508f1b with nothing beside it, took 2 h 11 min and passed in every part (`runs/closure.rst`, section
 19); on the machine before it, with trials beside it, the release 1.0 run took about 3 h 40 min to the top's ECO
@@ -186,6 +185,7 @@ CI.
 | `make slice-eco`, `make slice-final`, `make slice-gds`, `make slice-views` | slice timing ECO on the routed database, final outputs and SPEF, GDS, abstract and Liberty at SS, TT and FF |
 | `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-final`, `make top-gds` | the same for the top, on the slice's views |
 | `make check-floorplan`, `make check-floorplan-top` (and `-selftest`) | floorplan, pin and scan-chain rules, and each check failing once |
+| `make check-floorplan-top-final` (and `-selftest`) | the same rules on the top's final database, with every routed signal wire against the keep-out and the top layer, and the check failing on a copy with an M3 wire across the keep-out and one with an M8 wire |
 | `make scan-shift-slice`, `make scan-shift-top`, `make scan-shift-selftest` | scan shift simulation through every chain of the netlist, and its failure on a broken chain |
 | `make targets`, `make flat-timing`, `make flat-spef`, `make targets-selftest` | own checks of the targets that `signoff` doesn't measure, flat timing across both levels on the SPEF that joins them, and each check failing once |
 | `make top-ir-estimate` | static drop of the top's grid on its floorplan, from each slice copy's sign-off power |
@@ -205,7 +205,7 @@ CI.
 | `tb/` | reference model, scoreboard and testbench |
 | `model/` | Murphi models |
 | `syn/`, `constraints/`, `flow/` | synthesis script, SDCs by level and mode, flow scripts by block |
-| `eco/rev2/` | revision 2: RTL and testbench patches, the patched copy's design file, the netlist patch generator, the frozen table's exceptions and their generator, the counter-cone check, the change picture |
+| `eco/rev2/` | revision 2: RTL and testbench patches and the patched copy's design file; outside the build, the first attempt's netlist patch generator, frozen table and its generator, counter-cone check and change picture |
 | `scripts/` | own checks: floorplan and scan rules, scan shift, targets, flat timing, four-state and TDISP path; the hand-off; and `doc/` (readers of the pin and keep-out figures in the integration notes) |
 | `signoff/` | sign-off configurations, the specification's limits, open items |
 | `doc/` | specification, interface specification, integration notes, test plan, design review, protocol models |
@@ -214,18 +214,29 @@ CI.
 ## Open items and known weaknesses
 
 No check of either level and no own check fails in the run of release 1.1, or in its rebuild, and `signoff/pending`
-is removed. Revision 2 is open: its layout has not been finished, so none of its layout checks, its sign-off run,
-its own checks on a database, its `--release` run or its hand-off has run (section Revision 2 above). The items
-below are the weaknesses and margins that remain.
+is removed. Two faults of release 1.1 stand: its done reports miss their bound when invalidations end together,
+which revision 2 mends, and its floorplan check never read a routed wire. Revision 2 is open: its layout has not
+been finished, so none of its layout checks, its sign-off run, its own checks on a database, its `--release` run or
+its hand-off has run (section Revision 2 above). The items below are the weaknesses and margins that remain.
 
-- Revision 2's patch stage did not route to a clean layout in its first run (`runs/revision_2.rst`, section 4.2):
-  the near-limit read adds about 73,600 um of wire (+15.6%) round 1,611 new cells in a spine at 86%, and the
-  detailed router stalled at about 6,500 violations, mostly on M2.
+- The keep-out's routing rule has not been checked on any routed top: release 1.1's top was not rebuilt on the
+  current machine, and no revision 2 top was routed. The check's failure on a wire in the keep-out was seen on a
+  copy of a routed database in the first revision 2 record; its pass on a good one has not been recorded.
+- Revision 2's response buffers' clock gate enables, launched by a slice's `rsp_valid`, failed by 129 to 174 ps
+  once the tree was built: the gates' clock pins came 172 ps at SS before their registers on average. The gates'
+  lead at placement (a constant of 172 ps read from the first tree, where the gates range from 73 to 343 ps) and
+  the tree's stages ahead of the gates are untried together through routing (`runs/revision_2_layout.rst`).
+- In revision 2 a second done of an interface in the very cycle that its first done flag is loaded into the
+  report register would be reported twice. It needs `tdisp_done_ready` held low through a whole second
+  invalidation, and no bench case reaches it; nor does any case hold `tdisp_done_ready` low with several
+  interfaces done.
 - The revision 2 bench does not check `LOOKUP_COUNT` with refused requests, the one-cycle later offer at a count of
   4,092 or more (a latency, not a port rule), a core reset during refusals, or the limit tests on the netlists.
-- The top-level mutant draw on the patched copy has a survivor new against the release's (24, a lost reset of a
-  slice miss tracker's round-robin pointer), not yet answered; no drawn mutant lay on the new logic, which
-  hand-made faults cover instead (`runs/revision_2.rst`, section 1).
+- No drawn mutant lay on revision 2's new logic, which hand-made faults cover instead (`runs/revision_2.rst`,
+  section 1, and `runs/revision_2_layout.rst`, section 1). An earlier draw had a survivor new against the
+  release's (24, a lost reset of a slice miss tracker's round-robin pointer), not yet answered.
+- The interface specification (sections 4.5 and 7.2) says that `ERR_COUNT[23:16]` counts tag parity errors of
+  ways, but one lookup that finds two bad ways counts once.
 - The top's figures move from one whole run to the next on the same machine (the tree stage's object order follows
   the process's memory addresses); a top figure of one run is one sample.
 
