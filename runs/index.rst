@@ -52,6 +52,7 @@ rev2 A         2026-12-28  7354a20    hazel_atc  routing [18]    untimed   untim
 slice_route M  2026-12-28  be4cd6c    atc_slice  final [19]      +11.4     0.0        +0.1 (FF)       none         0            4,625 um2     not recorded
 rev2 B         2026-12-28  f3a1e5e    hazel_atc  global route    -174.2    -2,439.6   not recorded    none         not routed   not recorded  not recorded
 rev2 C         2026-12-28  23e677c    hazel_atc  tree [20]       -129.0    not rec.   not recorded    not routed   not routed   73,147 um2    85%
+rev2 D         2026-12-29  77dcf1a    hazel_atc  tree [20]       -78.4     -671.4     +10.0 (FF)      not routed   not routed   73,147 um2    85%
 =============  ==========  =========  =========  ==============  ========  =========  ==============  ===========  ===========  ============  ===========
 
 [1] Run A of the slice used a netlist synthesized at 01:23 from the working
@@ -166,7 +167,8 @@ Revision 2's top runs B and C are its layout from the RTL
 (``revision_2_layout.rst``, section 3). Run B's WNS is its tree stage's.
 
 [20] Run C's placement is the one with the clock gates' lead (+1.6 ps placed);
-its WNS is its second tree stage's, after repair.
+its WNS is its second tree stage's, after repair. Run D is run C's placement
+with the tree's delay stages ahead of the clock gates.
 
 2 Records
 =========
@@ -205,8 +207,8 @@ that followed.
   (slice run L, top run T), the first run of its patch stage (rev2 A), trial
   B, and why the top's figures move from run to run
 - ``revision_2_layout.rst``: revision 2's done report and its bench cases,
-  the keep-out rule on routed wires, the slice run M and the top runs B and
-  C of revision 2's layout from the RTL, and the CI rehearsal
+  the keep-out rule on routed wires, the slice run M and the top runs B to
+  D of revision 2's layout from the RTL, and the CI rehearsals
 
 ``signoff.csv`` is a generated file, written by ``signoff run
 signoff/atc_slice.toml --record`` on slice run F's final database and by

@@ -85,14 +85,17 @@ of run K: 30,518 synthesized cells, setup +11.4 ps at SS, hold +0.089 ps,
 56.76 mW. Its detailed routing took 7,246 s beside the top's runs.
 
 Three top runs were made, each from the same synthesis and floorplan (544
-pins, all floorplan rules met on the power grid's database):
+pins, all floorplan rules met on the power grid's database). The floorplan
+and the placement of runs C and D are drawn in ``hazel_atc_rev2_floorplan.png``
+and ``hazel_atc_rev2_place.png`` (``make rev2-image`` draws them with the
+final layout).
 
 =========  ===================================  ==========  ==========  ============
 Run        Change                               Placed WNS  Tree WNS    Stopped at
 =========  ===================================  ==========  ==========  ============
 rev2 B     none                                 -9.0 ps     -174.2 ps   global route
 rev2 C     gates' lead of 172 ps at placement   +1.6 ps     -129.0 ps   tree stage
-rev2 D     and tree stages ahead of the gates   as C        see below   see below
+rev2 D     and tree stages ahead of the gates   as C        -78.4 ps    global route
 =========  ===================================  ==========  ==========  ============
 
 In rev2 B every failing endpoint after the tree's repair was a clock gate
@@ -118,19 +121,31 @@ placement stages alone. The second ended at -129.0 ps, again on
 ahead of its gate (``cts.tcl``, ``TOP_TREE_GATE_STAGES``), so that the gate's
 clock pin comes as late as its registers allow.
 
+Rev2 D's tree stage put 348 delay stages ahead of 139 drivers, gates among
+them, where C's had put 2,003 behind them. Before repair its worst endpoint
+was a register (-155.0 ps at ``u_dma_port1.verdict_stale``), and after repair
+it ended at -78.4 ps with 10 failing endpoints and hold +10.0 ps at FF: the
+8 gate enables of ``g_slice[2].g_port[0]`` (-71.9 to -78.4 ps) and the head
+flags of ``g_slice[0]``'s two buffers (-53.5 and -21.5 ps), all launched by a
+slice's ``rsp_valid``. So the gates of that one buffer still lead, or its push
+logic still lies apart from them; which of the two was not read. The run was
+stopped during global routing, as no detailed routing could finish in the
+session.
+
 4 What did not run
 ==================
 
 No revision 2 top was routed, so ``signoff run signoff/hazel_atc_rev2.toml``
 has not run on a layout, and its own checks on a database, its hand-off and
-any release have not run. Runs end when the session stops, so rev2 D's tree
-stage result, if any, is the one given in the README.
+any release have not run. The gate lead of 172 ps at placement is a constant
+read from run B's tree; with the tree's stages now ahead of the gates, the
+gates lead their registers by less, and the constant has not been read again.
+Runs B to D overlapped the slice's routing, a CI rehearsal and a mutant run,
+so their stage times are not those of an idle machine.
 
 5 CI
 ====
 
 ``.ci/run`` on a clean clone of commit fe2fea4, with an empty ``HOME``, run
 at the lowest priority beside the slice's ECO and sign-off, the top's tree
-stage and a mutant run, passed in 2,206 s, over the aim of 20 minutes. The
-later commits change documents, records and the top's placement and tree
-scripts, which CI does not run.
+stage and a mutant run, passed in 2,206 s, over the aim of 20 minutes.

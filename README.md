@@ -93,8 +93,9 @@ Revision 2 is **not signed off**. Its RTL, bench and documents are done: `signof
 --only design,bench` passes all twelve runs with no late done report, and `--only coverage,mutants` passes (99.8% of
 lines, mutants 28 of 30 and 19 of 20); CI runs the first. Its layout is not finished. The first run's tree stage
 failed the response buffers' clock gate enables by 174 ps, the second, with the gates' lead at placement, by
-129 ps, and the third, with the tree's stages ahead of the gates, was not finished in the session
-(`runs/revision_2_layout.rst`, section 3). So neither its sign-off run nor its own checks have run on a layout.
+129 ps, and the third, with the tree's stages ahead of the gates, by 78.4 ps on one buffer's 8 gates, and was
+stopped before detailed routing (`runs/revision_2_layout.rst`, section 3). So neither its sign-off run nor its own
+checks have run on a layout.
 
 ## Targets and results
 
@@ -225,7 +226,8 @@ its hand-off has run (section Revision 2 above). The items below are the weaknes
 - Revision 2's response buffers' clock gate enables, launched by a slice's `rsp_valid`, failed by 129 to 174 ps
   once the tree was built: the gates' clock pins came 172 ps at SS before their registers on average. The gates'
   lead at placement (a constant of 172 ps read from the first tree, where the gates range from 73 to 343 ps) and
-  the tree's stages ahead of the gates are untried together through routing (`runs/revision_2_layout.rst`).
+  the tree's stages ahead of the gates left 78.4 ps on the 8 gates of `u_rsp_merge`'s buffer for `u_slice2`'s port 0
+  responses, whose cause was not read (`runs/revision_2_layout.rst`, section 3).
 - In revision 2 a second done of an interface in the very cycle that its first done flag is loaded into the
   report register would be reported twice. It needs `tdisp_done_ready` held low through a whole second
   invalidation, and no bench case reaches it; nor does any case hold `tdisp_done_ready` low with several
