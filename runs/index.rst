@@ -228,6 +228,13 @@ taken.
 3 Continuous integration
 ========================
 
+A rehearsal of ``.ci/run`` on a clean clone of commit 54eb518, with an empty
+``HOME``, beside revision 2's tree stage (rev2 D), passed in 20 min 46 s
+(1,246 s), 46 s over the aim of 20 minutes. The commits after it change
+records, the README and layout pictures only. One on commit fe2fea4, run at
+the lowest priority beside the slice's ECO and sign-off, a tree stage and a
+mutant run, passed in 2,206 s.
+
 A rehearsal of ``.ci/run`` on a clean clone of commit d124bd7, with the job
 that runs revision 2's bench, with an empty ``HOME`` passed in 16 min 44 s
 (1,004 s), with a mutant run of revision 2's patched copy on three jobs

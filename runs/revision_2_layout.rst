@@ -148,4 +148,6 @@ so their stage times are not those of an idle machine.
 
 ``.ci/run`` on a clean clone of commit fe2fea4, with an empty ``HOME``, run
 at the lowest priority beside the slice's ECO and sign-off, the top's tree
-stage and a mutant run, passed in 2,206 s, over the aim of 20 minutes.
+stage and a mutant run, passed in 2,206 s, over the aim of 20 minutes. One on
+commit 54eb518, beside rev2 D's tree stage alone, passed in 1,246 s, 46 s
+over the aim.
