@@ -52,7 +52,7 @@ rev2 A         2026-12-28  7354a20    hazel_atc  routing [18]    untimed   untim
 slice_route M  2026-12-28  be4cd6c    atc_slice  final [19]      +11.4     0.0        +0.1 (FF)       none         0            4,625 um2     not recorded
 rev2 B         2026-12-28  f3a1e5e    hazel_atc  global route    -174.2    -2,439.6   not recorded    none         not routed   not recorded  not recorded
 rev2 C         2026-12-28  23e677c    hazel_atc  tree [20]       -129.0    not rec.   not recorded    not routed   not routed   73,147 um2    85%
-rev2 D         2026-12-29  77dcf1a    hazel_atc  tree [20]       -78.4     -671.4     +10.0 (FF)      not routed   not routed   73,147 um2    85%
+rev2 D         2026-12-29  77dcf1a    hazel_atc  global route    -101.2    -763.7     +3.5 (FF)       none         not routed   73,147 um2    85%
 =============  ==========  =========  =========  ==============  ========  =========  ==============  ===========  ===========  ============  ===========
 
 [1] Run A of the slice used a netlist synthesized at 01:23 from the working

@@ -95,7 +95,7 @@ Run        Change                               Placed WNS  Tree WNS    Stopped 
 =========  ===================================  ==========  ==========  ============
 rev2 B     none                                 -9.0 ps     -174.2 ps   global route
 rev2 C     gates' lead of 172 ps at placement   +1.6 ps     -129.0 ps   tree stage
-rev2 D     and tree stages ahead of the gates   as C        -78.4 ps    global route
+rev2 D     and tree stages ahead of the gates   as C        -78.4 ps    routing start
 =========  ===================================  ==========  ==========  ============
 
 In rev2 B every failing endpoint after the tree's repair was a clock gate
@@ -127,9 +127,12 @@ was a register (-155.0 ps at ``u_dma_port1.verdict_stale``), and after repair
 it ended at -78.4 ps with 10 failing endpoints and hold +10.0 ps at FF: the
 8 gate enables of ``g_slice[2].g_port[0]`` (-71.9 to -78.4 ps) and the head
 flags of ``g_slice[0]``'s two buffers (-53.5 and -21.5 ps), all launched by a
-slice's ``rsp_valid``. So the gates of that one buffer still lead, or its push
-logic still lies apart from them; which of the two was not read. The run was
-stopped during global routing, as no detailed routing could finish in the
+slice's ``rsp_valid``. Its global routing had no overflow (610,418 um); its
+repair went from -47.2 to -44.1 ps, and the stage ended at -101.2 ps with 11
+failing endpoints, all gate enables of ``g_slice[2].g_port[0]``, and hold
++3.5 ps at FF. So the gates of that one buffer still lead, or its push logic
+still lies apart from them; which of the two was not read. The run was
+stopped when detailed routing began, since it could not finish in the
 session.
 
 4 What did not run

@@ -93,8 +93,8 @@ Revision 2 is **not signed off**. Its RTL, bench and documents are done: `signof
 --only design,bench` passes all twelve runs with no late done report, and `--only coverage,mutants` passes (99.8% of
 lines, mutants 28 of 30 and 19 of 20); CI runs the first. Its layout is not finished. The first run's tree stage
 failed the response buffers' clock gate enables by 174 ps, the second, with the gates' lead at placement, by
-129 ps, and the third, with the tree's stages ahead of the gates, by 78.4 ps on one buffer's 8 gates, and was
-stopped before detailed routing (`runs/revision_2_layout.rst`, section 3). So neither its sign-off run nor its own
+129 ps, and the third, with the tree's stages ahead of the gates, by 78.4 ps on one buffer's 8 gates (101.2 ps
+after global routing, which had no overflow), and was stopped when detailed routing began (`runs/revision_2_layout.rst`, section 3). So neither its sign-off run nor its own
 checks have run on a layout.
 
 ## Targets and results
