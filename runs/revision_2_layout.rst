@@ -131,7 +131,12 @@ slice's ``rsp_valid``. Its global routing had no overflow (610,418 um); its
 repair went from -47.2 to -44.1 ps, and the stage ended at -101.2 ps with 11
 failing endpoints, all gate enables of ``g_slice[2].g_port[0]``, and hold
 +3.5 ps at FF. So the gates of that one buffer still lead, or its push logic
-still lies apart from them; which of the two was not read. The run was
+still lies apart from them. Read on rev2 D's tree database with the slice's
+own views in place of the budgets, the worst of these paths has +209.9 ps:
+the slice's ``rsp_valid`` leaves 506.3 ps after its clock pin, the gate's
+clock pin comes at 229.6 ps behind three delay stages, against 413.2 ps at
+the buffer's write pointer, and the push net still holds a 78.4 ps wire. The
+paths fail only the spine's share of the slice port budget. The run was
 stopped when detailed routing began, since it could not finish in the
 session.
 
