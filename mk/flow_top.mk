@@ -25,6 +25,8 @@ TOP_VT_TAGS      ?= L R SL
 OPENROAD        ?= openroad
 TOP_THREADS     ?= $(NUM_CORES)
 TOP_OPENROAD     = $(OPENROAD) -no_init -exit -threads $(TOP_THREADS)
+# Detailed routing may run on a thread count of its own
+TOP_ROUTE_THREADS ?= $(TOP_THREADS)
 
 export FLOW_HOME
 TOP_ENV = TOP_RESULT_DIR=$(TOP_RESULTS) TOP_REPORT_DIR=$(TOP_REPORTS) \
@@ -34,12 +36,13 @@ TOP_ENV = TOP_RESULT_DIR=$(TOP_RESULTS) TOP_REPORT_DIR=$(TOP_REPORTS) \
 TOP_VIEWS  = $(TOP_FLOW_NETLIST) $(TOP_FLOW_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_FLOW_DIR)/setup.tcl \
              flow/lib/flow_utils.tcl
 
-# Run one stage: script, input database (or none), log name
+# Run one stage: script, input database (or none), log name, settings, and
+# a thread count if not TOP_THREADS
 define top_stage
 	@mkdir -p $(TOP_RESULTS) $(TOP_REPORTS) $(TOP_LOGS)
 	@echo "hazel_atc: $(3)"
 	@start=$$(date +%s); \
-	$(TOP_ENV) $(4) $(if $(2),TOP_INPUT_DB=$(2)) $(TOP_OPENROAD) $(1) > $(TOP_LOGS)/$(3).log 2>&1 \
+	$(TOP_ENV) $(4) $(if $(2),TOP_INPUT_DB=$(2)) $(if $(5),$(OPENROAD) -no_init -exit -threads $(5),$(TOP_OPENROAD)) $(1) > $(TOP_LOGS)/$(3).log 2>&1 \
 	  || { tail -n 30 $(TOP_LOGS)/$(3).log; exit 1; }; \
 	echo "hazel_atc: $(3) took $$(( $$(date +%s) - start )) s"
 	@scripts/stage_log.sh $(TOP_LOGS)/$(3).log
@@ -85,10 +88,16 @@ TOP_BUDGET_FILES = $(TOP_FLOW_DIR)/budgets.tcl
 # registers ahead of their gate (cts.tcl); the release's flow uses neither.
 TOP_GATE_LEAD_PS     ?= 0
 TOP_TREE_GATE_STAGES ?= 0
+# Clock gates moved to the median of their registers after global placement
+# (place_global.tcl); the release's flow leaves them where the placer put them
+TOP_GATES_AT_SINKS   ?= 0
+# Slice response data pins buffered once for each port before global
+# placement (place_global.tcl); the release's flow does not
+TOP_SPLIT_RESPONSE_NETS ?= 0
 
 $(TOP_RESULTS)/3_1_global_place.odb: $(TOP_RESULTS)/2_2_pdn.odb $(TOP_FLOW_DIR)/place_global.tcl \
                                      $(TOP_FLOW_DIR)/scan_chains.tcl $(TOP_BUDGET_FILES)
-	$(call top_stage,$(TOP_FLOW_DIR)/place_global.tcl,$<,3_1_global_place,TOP_BUDGETS=1 TOP_PLACE_GATE_LEAD=$(TOP_GATE_LEAD_PS))
+	$(call top_stage,$(TOP_FLOW_DIR)/place_global.tcl,$<,3_1_global_place,TOP_BUDGETS=1 TOP_PLACE_GATE_LEAD=$(TOP_GATE_LEAD_PS) TOP_PLACE_GATES_AT_SINKS=$(TOP_GATES_AT_SINKS) TOP_PLACE_SPLIT_RESPONSE_NETS=$(TOP_SPLIT_RESPONSE_NETS))
 
 # Repair in a session of its own, as the global placement's session left
 # scan_en unbuffered
@@ -118,7 +127,7 @@ $(TOP_RESULTS)/5_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW_DIR)/grt.tcl $(TOP
 	$(call top_stage,$(TOP_FLOW_DIR)/grt.tcl,$<,5_grt,$(TOP_TWO_CORNERS))
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_grt.odb $(TOP_FLOW_DIR)/route.tcl
-	$(call top_stage,$(TOP_FLOW_DIR)/route.tcl,$<,5_route,TOP_SLICE_VIEWS=$(TOP_TREE_VIEWS))
+	$(call top_stage,$(TOP_FLOW_DIR)/route.tcl,$<,5_route,TOP_SLICE_VIEWS=$(TOP_TREE_VIEWS),$(TOP_ROUTE_THREADS))
 
 # The ECO and the final stage time the slices by their routed views.
 TOP_ECO_VIEWS = $(TOP_SLICE_VIEWS)/atc_slice_ss.lib $(TOP_SLICE_VIEWS)/atc_slice_ff.lib \

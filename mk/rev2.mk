@@ -72,14 +72,21 @@ rev2-synth: $(REV2_SYN_NETLIST)
 # ----------------------------------------------------------------------------
 # The release's top flow, stage for stage and with its settings, on the
 # patched copy's synthesis, with results, reports and logs in the revision's
-# own folder, with the clock gates' lead given to placement (budgets.tcl) and
-# gated registers' delay stages ahead of their gate (cts.tcl).
+# own folder, with the clock gates' lead given to placement (budgets.tcl),
+# each gate moved to its registers after global placement (place_global.tcl)
+# and gated registers' delay stages ahead of their gate (cts.tcl).
 # The slice is the release's. The top is built in two steps so
 # that it can start on the slice's early views while the slice routes: up to
 # detailed routing once the globally routed slice's views stand, then the
 # rest once the routed slice's views stand. Both steps rebuild nothing of
 # the slice, whose files this make has brought up to date first.
-REV2_FLOW = TOP_BUILD=$(REV2_BUILD) TOP_FLOW_NETLIST=$(REV2_SYN_NETLIST) TOP_GATE_LEAD_PS=172 TOP_TREE_GATE_STAGES=1
+# Thread counts are pinned, since a stage repeats exactly only at the same
+# count: the layout of record ran every stage on 6 threads and detailed
+# routing on 8.
+REV2_THREADS       ?= 6
+REV2_ROUTE_THREADS ?= 8
+REV2_FLOW = TOP_BUILD=$(REV2_BUILD) TOP_FLOW_NETLIST=$(REV2_SYN_NETLIST) TOP_GATE_LEAD_PS=172 TOP_TREE_GATE_STAGES=1 TOP_GATES_AT_SINKS=1 TOP_SPLIT_RESPONSE_NETS=1 \
+            TOP_THREADS=$(REV2_THREADS) TOP_ROUTE_THREADS=$(REV2_ROUTE_THREADS)
 
 rev2-route: $(REV2_SYN_NETLIST) $(SLICE_PLACE_VIEWS) $(SLICE_TREE_VIEWS)
 	$(MAKE) $(REV2_FLOW) $(REV2_RESULTS)/5_route.odb
