@@ -366,19 +366,43 @@ set coarse_ps    12.0
 set delay_stages 0
 set trunk_stages 0
 if {$late > $window_ps} {
-  # The top is later: the slice trunk is delayed at the root
+  # The top is later: the slice trunk is delayed at the root. A stage on
+  # the trunk drives the four launch buffers and delays the slices by about
+  # 45 ps, so a round whose stages leave the top's latest registers further
+  # from the window than before is taken out again: in revision 2's fifth
+  # run (rev2 H) one stage took them from +13.4 to -31.5 ps, the early
+  # leaves then took 1,597 delay stages, and the spine's boundary registers
+  # spread to 70 ps from their slice copy.
   while {$late > $window_ps && $trunk_stages < 16} {
     set count [expr {int(ceil(($late - $window_ps) / $coarse_ps))}]
+    set round {}
     for {set index 0} {$index < $count} {incr index} {
       set stage [add_buffer $stage_cell clkbuf_slice_delay_$trunk_stages \
                    $port_x [expr {$root_y - (2 + $trunk_stages) * $dbu}] $trunk_net]
       move_loads $trunk_net [[$stage findITerm Y] getNet] [list $stage]
       set trunk_net [[$stage findITerm Y] getNet]
+      lappend round $stage
       incr trunk_stages
     }
     repair_clock_slew $slew_limit_ps
+    set before $late
     set late [register_quantile [leaf_offsets] $late_share]
     puts [format "slice trunk delay of %d stages: top's latest registers %+.1f ps" $trunk_stages $late]
+    if {abs($late - $window_ps) > abs($before - $window_ps)} {
+      foreach stage [lreverse $round] {
+        set in_net  [[$stage findITerm A] getNet]
+        set out_net [[$stage findITerm Y] getNet]
+        move_loads $out_net $in_net [list $stage]
+        odb::dbInst_destroy $stage
+        odb::dbNet_destroy $out_net
+        set trunk_net $in_net
+        incr trunk_stages -1
+      }
+      repair_clock_slew $slew_limit_ps
+      set late [register_quantile [leaf_offsets] $late_share]
+      puts [format "slice trunk delay taken back to %d stages: top's latest registers %+.1f ps" $trunk_stages $late]
+      break
+    }
   }
 } else {
   # The slices are later: the chain goes in ahead of the top's tree, and is
