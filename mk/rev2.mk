@@ -81,8 +81,8 @@ rev2-synth: $(REV2_SYN_NETLIST)
 # rest once the routed slice's views stand. Both steps rebuild nothing of
 # the slice, whose files this make has brought up to date first.
 # Thread counts are pinned, since a stage repeats exactly only at the same
-# count: the layout of record ran every stage on 6 threads and detailed
-# routing on 8.
+# count: runs F to I ran every stage to global routing on 6 threads, and
+# detailed routing is set to 8.
 REV2_THREADS       ?= 6
 REV2_ROUTE_THREADS ?= 8
 REV2_FLOW = TOP_BUILD=$(REV2_BUILD) TOP_FLOW_NETLIST=$(REV2_SYN_NETLIST) TOP_GATE_LEAD_PS=172 TOP_TREE_GATE_STAGES=1 TOP_GATES_AT_SINKS=1 TOP_SPLIT_RESPONSE_NETS=1 \

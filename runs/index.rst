@@ -53,6 +53,12 @@ slice_route M  2026-12-28  be4cd6c    atc_slice  final [19]      +11.4     0.0  
 rev2 B         2026-12-28  f3a1e5e    hazel_atc  global route    -174.2    -2,439.6   not recorded    none         not routed   not recorded  not recorded
 rev2 C         2026-12-28  23e677c    hazel_atc  tree [20]       -129.0    not rec.   not recorded    not routed   not routed   73,147 um2    85%
 rev2 D         2026-12-29  77dcf1a    hazel_atc  global route    -101.2    -763.7     +3.5 (FF)       none         not routed   73,147 um2    85%
+slice_route N  2026-12-29  00a22cd    atc_slice  final [21]      +11.4     0.0        +0.1 (FF)       none         0            4,625 um2     not recorded
+rev2 E         2026-12-29  see [21]   hazel_atc  tree [22]       -116.4    -958.1     +10.0 (tree)    not routed   not routed   73,169 um2    85%
+rev2 F         2026-12-29  see [21]   hazel_atc  placed [22]     -125.7    -1,554.6   not yet timed   not routed   not routed   73,166 um2    85%
+rev2 G         2026-12-29  see [21]   hazel_atc  tree [22]       -85.8     -823.9     +10.0 (tree)    not routed   not routed   73,166 um2    85%
+rev2 H         2026-12-29  41d0b60    hazel_atc  global route    -77.0     -120.1     +2.1 (FF)       none         not routed   73,141 um2    85%
+rev2 I         2026-12-29  7bb3edc    hazel_atc  global route    -58.5     -198.6     +10.0 (FF)      none         not routed   73,141 um2    85%
 =============  ==========  =========  =========  ==============  ========  =========  ==============  ===========  ===========  ============  ===========
 
 [1] Run A of the slice used a netlist synthesized at 01:23 from the working
@@ -169,6 +175,16 @@ Revision 2's top runs B and C are its layout from the RTL
 [20] Run C's placement is the one with the clock gates' lead (+1.6 ps placed);
 its WNS is its second tree stage's, after repair. Run D is run C's placement
 with the tree's delay stages ahead of the clock gates.
+
+[21] Slice run N is the slice of release 1.1 built again on a new machine
+(``make`` of its views and GDS, then ``make signoff-slice``), beside
+revision 2's top runs E to I; SIGNOFF PASS with ``record`` comparing. Runs
+E, F and G ran from working copies between commits 00a22cd and 41d0b60:
+E with the clock gates moved to their registers, F and G with a split gate's
+enable (``revision_2_layout.rst``, section 3.1).
+
+[22] WNS up to placement is read with the clock gates' lead of 172 ps on
+their clock pins; F's is its placement's. Each run's area is its placement's.
 
 2 Records
 =========

@@ -86,9 +86,11 @@ of run K: 30,518 synthesized cells, setup +11.4 ps at SS, hold +0.089 ps,
 
 Three top runs were made, each from the same synthesis and floorplan (544
 pins, all floorplan rules met on the power grid's database). The floorplan
-and the placement of runs C and D are drawn in ``hazel_atc_rev2_floorplan.png``
-and ``hazel_atc_rev2_place.png`` (``make rev2-image`` draws them with the
-final layout).
+of runs C and D is drawn in ``hazel_atc_rev2_floorplan.png``, and the
+placement of run I (section 3.1) in ``hazel_atc_rev2_place.png``, drawn by
+the placed picture's rule of ``make rev2-image`` on I's folder; at that scale
+the picture shows the slices, the keep-out and the pins, and not the spine's
+cells.
 
 =========  ===================================  ==========  ==========  ============
 Run        Change                               Placed WNS  Tree WNS    Stopped at
@@ -140,19 +142,127 @@ paths fail only the spine's share of the slice port budget. The run was
 stopped when detailed routing began, since it could not finish in the
 session.
 
+3.1 Runs E to I
+---------------
+
+Runs E to I were made on a new machine, from the same synthesis, beside a
+new build of the slice (slice run N, section 3.2), run E's stages on 7
+threads and the others' on 6.
+Each changed the placement or the tree by what the run before showed.
+
+=========  =============================================  ==========  ==========  ==========================
+Run        Change                                         Placed WNS  Tree WNS    Stopped at
+=========  =============================================  ==========  ==========  ==========================
+rev2 E     gates moved to their registers' median         -106.4 ps   -116.4 ps   tree stage
+rev2 F     and a gate over two groups split                -125.7 ps   not run     tree stage, stopped
+rev2 G     and each part's enable from a cell of its own   -97.7 ps    -85.8 ps    global route, stopped
+rev2 H     and each response data pin buffered per port    -1.8 ps     -63.5 ps    detailed route, stopped
+rev2 I     and a trunk round that overshoots taken back    as H        -47.6 ps    global route
+=========  =============================================  ==========  ==========  ==========================
+
+Placed WNS is read with the gates' lead of 172 ps at placement, so the gate
+enables' figures there are pessimistic once the gates stand at their
+registers (see E below).
+
+**E.** Each clock gate was moved, after global placement, to the median of
+its registers (``place_global.tcl``, ``TOP_GATES_AT_SINKS``), 23.9 um on
+average. Read on E's tree database at SS, every gate's clock pin then led
+its registers by 26.0 to 40.8 ps (mean 34.8 ps, 132 gates), against 73 to
+343 ps in run B. The tree stage still ended at -116.4 ps on the 8 gates of
+``g_slice[2].g_port[0]``, and at -42.9 ps on the head flag of
+``g_slice[0].g_port[1]``. Each of that buffer's entries had its 60 registers
+in two groups, 24 at y = 194 to 220 um by the merge that reads them and 36
+at y = 48 to 88 um, 106 um apart: every data pin of a slice drives the
+matching register of both ports' buffers, and half of port 0's registers lay
+by port 1's buffer at the south end. The median put each gate in the south
+group, 90 um from the slice's ``rsp_valid`` pin (y = 143.7 um), with its
+enable driver by the write pointer at y = 221 um.
+
+**F and G.** A gate whose registers lie in groups more than 40 um apart (the
+tree's sink cluster diameter) is split, one copy of the gate for each group
+beyond the first, on the same clock, test enable and enable. In F the gate
+kept its enable driver by the write pointer, 166 um from its registers, and
+placement ended at -125.7 ps; F was stopped in its tree stage. In G each
+gate of a split takes its enable from a cell by its registers (its own
+driver if that drives the gate alone, else a copy of it): 8 gates split,
+each into 36 and 24 registers. The tree stage ended at -85.8 ps, still on
+the 8 south gates: the slice's ``rsp_port`` leaves at 976.5 ps, the path
+spends 230 ps of buffered wire over the 90 um to the south group, and the
+gate's clock pin, with its 65 ps setup time, comes at 1,257.5 ps. G was
+stopped in global routing.
+
+**H.** Before global placement each slice data pin that drives registers of
+both ports' buffers drives one buffer for each port instead, which drives
+that port's registers (``TOP_SPLIT_RESPONSE_NETS``; 240 pins, 480 buffers).
+No gate then had registers in two groups (no split; gates moved 14.7 um on
+average, 53.1 um at most), and placement ended at -1.8 ps on two scan inputs,
+every gate enable at +1.0 ps or better with the 172 ps lead. Its tree stage
+ran 3,794 s and ended at -63.5 ps (46 failing endpoints; the head flag of
+``g_slice[0].g_port[1]``, then paths of 8 to 16 ps), hold +1.3 ps. The tree
+had added one stage to the slice trunk, which took the top's latest
+registers from +13.4 to -31.5 ps from the slices; the early leaves then took
+1,597 delay stages, and the spine's boundary registers stood up to 69.9 ps
+from their slice copy at SS on the tree's estimate (E and G about 38 ps).
+Global routing had no overflow (612,736 um) and ended at -77.0 ps on that
+head flag, with 4 other endpoints at -17.7 to -6.4 ps, hold +2.1 ps at FF.
+Detailed routing was started and stopped in its first pass, since the
+tree's boundary spread would fail the clock skew target.
+
+**I.** The tree stage now takes back a trunk round that leaves the top's
+latest registers further from the window than before (``cts.tcl``): from
+H's placement, -3.9 ps after the round was taken back, 705 leaf delay
+stages, a tree stage of 1,756 s. It ended at -47.6 ps with 9 failing
+endpoints, hold +10.0 ps, boundary registers up to 44.7 ps at SS and
+28.5 ps at FF on the tree's estimate. The worst are the head flags of
+``g_slice[0]``'s two buffers (-47.6 and -45.9 ps) and 7 gate enables of
+``g_slice[0].g_port[0]`` (-6.1 to -3.7 ps). The head flag's path from the
+slice's ``rsp_port`` (979.7 ps) runs through 50 ps of wire, seven logic
+cells of the occupancy count (170 ps) and 94 ps of buffered wire to the
+flag, whose clock pin comes at 343.7 ps, 66 ps before the slice copy's mean
+register arrival. Global routing had no overflow (605,284 um) and ended at
+-58.5 ps with 10 failing endpoints: the same two head flags (-58.5 and
+-50.9 ps) and the gate enables of ``g_slice[0].g_port[0]`` (-13.7 to
+-9.6 ps); hold +10.0 ps, with a warning that some hold checks were left
+under the margin; boundary registers up to 35.5 ps at SS and 20.7 ps at FF
+on global-route parasitics. Detailed routing was not started: timing is not
+met, and it could not have finished in the session.
+
+3.2 Slice run N
+---------------
+
+``make slice-tree-views slice-place-views``, then ``make slice-views`` and
+the slice's GDS (eight threads) and ``make signoff-slice`` (three jobs), on
+this machine with commit 00a22cd's slice files, which are those of release
+1.1. Detailed routing took 6,765 s and the ECO 1,456 s, beside the top's
+runs. Its sign-off run gave SIGNOFF PASS, 29 passed, with ``record``
+comparing (23 of 23) and the figures of run K: 30,518 synthesized cells,
+setup +11.4 ps at SS, hold +0.089 ps, 56.758 mW.
+
+.. code-block:: none
+
+   PASS  record       23 of 23 items passed, 0 s
+   SIGNOFF PASS atc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 4 What did not run
 ==================
 
 No revision 2 top was routed, so ``signoff run signoff/hazel_atc_rev2.toml``
-has not run on a layout, and its own checks on a database, its hand-off and
-any release have not run. The gate lead of 172 ps at placement is a constant
-read from run B's tree; with the tree's stages now ahead of the gates, the
-gates lead their registers by less, and the constant has not been read again.
-Runs B to D overlapped the slice's routing, a CI rehearsal and a mutant run,
-so their stage times are not those of an idle machine.
+has not run on a layout, and its own checks on a routed database (the
+keep-out rule on routed wires among them), its hand-off and any release have
+not run. The floorplan check passed on rev2 I's power grid and placed
+databases (all rules, 20 chains). The gate lead of 172 ps at placement is
+still a constant from run B's tree; read on E's and G's trees with the gates
+at their registers it is 26 to 41 ps, and it was not lowered, so placement
+repairs the gate enables against more than they need. Runs B to I overlapped
+the slice's routing and sign-off and a CI rehearsal, so their stage times are
+not those of an idle machine.
 
 5 CI
 ====
+
+``.ci/run`` on a clean clone of commit 7bb3edc, with an empty ``HOME``, beside
+rev2 I's tree and global routing stages and the slice's sign-off, passed in
+1,024 s.
 
 ``.ci/run`` on a clean clone of commit fe2fea4, with an empty ``HOME``, run
 at the lowest priority beside the slice's ECO and sign-off, the top's tree

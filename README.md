@@ -75,8 +75,11 @@ section 13, gives the design, and the design review, section 4 and section 2 (ca
 
 The release's `rtl/` is held by the lock, so `eco/rev2/` holds the RTL and testbench patches, which make applies
 to a copy under `build/rev2`. Revision 2 is laid out anew from that copy by the release's top flow, on the
-release's slice, with two settings of its own: the clock gates' lead over their registers given to placement, and
-a gated register's delay stages put ahead of its gate in the tree (`runs/revision_2_layout.rst`, section 3). The
+release's slice, with settings of its own (`mk/rev2.mk`, `runs/revision_2_layout.rst`, section 3): the clock gates'
+lead over their registers given to placement; each slice response data pin buffered once for each port before global
+placement; each clock gate moved to its registers after global placement, and one whose registers lie in groups over
+40 um apart split with an enable for each part; a gated register's delay stages put ahead of its gate in the tree;
+and every stage pinned to 6 threads, detailed routing to 8. The
 first attempt, an ECO on release 1.1's routed database, could not add the done port's pins, and its routing had
 not converged (`runs/revision_2.rst`). Its netlist patch generator, patch stage (`flow/hazel_atc_rev2/patch.tcl`),
 frozen table and counter-cone check stay in `eco/rev2/` outside the build and CI; `make rev2-db` runs them at
@@ -91,11 +94,15 @@ commit be4cd6c.
 
 Revision 2 is **not signed off**. Its RTL, bench and documents are done: `signoff run signoff/hazel_atc_rev2.toml
 --only design,bench` passes all twelve runs with no late done report, and `--only coverage,mutants` passes (99.8% of
-lines, mutants 28 of 30 and 19 of 20); CI runs the first. Its layout is not finished. The first run's tree stage
-failed the response buffers' clock gate enables by 174 ps, the second, with the gates' lead at placement, by
-129 ps, and the third, with the tree's stages ahead of the gates, by 78.4 ps on one buffer's 8 gates (101.2 ps
-after global routing, which had no overflow), and was stopped when detailed routing began (`runs/revision_2_layout.rst`, section 3). So neither its sign-off run nor its own
-checks have run on a layout.
+lines, mutants 28 of 30 and 19 of 20); CI runs the first. Its layout is not finished: no revision 2 top has been
+routed, so neither its sign-off run nor its own checks on a routed database (the keep-out rule on routed wires among
+them) have run. The runs so far (`runs/revision_2_layout.rst`, section 3.1): runs B to D failed one response buffer's
+clock gate enables by up to 174 ps, since its gates led their registers and, in runs E to G, since that buffer's
+registers lay in two groups 106 um apart; with each data pin buffered per port (run H) the gate enables meet their
+budget at placement. The latest, rev2 I (commit 7bb3edc), ended global routing with no overflow at -58.5 ps on the
+head flags of slice 0's two response buffers, whose clock pins come 66 ps before the slice copy's registers, and
+-13.7 ps on 7 gate enables of one of them; hold +10.0 ps at FF. The slice was built again on the same machine (slice
+run N): SIGNOFF PASS with `record` comparing, the figures of run K.
 
 ## Targets and results
 
@@ -223,11 +230,15 @@ its hand-off has run (section Revision 2 above). The items below are the weaknes
 - The keep-out's routing rule has not been checked on any routed top: release 1.1's top was not rebuilt on the
   current machine, and no revision 2 top was routed. The check's failure on a wire in the keep-out was seen on a
   copy of a routed database in the first revision 2 record; its pass on a good one has not been recorded.
-- Revision 2's response buffers' clock gate enables, launched by a slice's `rsp_valid`, failed by 129 to 174 ps
-  once the tree was built: the gates' clock pins came 172 ps at SS before their registers on average. The gates'
-  lead at placement (a constant of 172 ps read from the first tree, where the gates range from 73 to 343 ps) and
-  the tree's stages ahead of the gates left 78.4 ps on the 8 gates of `u_rsp_merge`'s buffer for `u_slice2`'s port 0
-  responses, whose cause was not read (`runs/revision_2_layout.rst`, section 3).
+- Revision 2's top misses timing at global routing (rev2 I, -58.5 ps): the head flags of `u_slice0`'s two response
+  buffers, whose path from the slice's `rsp_port` runs through seven cells of the occupancy count and 94 ps of
+  buffered wire to a flag clocked 66 ps before the slice copy's registers, and 7 gate enables of one of them
+  (-13.7 ps). Not mended yet (`runs/revision_2_layout.rst`, section 3.1).
+- Revision 2's clock gates' lead at placement is still a constant of 172 ps from the first tree; with the gates at
+  their registers the trees of runs E and G read 26 to 41 ps, so placement repairs the gate enables against more
+  than they need. The tree's boundary registers stood up to 44.7 ps (SS) from their slice copy on rev2 I's tree
+  estimate and 35.5 ps on global-route parasitics, over the 30 ps target, which the release's later stages brought to
+  16.9 ps; whether they do so here has not been seen.
 - In revision 2 a second done of an interface in the very cycle that its first done flag is loaded into the
   report register would be reported twice. It needs `tdisp_done_ready` held low through a whole second
   invalidation, and no bench case reaches it; nor does any case hold `tdisp_done_ready` low with several
