@@ -515,8 +515,9 @@ The errors are handled as listed below.
        retry misses and refills.
    * - Tag parity error
      - The way does not hit and is invalidated, and ``ERR_COUNT[23:16]``
-       counts it. The lookup is handled as if that way were empty. Found by
-       any lookup that reads the set, whatever its page.
+       counts one for the lookup, however many ways of the set fail. The
+       lookup is handled as if that way were empty. Found by any lookup that
+       reads the set, whatever its page.
 
 An invalidation walk does not check tag parity and counts nothing.
 
@@ -960,7 +961,7 @@ The fields of each register are listed below.
      - Uncorrectable data errors, saturating at 255.
    * - ERR_COUNT
      - [23:16]
-     - Tag parity errors, saturating at 255.
+     - Lookups that found a tag parity error, saturating at 255.
    * - ERR_FLAGS
      - [0]
      - A request was refused at the in-flight limit, or a counter

@@ -248,8 +248,6 @@ its hand-off has run (section Revision 2 above). The items below are the weaknes
 - No drawn mutant lay on revision 2's new logic, which hand-made faults cover instead (`runs/revision_2.rst`,
   section 1, and `runs/revision_2_layout.rst`, section 1). An earlier draw had a survivor new against the
   release's (24, a lost reset of a slice miss tracker's round-robin pointer), not yet answered.
-- The interface specification (sections 4.5 and 7.2) says that `ERR_COUNT[23:16]` counts tag parity errors of
-  ways, but one lookup that finds two bad ways counts once.
 - The top's figures move from one whole run to the next on the same machine (the tree stage's object order follows
   the process's memory addresses); a top figure of one run is one sample.
 
