@@ -59,6 +59,8 @@ rev2 F         2026-12-29  see [21]   hazel_atc  placed [22]     -125.7    -1,55
 rev2 G         2026-12-29  see [21]   hazel_atc  tree [22]       -85.8     -823.9     +10.0 (tree)    not routed   not routed   73,166 um2    85%
 rev2 H         2026-12-29  41d0b60    hazel_atc  global route    -77.0     -120.1     +2.1 (FF)       none         not routed   73,141 um2    85%
 rev2 I         2026-12-29  7bb3edc    hazel_atc  global route    -58.5     -198.6     +10.0 (FF)      none         not routed   73,141 um2    85%
+rev2 I routed  2026-12-29  2330a7c    hazel_atc  ECO [23]        -47.7     not rec.   +2.1 (FF)       none         0 [23]       not recorded  not recorded
+rev2 J         2026-12-29  2330a7c    hazel_atc  placed [22]     -8.0      -8.0       not yet timed   not routed   not routed   not recorded  not recorded
 =============  ==========  =========  =========  ==============  ========  =========  ==============  ===========  ===========  ============  ===========
 
 [1] Run A of the slice used a netlist synthesized at 01:23 from the working
@@ -185,6 +187,14 @@ enable (``revision_2_layout.rst``, section 3.1).
 
 [22] WNS up to placement is read with the clock gates' lead of 172 ps on
 their clock pins; F's is its placement's. Each run's area is its placement's.
+
+[23] Rev2 I's global-route database routed on another machine with the
+committed flow of commit 2330a7c (the flow files of 7bb3edc): detailed
+routing ended with 0 violations; the WNS is the ECO's second pass, against the
+slice port budgets, on the parasitics of the first pass; the session ended
+before the ECO finished, so there is no final figure. Rev2 J is I's flow
+with the gates' lead at placement set to 35 ps, stopped before its tree
+(``revision_2_layout.rst``, section 3.1).
 
 2 Records
 =========

@@ -158,6 +158,7 @@ rev2 F     and a gate over two groups split                -125.7 ps   not run  
 rev2 G     and each part's enable from a cell of its own   -97.7 ps    -85.8 ps    global route, stopped
 rev2 H     and each response data pin buffered per port    -1.8 ps     -63.5 ps    detailed route, stopped
 rev2 I     and a trunk round that overshoots taken back    as H        -47.6 ps    global route
+rev2 J     as I, the gates' lead at placement 35 ps        -8.0 ps     not run     placement, stopped
 =========  =============================================  ==========  ==========  ==========================
 
 Placed WNS is read with the gates' lead of 172 ps at placement, so the gate
@@ -224,8 +225,74 @@ register arrival. Global routing had no overflow (605,284 um) and ended at
 -50.9 ps) and the gate enables of ``g_slice[0].g_port[0]`` (-13.7 to
 -9.6 ps); hold +10.0 ps, with a warning that some hold checks were left
 under the margin; boundary registers up to 35.5 ps at SS and 20.7 ps at FF
-on global-route parasitics. Detailed routing was not started: timing is not
-met, and it could not have finished in the session.
+on global-route parasitics. Detailed routing was not started in that
+session.
+
+**I routed.** In the next session, on another machine, I's folder (its
+databases recovered with the build folder, from the same committed flow)
+was routed from its global-route database, since with the slice's views the
+whole top met setup there (+8.4 ps) and only the spine's budget share of
+``g_slice[0]``'s buffers missed (below). Detailed routing (8 threads, nothing
+beside it but a CI rehearsal in its first hour) took 11,897 s: 21,346
+violations after the first pass, then 4,085, 3,401, 88, 13 and 0; 511,566 um
+of wire, 634,966 vias, no antenna violation, no net without a wire. The ECO
+(6 threads) read setup -43.5 ps at SS against the budgets and hold +0.1 ps
+at FF on the routed parasitics; its first pass moved 675 cells to SLVT
+(setup then -47.5 ps), 6 cells back to RVT for hold (+2.1 ps) and made 7
+cells larger (-45.3 ps), and rerouted 25 nets; its second pass read -47.5 ps
+and +2.1 ps, made 5 cells larger (-47.7 ps) and rerouted 12 nets. The
+session ended while the second pass was routing, so I has no final
+database, no GDS and no sign-off run yet. The setup misses left after the
+ECO are those of ``g_slice[0]``'s head flags and gate enables against the
+spine's budget share; the ECO's SLVT swaps and sizing cannot shorten the
+wires that cause them (below).
+
+The floorplan check (``scripts/check_floorplan.tcl``, the rules of
+``make check-floorplan-top-final``) was run by hand on I's routed database
+``5_route.odb``, the detailed router's output before the ECO, with every
+signal wire read: all rules hold, the keep-out's among them. The same check
+failed, as it must, on two copies of that database made by
+``flow/hazel_atc/wire_in_keepout.tcl``, one with an M3 wire across the
+keep-out and one with an M8 signal wire:
+
+.. code-block:: none
+
+   ok    keep-out 176.624 118.640 196.624 142.640 obstructed on M1,M2,M3,M4,M5, its 2.0 um halo free of cells and rows
+   ok    signals up to M7, supply straps on M8 M9
+   check_floorplan: all rules hold
+   (copy with an M3 wire)  FAIL  signal net selftest_keepout routed on M3 in the keep-out
+   (copy with an M8 wire)  FAIL  signal net selftest_layer routed on M8
+
+The ECO rerouted 37 nets after that reading, so the rule still has to be
+read on the final database (``make rev2-check-floorplan``). The keep-out's
+pass line names the obstructions, halo, cells and rows and not the wires,
+though the wires are read under it.
+
+**Where slice 0's response buffers stand.** Read on I's placed database,
+the entry registers of six of the eight response buffers lie at the spine's
+south end (median y = 17 to 40 um), by the DMA response pins on the south
+edge (y = 0). Those of both of ``g_slice[0]``'s buffers lie at its north
+end (median y = 216 and 220 um), 50 to 75 um above the slice's response pins
+(y = 143.7 to 167.1 um), with their occupancy count beside them (y = 224 to
+227 um), while each buffer's head flag stands by the DMA port that reads it
+(y = 47 um). The flag's path from the slice's ``rsp_port`` thus runs 80 um
+north to the count logic and 178 um south to the flag. Its reading with the
+slice's views is +186.0 ps (port 0) and +158.2 ps (port 1), and the whole
+top's worst setup slack with the views is +8.4 ps on I's global-route
+database; the misses are against the spine's share of the slice port
+budget (400 ps for ``rsp_*``). On the placement estimate the flag of port 0
+misses its share by 52.6 ps while its worst path on to the DMA port has
+26.1 ps to spare, so no place of the flag or shift of its clock along that
+wire closes both: the count logic must stand nearer the DMA port, or nearer
+the slice's pins with the flag.
+
+**J.** I's flow with the gates' lead at placement set to 35 ps, the mean
+lead that E's tree read with the gates at their registers, so that
+placement no longer repairs the gate enables against 137 ps more than they
+need. Global placement took 656 s and the placement stages ended at -8.0 ps
+on one scan input. The placement is I's in the respect that matters: both of
+``g_slice[0]``'s buffers at the north end again (median y = 217 and 219 um),
+the others at the south. J was stopped at the start of its tree stage.
 
 3.2 Slice run N
 ---------------
@@ -246,19 +313,25 @@ setup +11.4 ps at SS, hold +0.089 ps, 56.758 mW.
 4 What did not run
 ==================
 
-No revision 2 top was routed, so ``signoff run signoff/hazel_atc_rev2.toml``
-has not run on a layout, and its own checks on a routed database (the
-keep-out rule on routed wires among them), its hand-off and any release have
-not run. The floorplan check passed on rev2 I's power grid and placed
-databases (all rules, 20 chains). The gate lead of 172 ps at placement is
-still a constant from run B's tree; read on E's and G's trees with the gates
-at their registers it is 26 to 41 ps, and it was not lowered, so placement
-repairs the gate enables against more than they need. Runs B to I overlapped
+Rev2 I was routed and its ECO started, but it has no final database, so
+``signoff run signoff/hazel_atc_rev2.toml`` has not run on a layout, and its
+own checks on the final database (the keep-out rule on the final wires, flat
+timing with the budgets, clock skew and slew among them), its hand-off and
+any release have not run. The floorplan check passed on rev2 I's power grid
+and placed databases (all rules, 20 chains) and, run by hand, on its routed
+database (section 3.1). The gate lead of 172 ps at placement is still a
+constant from run B's tree; read on E's and G's trees with the gates at
+their registers it is 26 to 41 ps; the one run with 35 ps (J) placed
+``g_slice[0]``'s buffers as I did and was stopped. Runs B to I overlapped
 the slice's routing and sign-off and a CI rehearsal, so their stage times are
 not those of an idle machine.
 
 5 CI
 ====
+
+``.ci/run`` on a clean clone of commit a7bfbca, with an empty ``HOME``,
+beside rev2 I's detailed routing (8 threads) and J's placement, passed in
+1,393 s, over the aim of 20 minutes.
 
 ``.ci/run`` on a clean clone of commit 7bb3edc, with an empty ``HOME``, beside
 rev2 I's tree and global routing stages and the slice's sign-off, passed in

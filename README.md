@@ -94,15 +94,16 @@ commit be4cd6c.
 
 Revision 2 is **not signed off**. Its RTL, bench and documents are done: `signoff run signoff/hazel_atc_rev2.toml
 --only design,bench` passes all twelve runs with no late done report, and `--only coverage,mutants` passes (99.8% of
-lines, mutants 28 of 30 and 19 of 20); CI runs the first. Its layout is not finished: no revision 2 top has been
-routed, so neither its sign-off run nor its own checks on a routed database (the keep-out rule on routed wires among
-them) have run. The runs so far (`runs/revision_2_layout.rst`, section 3.1): runs B to D failed one response buffer's
-clock gate enables by up to 174 ps, since its gates led their registers and, in runs E to G, since that buffer's
-registers lay in two groups 106 um apart; with each data pin buffered per port (run H) the gate enables meet their
-budget at placement. The latest, rev2 I (commit 7bb3edc), ended global routing with no overflow at -58.5 ps on the
-head flags of slice 0's two response buffers, whose clock pins come 66 ps before the slice copy's registers, and
--13.7 ps on 7 gate enables of one of them; hold +10.0 ps at FF. The slice was built again on the same machine (slice
-run N): SIGNOFF PASS with `record` comparing, the figures of run K.
+lines, mutants 28 of 30 and 19 of 20); CI runs the first. Its layout is not finished. The latest top, rev2 I (flow of
+commit 7bb3edc), is routed with 0 violations (511,566 um of wire), but its ECO was still running when the session
+ended, so it has no final database or GDS, and neither its sign-off run nor its own checks on a final database have
+run (`runs/revision_2_layout.rst`, sections 3.1 and 4). With the slice's views the whole top met setup at global
+routing (+8.4 ps at SS). Against the spine's share of the slice port budget (400 ps for `rsp_*`), which the own flat
+timing check holds each crossing to, the ECO read -47.7 ps at SS after its SLVT swaps and sizing, on the head flags
+and gate enables of `u_slice0`'s two response buffers; hold +2.1 ps at FF. The floorplan check, run by hand on I's
+routed database with every signal wire read, holds all rules, the keep-out's among them, and fails on copies with an
+M3 wire in the keep-out and an M8 signal wire. The slice was built again on the same machine (slice run N): SIGNOFF
+PASS with `record` comparing, the figures of run K.
 
 ## Targets and results
 
@@ -223,17 +224,20 @@ CI.
 
 No check of either level and no own check fails in the run of release 1.1, or in its rebuild, and `signoff/pending`
 is removed. Two faults of release 1.1 stand: its done reports miss their bound when invalidations end together,
-which revision 2 mends, and its floorplan check never read a routed wire. Revision 2 is open: its layout has not
-been finished, so none of its layout checks, its sign-off run, its own checks on a database, its `--release` run or
-its hand-off has run (section Revision 2 above). The items below are the weaknesses and margins that remain.
+which revision 2 mends, and its floorplan check never read a routed wire. Revision 2 is open: its top is routed but
+has no final database, so its sign-off run, its own checks on a final database, its `--release` run and its hand-off
+have not run (section Revision 2 above). The items below are the weaknesses and margins that remain.
 
-- The keep-out's routing rule has not been checked on any routed top: release 1.1's top was not rebuilt on the
-  current machine, and no revision 2 top was routed. The check's failure on a wire in the keep-out was seen on a
-  copy of a routed database in the first revision 2 record; its pass on a good one has not been recorded.
-- Revision 2's top misses timing at global routing (rev2 I, -58.5 ps): the head flags of `u_slice0`'s two response
-  buffers, whose path from the slice's `rsp_port` runs through seven cells of the occupancy count and 94 ps of
-  buffered wire to a flag clocked 66 ps before the slice copy's registers, and 7 gate enables of one of them
-  (-13.7 ps). Not mended yet (`runs/revision_2_layout.rst`, section 3.1).
+- The keep-out's routing rule has not been checked on a final routed top: release 1.1's top was not rebuilt on the
+  current machine, and revision 2's was read only on its routed database before the ECO, which rerouted 37 nets
+  after it (all rules hold there; the check fails on a copy with a wire in the keep-out).
+- Revision 2's top misses the spine's share of the slice port budget on the head flags and gate enables of
+  `u_slice0`'s two response buffers (-47.7 ps at SS after the ECO, rev2 I); setup with the slice's views is met. The
+  cause is their placement: six of the eight response buffers lie at the spine's south end by the DMA response pins,
+  and `u_slice0`'s two at its north end, with their occupancy count beside them, 180 um from the head flags by the
+  DMA ports. No place of the flag or shift of its clock closes both its paths; the count logic must stand nearer
+  the DMA port or the slice's pins. Placement with a 35 ps gate lead (rev2 J) put them in the same place. Not
+  mended yet (`runs/revision_2_layout.rst`, section 3.1).
 - Revision 2's clock gates' lead at placement is still a constant of 172 ps from the first tree; with the gates at
   their registers the trees of runs E and G read 26 to 41 ps, so placement repairs the gate enables against more
   than they need. The tree's boundary registers stood up to 44.7 ps (SS) from their slice copy on rev2 I's tree
