@@ -240,9 +240,11 @@ of wire, 634,966 vias, no antenna violation, no net without a wire. The ECO
 at FF on the routed parasitics; its first pass moved 675 cells to SLVT
 (setup then -47.5 ps), 6 cells back to RVT for hold (+2.1 ps) and made 7
 cells larger (-45.3 ps), and rerouted 25 nets; its second pass read -47.5 ps
-and +2.1 ps, made 5 cells larger (-47.7 ps) and rerouted 12 nets. The
-session ended while the second pass was routing, so I has no final
-database, no GDS and no sign-off run yet. The setup misses left after the
+and +2.1 ps, made 5 cells larger (-47.7 ps) and rerouted 12 nets; its third pass
+changed nothing. The final stage then wrote I's final database (its report:
+worst setup +10.0 ps and hold +15.1 ps with the slice's views, without the
+budgets) and the GDS was streamed (132,316,834 bytes). No sign-off run and
+no own check other than the floorplan check has run on it yet. The setup misses left after the
 ECO are those of ``g_slice[0]``'s head flags and gate enables against the
 spine's budget share; the ECO's SLVT swaps and sizing cannot shorten the
 wires that cause them (below).
@@ -263,8 +265,10 @@ keep-out and one with an M8 signal wire:
    (copy with an M3 wire)  FAIL  signal net selftest_keepout routed on M3 in the keep-out
    (copy with an M8 wire)  FAIL  signal net selftest_layer routed on M8
 
-The ECO rerouted 37 nets after that reading, so the rule still has to be
-read on the final database (``make rev2-check-floorplan``). The keep-out's
+The ECO rerouted 37 nets after that reading. ``make check-floorplan-top-final
+check-floorplan-top-final-selftest`` with revision 2's settings then ran on
+I's final database: all rules hold, the keep-out's on every signal wire
+among them, and the check fails on both bad copies of that database. The keep-out's
 pass line names the obstructions, halo, cells and rows and not the wires,
 though the wires are read under it.
 
@@ -313,11 +317,10 @@ setup +11.4 ps at SS, hold +0.089 ps, 56.758 mW.
 4 What did not run
 ==================
 
-Rev2 I was routed and its ECO started, but it has no final database, so
-``signoff run signoff/hazel_atc_rev2.toml`` has not run on a layout, and its
-own checks on the final database (the keep-out rule on the final wires, flat
-timing with the budgets, clock skew and slew among them), its hand-off and
-any release have not run. The floorplan check passed on rev2 I's power grid
+Rev2 I has a final database and GDS, but ``signoff run
+signoff/hazel_atc_rev2.toml`` has not run on it, nor its own checks other than
+the floorplan check (flat timing with the budgets, clock skew and slew among
+them), its hand-off or any release. The floorplan check passed on rev2 I's power grid
 and placed databases (all rules, 20 chains) and, run by hand, on its routed
 database (section 3.1). The gate lead of 172 ps at placement is still a
 constant from run B's tree; read on E's and G's trees with the gates at

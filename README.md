@@ -95,14 +95,13 @@ commit be4cd6c.
 Revision 2 is **not signed off**. Its RTL, bench and documents are done: `signoff run signoff/hazel_atc_rev2.toml
 --only design,bench` passes all twelve runs with no late done report, and `--only coverage,mutants` passes (99.8% of
 lines, mutants 28 of 30 and 19 of 20); CI runs the first. Its layout is not finished. The latest top, rev2 I (flow of
-commit 7bb3edc), is routed with 0 violations (511,566 um of wire), but its ECO was still running when the session
-ended, so it has no final database or GDS, and neither its sign-off run nor its own checks on a final database have
-run (`runs/revision_2_layout.rst`, sections 3.1 and 4). With the slice's views the whole top met setup at global
+commit 7bb3edc), is routed with 0 violations (511,566 um of wire), and its ECO, final database and GDS are written, but
+neither its sign-off run nor its own checks other than the floorplan check have run on it (`runs/revision_2_layout.rst`, sections 3.1 and 4). With the slice's views the whole top met setup at global
 routing (+8.4 ps at SS). Against the spine's share of the slice port budget (400 ps for `rsp_*`), which the own flat
 timing check holds each crossing to, the ECO read -47.7 ps at SS after its SLVT swaps and sizing, on the head flags
-and gate enables of `u_slice0`'s two response buffers; hold +2.1 ps at FF. The floorplan check, run by hand on I's
-routed database with every signal wire read, holds all rules, the keep-out's among them, and fails on copies with an
-M3 wire in the keep-out and an M8 signal wire. The slice was built again on the same machine (slice run N): SIGNOFF
+and gate enables of `u_slice0`'s two response buffers; hold +2.1 ps at FF. The floorplan check on I's final database,
+with every signal wire read, holds all rules, the keep-out's among them, and fails on copies with an M3 wire in the
+keep-out and an M8 signal wire. The slice was built again on the same machine (slice run N): SIGNOFF
 PASS with `record` comparing, the figures of run K.
 
 ## Targets and results
@@ -224,13 +223,12 @@ CI.
 
 No check of either level and no own check fails in the run of release 1.1, or in its rebuild, and `signoff/pending`
 is removed. Two faults of release 1.1 stand: its done reports miss their bound when invalidations end together,
-which revision 2 mends, and its floorplan check never read a routed wire. Revision 2 is open: its top is routed but
-has no final database, so its sign-off run, its own checks on a final database, its `--release` run and its hand-off
+which revision 2 mends, and its floorplan check never read a routed wire. Revision 2 is open: its top has a final
+database, but its sign-off run, its own checks other than the floorplan check, its `--release` run and its hand-off
 have not run (section Revision 2 above). The items below are the weaknesses and margins that remain.
 
-- The keep-out's routing rule has not been checked on a final routed top: release 1.1's top was not rebuilt on the
-  current machine, and revision 2's was read only on its routed database before the ECO, which rerouted 37 nets
-  after it (all rules hold there; the check fails on a copy with a wire in the keep-out).
+- The keep-out's routing rule holds on revision 2's final top (rev2 I), but has not been checked on release 1.1's
+  routed top, which was not rebuilt on the current machine.
 - Revision 2's top misses the spine's share of the slice port budget on the head flags and gate enables of
   `u_slice0`'s two response buffers (-47.7 ps at SS after the ECO, rev2 I); setup with the slice's views is met. The
   cause is their placement: six of the eight response buffers lie at the spine's south end by the DMA response pins,
