@@ -94,10 +94,20 @@ TOP_GATES_AT_SINKS   ?= 0
 # Slice response data pins buffered once for each port before global
 # placement (place_global.tcl); the release's flow does not
 TOP_SPLIT_RESPONSE_NETS ?= 0
+# Slices whose response buffers are fenced during global placement, as
+# slice index and box in um (place_global.tcl); the release's flow fences
+# none
+TOP_RESPONSE_FENCES ?=
+# Timing-driven global placement that keeps none of its repairs
+# (place_global.tcl); the release's flow keeps them
+TOP_VIRTUAL_PLACE_REPAIR ?= 0
+# Response data buffers by port held through global placement
+# (place_global.tcl); the release's flow has none
+TOP_HOLD_SPLIT_BUFFERS ?= 0
 
 $(TOP_RESULTS)/3_1_global_place.odb: $(TOP_RESULTS)/2_2_pdn.odb $(TOP_FLOW_DIR)/place_global.tcl \
                                      $(TOP_FLOW_DIR)/scan_chains.tcl $(TOP_BUDGET_FILES)
-	$(call top_stage,$(TOP_FLOW_DIR)/place_global.tcl,$<,3_1_global_place,TOP_BUDGETS=1 TOP_PLACE_GATE_LEAD=$(TOP_GATE_LEAD_PS) TOP_PLACE_GATES_AT_SINKS=$(TOP_GATES_AT_SINKS) TOP_PLACE_SPLIT_RESPONSE_NETS=$(TOP_SPLIT_RESPONSE_NETS))
+	$(call top_stage,$(TOP_FLOW_DIR)/place_global.tcl,$<,3_1_global_place,TOP_BUDGETS=1 TOP_PLACE_GATE_LEAD=$(TOP_GATE_LEAD_PS) TOP_PLACE_GATES_AT_SINKS=$(TOP_GATES_AT_SINKS) TOP_PLACE_SPLIT_RESPONSE_NETS=$(TOP_SPLIT_RESPONSE_NETS) TOP_PLACE_RESPONSE_FENCES="$(TOP_RESPONSE_FENCES)" TOP_PLACE_TIMING_VIRTUAL=$(TOP_VIRTUAL_PLACE_REPAIR) TOP_PLACE_HOLD_SPLIT_BUFFERS=$(TOP_HOLD_SPLIT_BUFFERS))
 
 # Repair in a session of its own, as the global placement's session left
 # scan_en unbuffered

@@ -24,12 +24,18 @@ buffer_ports -inputs -outputs
 # the other port's buffer, with their clock gates' enables 90 um from the
 # slice's rsp_valid pin. With TOP_PLACE_SPLIT_RESPONSE_NETS each such pin
 # drives one buffer for each port, which drives that port's registers, so
-# that each port's registers are placed by their own data.
+# that each port's registers are placed by their own data. Timing-driven
+# placement's repair removes such buffers (in rev2 I its two timing
+# iterations removed 456 of the 480), so with TOP_PLACE_HOLD_SPLIT_BUFFERS
+# each buffer's output net is marked dont-touch for global placement and
+# released after it. (Marking the buffers themselves stops that repair with
+# RSZ-3006 when it buffers the slice pin's net.)
 if {[info exists ::env(TOP_PLACE_SPLIT_RESPONSE_NETS)] && $::env(TOP_PLACE_SPLIT_RESPONSE_NETS)} {
   set block        [ord::get_db_block]
   set split_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
   set split_nets   0
   set split_count  0
+  set split_hold   [expr {[info exists ::env(TOP_PLACE_HOLD_SPLIT_BUFFERS)] && $::env(TOP_PLACE_HOLD_SPLIT_BUFFERS)}]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "atc_slice"} {
       continue
@@ -61,6 +67,9 @@ if {[info exists ::env(TOP_PLACE_SPLIT_RESPONSE_NETS)] && $::env(TOP_PLACE_SPLIT
         }
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $own
+        if {$split_hold} {
+          $own setDoNotTouch 1
+        }
         incr split_count
       }
       incr split_nets
@@ -71,12 +80,99 @@ if {[info exists ::env(TOP_PLACE_SPLIT_RESPONSE_NETS)] && $::env(TOP_PLACE_SPLIT
 }
 
 # ----------------------------------------------------------------------------
+# Response buffer fences
+# ----------------------------------------------------------------------------
+# Each response buffer's registers and clock gates belong between its
+# slice's response pins and the DMA ports that read it. In revision 2's
+# ninth run (rev2 I) global placement put those of slice 0, whose pins lie
+# at y = 144 to 167 um with the DMA ports at the south edge, at the spine's
+# north end (y = 208 to 231 um), so that the head flag's path ran 80 um
+# north to the occupancy count and 178 um south to the flag. With
+# TOP_PLACE_RESPONSE_FENCES, a list of slice index and box (x0 y0 x1 y1 in
+# um), the registers and gates of that slice's buffers, all but the head
+# flags, which stay by their DMA port, are held inside the box during global
+# placement only. The fence is taken off again before the database is saved,
+# so that repair, legalization and later stages place them freely. The
+# placer counts every fixed cell of the core into a region's utilization
+# and stops at 100% (GPL-0301), so a box needs about 1,000 um2 of rows more
+# than its cells.
+set response_fences {}
+if {[info exists ::env(TOP_PLACE_RESPONSE_FENCES)] && $::env(TOP_PLACE_RESPONSE_FENCES) ne ""} {
+  set block  [ord::get_db_block]
+  set dbu_um [$block getDbUnitsPerMicron]
+  foreach {slice x0 y0 x1 y1} $::env(TOP_PLACE_RESPONSE_FENCES) {
+    set region [odb::dbRegion_create $block response_fence_$slice]
+    odb::dbBox_create $region [expr {round($x0 * $dbu_um)}] [expr {round($y0 * $dbu_um)}] \
+                              [expr {round($x1 * $dbu_um)}] [expr {round($y1 * $dbu_um)}]
+    $region setRegionType INCLUSIVE
+    set group   [odb::dbGroup_create $region response_fence_$slice]
+    set members 0
+    set area    0.0
+    foreach inst [$block getInsts] {
+      set name [string map {\\ ""} [$inst getName]]
+      if {[regexp "^u_rsp_merge\\.g_slice\\\[$slice\\\]\\.g_port\\\[\\d+\\\]\\.u_buffer\\." $name]
+          && ![string match *head_valid* $name]} {
+        $group addInst $inst
+        $region addInst $inst
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu_um * $dbu_um)}]
+        incr members
+      }
+    }
+    if {$members == 0} {
+      error "response fence of slice $slice holds no cell"
+    }
+    set box_area [expr {($x1 - $x0) * ($y1 - $y0)}]
+    puts [format "response fence of slice %d: %d cells, %.1f um2 in (%.1f %.1f) (%.1f %.1f), %.0f%% of its area" \
+            $slice $members $area $x0 $y0 $x1 $y1 [expr {100.0 * $area / $box_area}]]
+    lappend response_fences $region $group
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 # The cells fill about 45% of the spine rows (6,100 of 13,550 um2 with the
 # slice views of the first placement), so a target density of 0.6 keeps
 # the stations near their ports and slices and leaves room for repair.
-global_placement -density 0.60 -timing_driven -routability_driven
+#
+# Timing-driven placement repairs the netlist at each of its timing
+# iterations and keeps the changes by default. In rev2 I its first round
+# removed 4,286 buffers, the two rounds 456 of the 480 response data buffers
+# by port, and its second round replaced 9,405 of some 41,000 cells late in
+# placement. With TOP_PLACE_TIMING_VIRTUAL its repairs only weight the nets
+# and are undone, so that the netlist placed is the one given; electrical
+# and timing repair follow in the repair stage. Revision 2's trial of it
+# (rev2 K) placed at -80.1 ps against -1.8 ps for rev2 I, and revision 2's
+# settings leave it off.
+set placement_options {-density 0.60 -timing_driven -routability_driven}
+if {[info exists ::env(TOP_PLACE_TIMING_VIRTUAL)] && $::env(TOP_PLACE_TIMING_VIRTUAL)} {
+  lappend placement_options -keep_resize_below_overflow 0
+}
+global_placement {*}$placement_options
+
+# The fences end with global placement
+foreach {region group} $response_fences {
+  set members [$group getInsts]
+  foreach inst $members {
+    $region removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
+if {[llength $response_fences] > 0} {
+  puts "response fences taken off: [llength [[ord::get_db_block] getRegions]] regions left"
+}
+if {[info exists ::env(TOP_PLACE_SPLIT_RESPONSE_NETS)] && $::env(TOP_PLACE_SPLIT_RESPONSE_NETS)} {
+  set kept 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match rsp_port_split_* [$inst getName]]} {
+      [[$inst findITerm Y] getNet] setDoNotTouch 0
+      incr kept
+    }
+  }
+  puts "response data buffers by port after global placement: $kept"
+}
 
 # ----------------------------------------------------------------------------
 # Clock gates at their registers
