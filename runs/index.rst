@@ -61,6 +61,9 @@ rev2 H         2026-12-29  41d0b60    hazel_atc  global route    -77.0     -120.
 rev2 I         2026-12-29  7bb3edc    hazel_atc  global route    -58.5     -198.6     +10.0 (FF)      none         not routed   73,141 um2    85%
 rev2 I routed  2026-12-29  2330a7c    hazel_atc  ECO [23]        -47.7     not rec.   +2.1 (FF)       none         0 [23]       not recorded  not recorded
 rev2 J         2026-12-29  2330a7c    hazel_atc  placed [22]     -8.0      -8.0       not yet timed   not routed   not routed   not recorded  not recorded
+rev2 I final   2026-12-30  2330a7c    hazel_atc  sign-off [24]   +10.0     0.0        +2.1 (FF)       none         0            73,878 um2    86%
+rev2 K         2026-12-30  9efec9f    hazel_atc  placed [24]     -80.1     -69,708.8  not yet timed   not routed   not routed   72,851 um2    85%
+rev2 L         2026-12-30  9efec9f    hazel_atc  global route    -1.5      -1.9       +8.0 (FF)       none         not routed   73,271 um2    85%
 =============  ==========  =========  =========  ==============  ========  =========  ==============  ===========  ===========  ============  ===========
 
 [1] Run A of the slice used a netlist synthesized at 01:23 from the working
@@ -196,6 +199,14 @@ before the ECO finished, so there is no final figure. Rev2 J is I's flow
 with the gates' lead at placement set to 35 ps, stopped before its tree
 (``revision_2_layout.rst``, section 3.1).
 
+[24] Rev2 I final is I's final database (its ECO and final stage ran with
+the flow files of 7bb3edc) under ``signoff run signoff/hazel_atc_rev2.toml``:
+SIGNOFF PASS, with WNS and hold the sign-off's on the slice's views; its own
+checks fail ``clock_slew`` and ``flat_timing`` (``revision_2_layout.rst``,
+section 3.3). Rev2 K and L are trials from I's power-grid database with the
+settings of commit 9efec9f given on make's command line (section 3.1 there);
+L's area is its placed figure.
+
 2 Records
 =========
 
@@ -233,13 +244,16 @@ that followed.
   (slice run L, top run T), the first run of its patch stage (rev2 A), trial
   B, and why the top's figures move from run to run
 - ``revision_2_layout.rst``: revision 2's done report and its bench cases,
-  the keep-out rule on routed wires, the slice run M and the top runs B to
-  D of revision 2's layout from the RTL, and the CI rehearsals
+  the keep-out rule on routed wires, the slice runs M and N, the top runs B
+  to L of revision 2's layout from the RTL, rev2 I's sign-off run and own
+  checks, and the CI rehearsals
 
 ``signoff.csv`` is a generated file, written by ``signoff run
 signoff/atc_slice.toml --record`` on slice run F's final database and by
-``signoff run signoff/hazel_atc.toml --record`` on top run J's; the
-sign-off's ``record`` check compares later runs with it.
+``signoff run signoff/hazel_atc.toml --record`` on top run J's, and its
+``hazel_atc_rev2`` rows by ``signoff run signoff/hazel_atc_rev2.toml --record``
+on rev2 I's final database; the sign-off's ``record`` check compares later
+runs with it.
 
 ``hazel_atc_readme.png`` is written by ``make readme-image`` from top run
 S's final DEF. The pictures ``atc_slice_place.png``, ``atc_slice_final.png``

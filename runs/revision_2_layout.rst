@@ -90,7 +90,8 @@ of runs C and D is drawn in ``hazel_atc_rev2_floorplan.png``, and the
 placement of run I (section 3.1) in ``hazel_atc_rev2_place.png``, drawn by
 the placed picture's rule of ``make rev2-image`` on I's folder; at that scale
 the picture shows the slices, the keep-out and the pins, and not the spine's
-cells.
+cells. I's final database is drawn in ``hazel_atc_rev2_final.png`` by the final
+picture's rule of the same target.
 
 =========  ===================================  ==========  ==========  ============
 Run        Change                               Placed WNS  Tree WNS    Stopped at
@@ -159,6 +160,10 @@ rev2 G     and each part's enable from a cell of its own   -97.7 ps    -85.8 ps 
 rev2 H     and each response data pin buffered per port    -1.8 ps     -63.5 ps    detailed route, stopped
 rev2 I     and a trunk round that overshoots taken back    as H        -47.6 ps    global route
 rev2 J     as I, the gates' lead at placement 35 ps        -8.0 ps     not run     placement, stopped
+rev2 K     as I, slice 0's buffers fenced, placement's     -80.1 ps    not run     placement, stopped
+           repairs undone
+rev2 L     as I, slice 0's buffers fenced, data buffers    -9.2 ps     +0.7 ps     global route
+           by port kept through placement
 =========  =============================================  ==========  ==========  ==========================
 
 Placed WNS is read with the gates' lead of 172 ps at placement, so the gate
@@ -195,7 +200,11 @@ stopped in global routing.
 **H.** Before global placement each slice data pin that drives registers of
 both ports' buffers drives one buffer for each port instead, which drives
 that port's registers (``TOP_SPLIT_RESPONSE_NETS``; 240 pins, 480 buffers).
-No gate then had registers in two groups (no split; gates moved 14.7 um on
+Read later on I's databases, which share H's global placement flow: the
+repairs that timing-driven placement runs at its two timing iterations
+(overflow 0.63 and 0.19; the first alone removed 4,286 buffers) took out 456
+of the 480, so the two ports' registers shared their data nets again for the
+rest of global placement; only 24 of them reached the placed database. No gate then had registers in two groups (no split; gates moved 14.7 um on
 average, 53.1 um at most), and placement ended at -1.8 ps on two scan inputs,
 every gate enable at +1.0 ps or better with the 172 ps lead. Its tree stage
 ran 3,794 s and ended at -63.5 ps (46 failing endpoints; the head flag of
@@ -298,6 +307,48 @@ on one scan input. The placement is I's in the respect that matters: both of
 ``g_slice[0]``'s buffers at the north end again (median y = 217 and 219 um),
 the others at the south. J was stopped at the start of its tree stage.
 
+**K and L.** Read on I's databases: the repairs that timing-driven global
+placement makes at its two timing iterations had removed 456 of the 480
+response data buffers by port (H above), and the placement of ``g_slice[0]``'s
+buffers at the north end followed. Both trials start from I's power-grid
+database with I's settings and three new ones of ``place_global.tcl`` (commit
+9efec9f), given on make's command line:
+
+- ``TOP_RESPONSE_FENCES="0 158 91 215 116"``: the registers and clock gates of
+  ``g_slice[0]``'s two buffers (1,016 cells, 369 um2), all but the head flags,
+  held in the box x = 158 to 215 um, y = 91 to 116 um, between slice 0's
+  response pins (y = 144 to 167 um) and the DMA ports, during global
+  placement only; the box is taken off before the database is saved. Two
+  smaller boxes (y = 117 to 131 um, over the keep-out, and y = 101 to 116 um)
+  stopped the placer at its start with GPL-0301 (utilization 273% and 186%),
+  since it counts every fixed cell of the core into the region.
+- K: ``TOP_VIRTUAL_PLACE_REPAIR=1``, timing-driven placement whose repairs are
+  undone. The 480 buffers then stayed and slice 0's buffers stood in the box,
+  but placement ended at -80.1 ps with 1,520 failing endpoints (in-flight
+  counter paths, reset and scan inputs, slice 2's gate enables), against
+  -1.8 ps for I. Stopped after placement.
+- L: ``TOP_HOLD_SPLIT_BUFFERS=1`` instead, the data buffers' output nets
+  dont-touch through global placement and released after it (marking the
+  buffers themselves stopped the placer's repair with RSZ-3006 when it
+  buffered a slice pin's net). All 480 stayed. Slice 0's registers stood at
+  y = 91 to 116 um, their counts at y = 91 um and their head flags at 48 and
+  75 um; five clock gates of the walk arbiter's slice 0 queue were split.
+  Global placement took 566 s, placement 332 s, and placement ended at
+  -9.2 ps with 21 failing endpoints, slice 2's gate enables with the 172 ps
+  lead and two scan inputs. The tree stage (1,492 s; the top's tree delayed
+  by 3 stages, 208 leaf stages) ended at +0.7 ps with no failing endpoint.
+  Global routing (431 s) had no overflow (628,769 um) and ended at -1.5 ps
+  on two endpoints (``tdisp_done_mask[6]`` and a head flag of
+  ``g_slice[2]``), hold +8.0 ps at FF. Its boundary registers stood up to
+  60.1 ps at SS and 45.4 ps at FF from their slice copy (38.7 and 31.6 ps on
+  the tree's estimate): from tree to global routing the slices' clock pins
+  came 9 ps later and the spine's north registers of slice 0 about 11 ps
+  earlier, where I's boundary improved by 9 ps over the same step (44.7 to
+  35.5 ps). I's routed boundary read 26.7 ps, 8.8 ps under its global-route
+  figure; L would need some 30 ps. L was not routed, since its tree would
+  miss the 30 ps target; why its spine comes earlier at global routing has
+  not been read yet.
+
 3.2 Slice run N
 ---------------
 
@@ -314,15 +365,76 @@ setup +11.4 ps at SS, hold +0.089 ps, 56.758 mW.
    PASS  record       23 of 23 items passed, 0 s
    SIGNOFF PASS atc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+3.3 Sign-off and own checks of rev2 I
+-------------------------------------
+
+``signoff run signoff/hazel_atc_rev2.toml -j 8`` on I's final database and GDS,
+with the slice's sign-off run N under ``build/signoff/atc_slice``, beside
+rev2 K's and L's placement: 29 checks passed, and ``record`` failed only
+because ``runs/signoff.csv`` had no row for ``hazel_atc_rev2``. A second whole
+run with ``--record`` (beside L's tree and global routing stages and the own
+measurements) gave SIGNOFF PASS and wrote the revision's 23 figures to
+``runs/signoff.csv``; its drc check, the longest, ended at 3,662 s.
+
+.. code-block:: none
+
+   PASS  slack        33 of 33 items passed, 258 s
+   PASS  clocks       16 of 16 items passed, 760 s
+   PASS  bench        16 of 16 items passed, 1225 s
+   PASS  mutants      2 of 2 items passed, 3536 s
+   PASS  drc          3 of 3 items passed, 3662 s
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   record       23 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS hazel_atc_rev2: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: setup +10.0 ps and hold +2.1 ps, 242.9 mW, 511,631 um of wire,
+8,396 um2 of the top's cells, 39,626 synthesized cells; mutants with the
+release's survivors 4, 18 and 91.
+
+The own checks ran by their make rules, leaf by leaf with revision 2's
+settings (``rev2-own-measure``'s parts, then ``rev2-own-verdicts``):
+
+.. code-block:: none
+
+   check_floorplan: all rules hold                  (slice; top power grid, placed and final)
+   selftest: the check fails on both bad copies, as it must
+   SCAN SHIFT PASS atc_slice: 4 chains, 5177 of 5177 scan flops on chains, 2606 shift cycles
+   SCAN SHIFT PASS hazel_atc: 20 chains, 30865 of 30865 scan flops on chains, 3260 shift cycles
+   XCHECK PASS: every control output known for 458 cycles after reset
+   TDISP PATH PASS: no path from 10 tdisp_ inputs to 122 response outputs
+   PASS slvt_share atc_slice 2.43%, hazel_atc 10.76% (limit 35%)
+   PASS slice_utilization 54.00% (target 54% +- 0.5)
+   PASS top_channels widest 8.616 um between NW and SW (limit 12 um)
+   PASS clock_skew ss slice pins 1.8 copies 5.0 boundary 26.7 ...; ff slice pins 3.5 copies 4.1 boundary 13.9 ...
+   FAIL clock_slew worst ss 82.3, tt 80.6, ff 84.7 ps (limit 85 ps, 60 ps at tt)
+   PASS ir_drop VDD 1.112%, VSS 1.137% (limit 2% per rail)
+   PASS bench_bounds hit_latency_cycles 9, lookups_per_cycle 2, inval_done_cycles 477, ...
+   FAIL flat_timing func/ss setup 10.0 hold 15.1 crossings 2 over budget ...; func/ff setup 178.5 hold 2.1 ...
+
+Two own checks fail:
+
+- ``clock_slew``: 80.6 ps at TT at ``clkbuf_clone_121/A`` against the 60 ps that
+  the target takes from the sign-off's limit (the sign-off's own clock check
+  passes). The net ``clknet_1_1_0_clk_regs`` runs from a BUFx16f at
+  (185.0, 149.3) um to 14 cloned BUFx16f at about (173, 168) um. The tree
+  stage's clock slew repair (``cts.tcl``) clones a BUFx16f over its limit onto
+  the same input net, so each clone adds a load to the net ahead of it, which
+  the repair mends only within its four rounds; the database of I's tree
+  stage already holds these clones, and global routing read the net at
+  83.8 ps at SS, with two more nets of clones at 74.3 and 67.0 ps. The ECO's
+  clock slew repair is off at the top (its trial in top run K left router
+  violations), so nothing mended it.
+- ``flat_timing``: ``u_slice0/rsp_port`` and ``u_slice0/rsp_valid`` take
+  443.5 and 416.7 ps of the spine's 400 ps share at SS (flat slack +342.0 and
+  +378.9 ps): the placement of ``g_slice[0]``'s buffers above, which rev2 L
+  mends at global routing.
+
 4 What did not run
 ==================
 
-Rev2 I has a final database and GDS, but ``signoff run
-signoff/hazel_atc_rev2.toml`` has not run on it, nor its own checks other than
-the floorplan check (flat timing with the budgets, clock skew and slew among
-them), its hand-off or any release. The floorplan check passed on rev2 I's power grid
-and placed databases (all rules, 20 chains) and, run by hand, on its routed
-database (section 3.1). The gate lead of 172 ps at placement is still a
+Rev2 I's hand-off (``make rev2-handoff``) and a ``--release`` run have not
+run, and no ECO has tried its clock slew miss. Rev2 L was not routed
+(section 3.1), and K and L's placement pictures were not drawn. The gate lead of 172 ps at placement is still a
 constant from run B's tree; read on E's and G's trees with the gates at
 their registers it is 26 to 41 ps; the one run with 35 ps (J) placed
 ``g_slice[0]``'s buffers as I did and was stopped. Runs B to I overlapped

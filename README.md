@@ -77,7 +77,7 @@ The release's `rtl/` is held by the lock, so `eco/rev2/` holds the RTL and testb
 to a copy under `build/rev2`. Revision 2 is laid out anew from that copy by the release's top flow, on the
 release's slice, with settings of its own (`mk/rev2.mk`, `runs/revision_2_layout.rst`, section 3): the clock gates'
 lead over their registers given to placement; each slice response data pin buffered once for each port before global
-placement; each clock gate moved to its registers after global placement, and one whose registers lie in groups over
+placement (timing-driven placement's repair took out 456 of these 480 buffers in rev2 I); each clock gate moved to its registers after global placement, and one whose registers lie in groups over
 40 um apart split with an enable for each part; a gated register's delay stages put ahead of its gate in the tree;
 and every stage pinned to 6 threads, detailed routing to 8. The
 first attempt, an ECO on release 1.1's routed database, could not add the done port's pins, and its routing had
@@ -92,17 +92,28 @@ commit be4cd6c.
 | `make rev2-handoff` | the hand-off views of revision 2 into `build/handoff_rev2` |
 | `make rev2-image` | the layout pictures of revision 2's top |
 
-Revision 2 is **not signed off**. Its RTL, bench and documents are done: `signoff run signoff/hazel_atc_rev2.toml
---only design,bench` passes all twelve runs with no late done report, and `--only coverage,mutants` passes (99.8% of
-lines, mutants 28 of 30 and 19 of 20); CI runs the first. Its layout is not finished. The latest top, rev2 I (flow of
-commit 7bb3edc), is routed with 0 violations (511,566 um of wire), and its ECO, final database and GDS are written, but
-neither its sign-off run nor its own checks other than the floorplan check have run on it (`runs/revision_2_layout.rst`, sections 3.1 and 4). With the slice's views the whole top met setup at global
-routing (+8.4 ps at SS). Against the spine's share of the slice port budget (400 ps for `rsp_*`), which the own flat
-timing check holds each crossing to, the ECO read -47.7 ps at SS after its SLVT swaps and sizing, on the head flags
-and gate enables of `u_slice0`'s two response buffers; hold +2.1 ps at FF. The floorplan check on I's final database,
-with every signal wire read, holds all rules, the keep-out's among them, and fails on copies with an M3 wire in the
-keep-out and an M8 signal wire. The slice was built again on the same machine (slice run N): SIGNOFF
-PASS with `record` comparing, the figures of run K.
+Revision 2's layout rev2 I (flow of commit 7bb3edc; `runs/revision_2_layout.rst`, sections 3.1 and 3.3) is signed
+off by the sign-off command: `signoff run signoff/hazel_atc_rev2.toml --record` on its final database gave SIGNOFF
+PASS, 29 checks passed (setup +10.0 ps, hold +2.1 ps, 242.9 mW, 511,631 um of wire), and wrote its figures to
+`runs/signoff.csv`. Revision 2 is **not signed off** by the project's own checks: two of them fail on rev2 I, so
+`make rev2-signoff` fails.
+
+- `clock_slew`: 80.6 ps at TT at `clkbuf_clone_121/A` against the 60 ps that the target takes from the sign-off's
+  limit (82.3 ps at SS and 84.7 ps at FF, under the constraints' 85 ps). The net carries 14 BUFx16f that the tree
+  stage's slew repair cloned onto it.
+- `flat_timing`: `u_slice0/rsp_port` and `rsp_valid` take 443.5 and 416.7 ps of the spine's 400 ps share of the
+  slice port budget at SS (flat slack +342.0 and +378.9 ps), since global placement put `u_slice0`'s two response
+  buffers at the spine's north end, 180 um from their head flags.
+
+Every other own check passes on rev2 I: floorplan rules on the power grid, placed and final databases (the keep-out's
+on every routed signal wire) and their selftests, scan shift through all 20 chains, the four-state run, the TDISP path,
+SLVT share, utilization, channels, clock skew (boundary 26.7 ps at SS), static drop and the bench bounds. The slice
+was built again on the same machine (slice run N): SIGNOFF PASS with `record` comparing, the figures of run K. The
+trial rev2 L (settings of commit 9efec9f on make's command line: `u_slice0`'s response buffers fenced between its
+pins and the DMA ports during global placement, the response data buffers by port kept through it) reaches global
+routing at -1.5 ps against the budgets, where rev2 I read -58.5 ps, but its boundary registers stand 60.1 ps from
+their slice copy there, against the 30 ps target, so it was not routed. Rev2 I's hand-off and a `--release` run have
+not run.
 
 ## Targets and results
 
@@ -223,24 +234,29 @@ CI.
 
 No check of either level and no own check fails in the run of release 1.1, or in its rebuild, and `signoff/pending`
 is removed. Two faults of release 1.1 stand: its done reports miss their bound when invalidations end together,
-which revision 2 mends, and its floorplan check never read a routed wire. Revision 2 is open: its top has a final
-database, but its sign-off run, its own checks other than the floorplan check, its `--release` run and its hand-off
-have not run (section Revision 2 above). The items below are the weaknesses and margins that remain.
+which revision 2 mends, and its floorplan check never read a routed wire. Revision 2's layout rev2 I passes the
+sign-off command and fails two own checks, `clock_slew` and `flat_timing`; its `--release` run and its hand-off have
+not run (section Revision 2 above). The items below are the weaknesses and margins that remain.
 
 - The keep-out's routing rule holds on revision 2's final top (rev2 I), but has not been checked on release 1.1's
   routed top, which was not rebuilt on the current machine.
-- Revision 2's top misses the spine's share of the slice port budget on the head flags and gate enables of
-  `u_slice0`'s two response buffers (-47.7 ps at SS after the ECO, rev2 I); setup with the slice's views is met. The
+- Revision 2's top misses the spine's share of the slice port budget on `u_slice0/rsp_port` and `rsp_valid` (443.5
+  and 416.7 ps of 400 ps at SS, own flat timing on rev2 I's final layout); setup with the slice's views is met. The
   cause is their placement: six of the eight response buffers lie at the spine's south end by the DMA response pins,
   and `u_slice0`'s two at its north end, with their occupancy count beside them, 180 um from the head flags by the
-  DMA ports. No place of the flag or shift of its clock closes both its paths; the count logic must stand nearer
-  the DMA port or the slice's pins. Placement with a 35 ps gate lead (rev2 J) put them in the same place. Not
-  mended yet (`runs/revision_2_layout.rst`, section 3.1).
+  DMA ports. Timing-driven global placement's repair also took out 456 of the 480 response data buffers by port that
+  `TOP_SPLIT_RESPONSE_NETS` adds. Rev2 L fences `u_slice0`'s buffers between its pins and the DMA ports during global
+  placement and keeps the data buffers, and reaches global routing at -1.5 ps, but its spine's clock comes 60.1 ps
+  before the slices' there (rev2 I: 35.5 ps), and why it moves from the tree's estimate (38.7 ps) has not been read
+  (`runs/revision_2_layout.rst`, section 3.1).
+- Revision 2's top misses the own clock slew target at TT (80.6 ps against 60 ps) on a net of 14 cloned BUFx16f
+  drivers. The tree stage's slew repair clones a driver onto the same input net, which adds a load to the net ahead
+  of it; its four rounds left this net, and the routed-database ECO's clock slew repair is off at the top.
 - Revision 2's clock gates' lead at placement is still a constant of 172 ps from the first tree; with the gates at
   their registers the trees of runs E and G read 26 to 41 ps, so placement repairs the gate enables against more
   than they need. The tree's boundary registers stood up to 44.7 ps (SS) from their slice copy on rev2 I's tree
-  estimate and 35.5 ps on global-route parasitics, over the 30 ps target, which the release's later stages brought to
-  16.9 ps; whether they do so here has not been seen.
+  estimate and 35.5 ps on global-route parasitics, over the 30 ps target; routed, the own clock skew check read
+  26.7 ps at SS, within it by 3.3 ps.
 - In revision 2 a second done of an interface in the very cycle that its first done flag is loaded into the
   report register would be reported twice. It needs `tdisp_done_ready` held low through a whole second
   invalidation, and no bench case reaches it; nor does any case hold `tdisp_done_ready` low with several
