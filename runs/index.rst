@@ -268,6 +268,10 @@ taken.
 3 Continuous integration
 ========================
 
+A rehearsal of ``.ci/run`` on a clean clone of commit 9efec9f, with an empty
+``HOME``, passed in 16 min 20 s (980 s). The commits after 9efec9f change
+only records and the README.
+
 A rehearsal of ``.ci/run`` on a clean clone of commit 54eb518, with an empty
 ``HOME``, beside revision 2's tree stage (rev2 D), passed in 20 min 46 s
 (1,246 s), 46 s over the aim of 20 minutes. The commits after it change

@@ -339,7 +339,8 @@ database with I's settings and three new ones of ``place_global.tcl`` (commit
   by 3 stages, 208 leaf stages) ended at +0.7 ps with no failing endpoint.
   Global routing (431 s) had no overflow (628,769 um) and ended at -1.5 ps
   on two endpoints (``tdisp_done_mask[6]`` and a head flag of
-  ``g_slice[2]``), hold +8.0 ps at FF. Its boundary registers stood up to
+  ``g_slice[2]``), hold +8.0 ps at FF; its worst clock slew was 64.9 ps at SS
+  (two nets over 60 ps), where I's global routing read 83.8 ps. Its boundary registers stood up to
   60.1 ps at SS and 45.4 ps at FF from their slice copy (38.7 and 31.6 ps on
   the tree's estimate): from tree to global routing the slices' clock pins
   came 9 ps later and the spine's north registers of slice 0 about 11 ps
@@ -347,7 +348,12 @@ database with I's settings and three new ones of ``place_global.tcl`` (commit
   35.5 ps). I's routed boundary read 26.7 ps, 8.8 ps under its global-route
   figure; L would need some 30 ps. L was not routed, since its tree would
   miss the 30 ps target; why its spine comes earlier at global routing has
-  not been read yet.
+  not been read yet. One reading, by hand on L's global-route database at SS:
+  the clock reaches ``u_walk_arb.g_slice[0].u_queue.count[0]`` at 351.6 ps
+  through the top tree's three delay stages and nine buffers, and
+  ``u_slice0/clk`` at 181.4 ps through the four buffers of the slice trunk,
+  whose stages read 31 to 49 ps each there; with the slice's insertion of
+  235.5 ps the register stands 65 ps before the copy's mean.
 
 3.2 Slice run N
 ---------------
@@ -443,6 +449,10 @@ not those of an idle machine.
 
 5 CI
 ====
+
+``.ci/run`` on a clean clone of commit 9efec9f, with an empty ``HOME``,
+beside nothing but short scratch timing runs, passed in 980 s. The commits
+after it change records and the README only.
 
 ``.ci/run`` on a clean clone of commit a7bfbca, with an empty ``HOME``,
 beside rev2 I's detailed routing (8 threads) and J's placement, passed in
