@@ -353,7 +353,12 @@ database with I's settings and three new ones of ``place_global.tcl`` (commit
   through the top tree's three delay stages and nine buffers, and
   ``u_slice0/clk`` at 181.4 ps through the four buffers of the slice trunk,
   whose stages read 31 to 49 ps each there; with the slice's insertion of
-  235.5 ps the register stands 65 ps before the copy's mean.
+  235.5 ps the register stands 65 ps before the copy's mean. The same reading
+  on I's global-route database gives 346.3 and 184.7 ps, so L's register
+  stands 8.6 ps earlier against its slice pin than I's, less than the 21 ps
+  by which the stage's balance reports differ. That reading is one corner
+  in a session of its own, where the stage loads SS and FF together; the
+  slice trunk buffers stand at the same sites in both runs.
 
 3.2 Slice run N
 ---------------

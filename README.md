@@ -247,7 +247,8 @@ not run (section Revision 2 above). The items below are the weaknesses and margi
   DMA ports. Timing-driven global placement's repair also took out 456 of the 480 response data buffers by port that
   `TOP_SPLIT_RESPONSE_NETS` adds. Rev2 L fences `u_slice0`'s buffers between its pins and the DMA ports during global
   placement and keeps the data buffers, and reaches global routing at -1.5 ps, but its spine's clock comes 60.1 ps
-  before the slices' there (rev2 I: 35.5 ps), and why it moves from the tree's estimate (38.7 ps) has not been read
+  before the slices' there by the stage's own report (rev2 I: 35.5 ps, routed 26.7 ps); a reading by hand of one
+  register at one corner puts L only 8.6 ps earlier than I, and the cause is not settled
   (`runs/revision_2_layout.rst`, section 3.1).
 - Revision 2's top misses the own clock slew target at TT (80.6 ps against 60 ps) on a net of 14 cloned BUFx16f
   drivers. The tree stage's slew repair clones a driver onto the same input net, which adds a load to the net ahead
